@@ -1,0 +1,88 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it
+and who read only the requirements and the plan. Each finding below was shown
+with a failing case. A second reading of the plan and the requirements gave
+cases 11 to 15. Runs are named by their testbench plusargs (``test=NAME``),
+and checks by their script.
+
+=====  ===========================  ========  ===============================  ===============================
+no.    failing case                 severity  fix                              test or run
+=====  ===========================  ========  ===============================  ===============================
+1      With about 7 port cycles     high      The round trip of the            ``test=workload`` at a memory
+       between issue and drain, a             requirements is defined as the   round trip of 128 − p = 120
+       memory round trip of 127               slot cycle (issue to the next    prints
+       cycles holds a slot 134                possible issue into the slot,    ``drain_cycles_per_vector`` (at
+       cycles, 33.5 cycles per                at most 32·N), and the memory    most 32); ``test=rt127`` prints
+       vector.                                round trip it allows is stated   its figure, reported in the
+                                              (128 − p).                       README.
+2      After a ``clk`` reset in     high      A quiet window of 512 cycles     ``test=reset_clk``
+       mid-traffic, an old reply              after the reset drops every
+       tagged for context 0 lands             reply and counts no credit;
+       in a new vector and returns            the memory round trip must
+       a credit never counted.                stay below it.
+3      Vector 4 reuses context 0    high      Busy bit per group slot, idle    Murphi pipeline model;
+       while vector 0 drains; a               context = no busy slot, N + 1    ``test=random`` and
+       per-context id, count or               vector records in drain order.   ``test=masks`` stream more than
+       idle bit goes wrong and the                                             N vectors of mixed counts and
+       drain hangs.                                                            ids.
+4      node = addr[6:3] lets        high      Node field in its own kept       placed-design check (node flops
+       synthesis merge node and               flops in every lane-queue entry  and kept buffers present, no
+       address flops; the respin              and in N2; the respin's XORs     shared logic); respin gate count
+       then needs 32 gates inside             land ahead of the queue.         (not run yet)
+       the grant loop.
+5      The reserved status bit's    high      Clear by writing one beside      placed-design check (read-path
+       read-path flops are swept,             ``misaligned``; reserved         flops and idle bits present);
+       one of them on ``pclk``,               read-path flops kept tied low;   respin gate count (not run yet)
+       and every spare flop is on             eight idle-context bits
+       ``clk``.                               registered in R1; a spare flop
+                                              on ``pclk`` near ``rmp_apb``.
+6      Scan flops have no reset,    medium    Handshake outputs forced low     ``test=reset_clk`` asserts
+       so ``desc_ready`` stays                after their registers by the     ``rst_n`` between edges with
+       high into the reset and a              reset; reset held at least       ``desc_valid`` high; four-state
+       descriptor is taken and                three cycles of a running        reset simulation (not run yet)
+       lost.                                  clock.
+7      An APB write is executed     medium    The crossing's ``clk`` side is   ``test=reset_apb`` and
+       on the ``clk`` side and                cleared only when both resets    ``test=reset_clk`` make accesses
+       reported as an error on the            are asserted, and decides        across each reset and in the
+       ``pclk`` side around a                 execution or refusal at one      first cycle after it.
+       reset of one domain.                   edge, returning the decision
+                                              with the acknowledge.
+8      A registered                 high      ``drain_ready`` holds the        ``test=random`` with random
+       ``drain_ready`` loses or               output register directly; its    ``drain_ready``
+       repeats a beat.                        registered copy stops D1, with
+                                              a skid for the beats in flight.
+9      A byte index such as 0x13    medium    Base and indices must be         ``test=misaligned``
+       spans two words on two                 multiples of 8; bits 2:0 are
+       nodes.                                 cleared and a sticky
+                                              ``misaligned`` bit is set.
+10     The crossing over the banks  low       The crossing is on M6 (about     first global route's congestion
+       was planned on M5 and M7,              300 nets against 875 tracks      map over the bank columns (not
+       which run north-south.                 per 56 um row).                  run yet)
+11     The drain takes a group      high      A group is ready only when its   Murphi pipeline model;
+       before it is issued: a                 slot is busy; issue sets busy    ``test=masks`` delays the second
+       slot keeps the mask bits of            and need and clears valid at     index beat of the reusing
+       its previous occupant, so a            one edge.                        vector by 300 cycles.
+       reusing vector whose second
+       index beat is late loses
+       elements and hangs.
+12     The number of index and      high      A vector has exactly             ``test=masks`` (counts 1, 7, 9,
+       drain beats for a count                ceil(count/8) groups, index      100, 255, 256) and
+       below 256 was open (32 or              beats and drain beats, stated    ``test=indexed``
+       ceil(count/8)).                        in the interface document.
+13     Kept node flops do not keep  high      Each lane's two changing node    placed-design check (no logic
+       the respin within 30 gates:            bits pass through kept buffers   shared between the node path
+       synthesis can share the                that feed only the node field.   after the buffers and the
+       gate ahead of the node and                                              address flops); respin gate
+       address flops.                                                          count (not run yet)
+14     An asynchronously asserted   medium    Reset assertion is synchronized  ``test=reset_clk`` checks that
+       reset drops ``req_valid``              too; the synchronized reset      every output changes only at a
+       inside the router's setup              clears the state and forces the  ``clk`` edge when ``rst_n``
+       window.                                handshake outputs low.           falls between edges.
+15     After a reset of the port    high      Credit limits reset to 0; no     ``test=reset_clk`` (no request
+       alone the credit limits                request is sent until firmware   before the limits are written)
+       return to 64 and overrun a             writes them.
+       node whose limit firmware
+       had lowered.
+=====  ===========================  ========  ===============================  ===============================

@@ -1,0 +1,300 @@
+Eresma-RMP specification
+========================
+
+Eresma-RMP is the remote vector-load port of one vector core. It takes load
+descriptors from the core's load unit on its west edge, forms one 48-bit
+address for every enabled 64-bit element, sends the requests to 16
+word-interleaved memory nodes through the router on its east edge, collects the
+replies in any order, and drains each vector to the load unit in element order,
+eight elements per cycle. The block ``rmp`` is flat, in ASAP7 at 1.125 GHz
+(888.888 ps), with sixteen ``fakeregfile_64x64`` banks. It is delivered twice:
+the base revision, and a metal-only respin that changes the node hash and adds
+a sticky stray-reply flag.
+
+What is seen at the ports and registers is specified in the interface
+document, which is the reference for verification. This document gives the
+structure behind it, its sizes and margins, and the floorplan and clocking.
+
+Element, stride, index and mask semantics follow "Design and performance of the
+IBM Enterprise System/9000 Type 9121 Vector Facility", section "Review of the
+IBM ESA/390 Vector Architecture" (256 elements, one mask bit per element, the
+stride counted in elements) and subsection "Vector facility controls and
+instruction execution" (indirect addresses as a 32-bit integer vector added to
+a base), and "Arquiteturas Ortovetoriais", sections 2.1 and 3.1 (a running
+address stepped by the stride, and a queue deeper than the memory latency).
+
+Pipeline
+--------
+
+A descriptor is split into groups of eight elements, one per lane. Lane j
+carries the elements with ``e mod 8 = j`` from address generation to the
+request pins, and the return lane j brings them back to the bank pair of lane
+j. Each stage below takes one ``clk`` cycle.
+
+=====  ======================  ===============================================
+stage  unit                    work
+=====  ======================  ===============================================
+W1     ``rmp_desc_in``         two-entry skid buffers for descriptors and index
+                               beats
+P      ``rmp_agu``             start address of every lane (base + 8·j·stride)
+                               and the group step (64·stride) of the next
+                               vector, prepared while the current one issues
+A1     ``rmp_agu``             slot check, eight addresses (running address or
+                               base + index), misaligned check, tags
+A2     ``rmp_agu``             node hash, write of the enabled elements into
+                               the lane queues; busy, need and valid bits of
+                               the group written in every lane slice
+N1     ``rmp_lane_queue`` x8,  each lane head asks for its node; each node
+       ``rmp_node_stage``      grants one lane, round robin, while its count is
+                               below its credit limit; the count is updated in
+                               the same cycle
+N2     ``rmp_node_stage``      request registers at the east pins
+R1     ``rmp_return_in``       reply registers at the east pins, tag decode,
+                               idle-context bit per lane, credit return
+R2     ``rmp_return_lane`` x8  bank write (bank j or j+8 by element bit 3) and
+                               valid bit, only if the group is busy
+D0     ``rmp_return_lane`` x8  readiness of the head group and the next one,
+                               registered in each lane
+D1     ``rmp_drain``           head group ready in all lanes, bank read
+D2     ``rmp_drain``           read mux per lane, drain registers at the west
+                               pins, held directly by ``drain_ready``
+=====  ======================  ===============================================
+
+A lane queue holds four elements. A group is issued only when every lane queue
+has room for it, so the AGU never has to split a group.
+
+The node field of each request is kept in its own flops in every lane-queue
+entry and in the N2 registers, and the two node bits that the respin changes
+pass through a kept buffer in every lane. Synthesis can then share no gate
+between the node field and the address flops, and the respin's XOR gates land
+ahead of the lane queue, outside the grant loop.
+
+Return buffer
+~~~~~~~~~~~~~
+
+The buffer holds N contexts of 256 elements in 16 banks of 64 words. Element e
+of context c is in bank ``e mod 16`` at entry ``16·c + e div 16``, so each
+group of eight elements sits in one entry of eight banks, and lane j owns banks
+j and j+8. A group slot is ``{context, group}``. Each lane slice keeps, for
+every slot, a busy bit (issued and not yet drained), a need bit (its element of
+that group is enabled) and a valid bit (its reply has arrived), all in flops.
+The busy bits are held once more in ``rmp_drain`` for the slot check in A1.
+
+Vectors take the contexts in turn. A group is ready to drain when its slot is
+busy and each lane's valid bit is set or its need bit is clear. Issue sets the
+busy and need bits and clears the valid bits at one edge, so a slot never shows
+the bits of its previous occupant, and a group that has not been issued is
+never ready. The drain clears the busy bit at the edge at which it reads the
+banks, so A1 can issue into the slot in the next cycle. A context is idle when
+none of its slots is busy.
+
+Two vectors can hold one context at once, the old one draining its last groups
+while the new one issues its first, so the id and group count of each vector
+are kept in a queue of N + 1 vector records in drain order, not per context.
+
+Throughput and the round trip
+-----------------------------
+
+The port issues one group and drains one beat per cycle, so a 256-element
+vector takes 32 cycles at each end. By Little's law the ring of N·32 group
+slots sustains that rate while each slot's cycle, from the group's issue in A1
+to the first cycle in which A1 may issue into the slot again, is at most N·32
+cycles (128 at N = 4). This slot cycle is the round trip of the requirements,
+and it scales as 32·N.
+
+The slot cycle is the memory round trip M (request pin to return pin) plus the
+port's own cycles p:
+
+=========================================  ======
+segment                                    cycles
+=========================================  ======
+A1 register to request pin (A2, N1, N2)    3
+reply pin to the drain of its group        5
+drain to the next issue into the slot      0
+p                                          8
+=========================================  ======
+
+So M = 128 − p = 120 cycles sustains full rate at N = 4, and the workload of the
+testbench runs at that round trip. A round trip of 127 cycles gives a slot
+cycle of 135 and about 33.75 cycles per vector, which the testbench reports.
+
+The credits must not limit the rate either. With unit stride each node
+receives one request every two cycles, so it holds about M / 2 = 60 requests;
+a limit of 64 leaves margin, and the largest limit (127) covers any round trip
+that the buffer can sustain.
+
+The quiet window after a ``clk`` reset is 512 cycles, more than four times the
+round trip that the buffer sustains, so a memory system that keeps its round
+trip below 512 cycles can return every stale reply inside the window.
+
+Size
+~~~~
+
+============================================  =================================
+item                                          figure
+============================================  =================================
+contexts N                                    4 (2 to 6 accepted)
+banks                                         16 x ``fakeregfile_64x64``
+                                              (8.36 x 28.0 um, 3,745 um2 in all)
+scoreboard flops                              3 x 8 x N·32 = 3,072
+lane queue entries                            8 x 4
+vector records                                N + 1 = 5
+credit limit and count width                  7 bits
+planned standard cells                        about 48,000
+============================================  =================================
+
+N is the sizing parameter. It was set from the first synthesis to come nearest
+the planned cell count (see the run records). N = 5 or 6 would need
+``fakeregfile_128x64`` banks.
+
+Clocking
+--------
+
+=========  ==========  =======  ===========================================
+clock      period      source   sinks
+=========  ==========  =======  ===========================================
+``clk``    888.888 ps  north    every register but the APB slave's, and
+           (10 ns in   centre   the banks' ``wclk`` and ``rclk``
+           shift)      pin
+``pclk``   10 ns       north    ``rmp_apb`` only
+=========  ==========  =======  ===========================================
+
+The two clocks are asynchronous. An APB access crosses by a four-phase
+request and acknowledge through two-stage synchronizers (``rmp_sync``), with
+address, direction and write data held in ``pclk`` flops while the request is
+high, and read data and the decision held in ``clk`` flops while the
+acknowledge is high. No other signal crosses.
+
+Each bank's ``wclk`` and ``rclk`` are gated through ``rmp_clock_gate`` (an ICG
+cell) by the write and read enables of the cycle, with ``scan_en`` as test
+enable. Synthesis infers further ICG cells from register enables.
+
+The ``clk`` tree is built from the north-centre pin. The bank clock pins are
+taken off the tree before clock tree synthesis, so the builder does not put
+them on a separate macro tree, and are hung on the register tree after it. The
+``pclk`` tree is small and local to ``rmp_apb`` near the north edge.
+
+Resets
+------
+
+Both resets are synchronized in assertion and release by two-stage
+synchronizers, and every flop takes its reset synchronously, because ASAP7's
+scan flops have no reset pin. Handshake outputs are forced low after their
+registers by the synchronized reset, so an output changes only after a clock
+edge even when the reset is asserted. An asynchronously forced output would
+reach a running router or load unit inside its setup window.
+
+A ``clk`` reset clears the whole ``clk`` domain, credit limits included, and
+starts the quiet window when it ends. A ``pclk`` reset clears the APB slave
+only. The ``clk`` side of the crossing is cleared only while both resets are
+asserted, and decides at one edge whether an access is executed or refused.
+The interface document gives what is seen at the ports.
+
+Floorplan
+---------
+
+The outline is a rectangle whose north-south side is 1.6 times its east-west
+side, sized for 52% starting utilization (standard cells with scan and spares,
+plus banks, over the core). The flow computes it from the synthesized area.
+With the plan's estimate of 6,500 um2 of cells and 3,745 um2 of banks, the
+core is about 111 x 178 um.
+
+The floorplan follows the data flow in three bands.
+
+======  =============  =====================================================
+band    height         contents
+======  =============  =====================================================
+south   about 35 um    ``desc_`` and ``idx_`` pins on the south half of the
+                       west edge, W1 and the AGU running east, lane queues
+                       and the node stage in the south-east, ``req_`` pins on
+                       the south half of the east edge
+middle  2 x 56 um      eight lane slices as 4 columns by 2 rows (lanes 0 to 3
+        and gaps       north), each with bank j south and bank j+8 north in
+                       one column, pins facing west, and a channel of about
+                       8 um on their west side for write steering, read mux
+                       and the scoreboard slice; ``ret_`` pins in the middle
+                       of the east edge, ``drain_`` pins in the middle of the
+                       west edge, each lane's 64 bits level with its slice
+north   the rest       drain control, vector records, ``rmp_regs``,
+                       ``rmp_apb``, and the north pins on M5
+======  =============  =====================================================
+
+The east and west edges carry 1,152 and 1,145 pins on M4 and M6, which run
+east-west. Reply data and drain data cross the bank columns on M6 above the
+banks' M1 to M4 obstructions, about 300 nets against some 875 M6 tracks in
+each 56 um row.
+
+Signals are routed on M1 to M7. The power grid has M1 and M2 rails and straps
+on M8 and M9, joined by via stacks to the rails and to the banks' M4 supply
+pins. Static IR drop must stay within 3% on each rail, with each bank counted
+at 1.5 mW on top of its Liberty power.
+
+Timing plan
+-----------
+
+Setup is closed at SS (0.63 V, 100 C), hold at SS and FF, with 27 ps setup and
+8 ps hold uncertainty and 5% OCV on cells and nets. The banks have a typical
+view only and are derated by 10%. Port budgets count from the mean clock
+arrival.
+
+==========================================  =========  =====================
+path                                        budget     how it is met
+==========================================  =========  =====================
+grant loop (lane head, node match, credit,  one cycle  lane heads, node stage
+arbitration, hold, count update)                       and counters placed
+                                                       together, heads in
+                                                       flops
+A1 adders (48 bits)                         one cycle  hash in its own stage
+R1 to bank write                            one cycle  flops at the east pins
+bank read to drain register                 one cycle  218 ps + 10%, mux in
+                                                       the channel
+west inputs and outputs                     355 ps     registered at the pin
+east inputs and outputs                     445 ps     registered at the pin
+APB                                         4.5 ns     registered ports
+APB crossing                                one clock  ``set_max_delay`` of
+                                            period     the destination's
+                                                       period
+==========================================  =========  =====================
+
+Test and spares
+---------------
+
+Every flop is a scan flop (SDFH), swapped after floorplan and stitched after
+global placement by location into eight chains: chains 0 to 6 on ``clk`` and
+chain 7 on ``pclk``. No chain ends on the first stage of a synchronizer.
+
+Spare clusters (NAND2, NOR2, XOR2, AOI22, MUX2, an inverter and a scan flop on
+a clock leaf and a chain, inputs tied) are placed after global placement, with
+at least 2% of the cell area and a cluster within 15 um of every point. The
+clusters over the hash stage hold at least 16 XOR2 within reach of the eight
+lanes, those near R1 and ``rmp_regs`` hold what the stray flag needs, and one
+near ``rmp_apb`` has its flop on a ``pclk`` leaf.
+
+Respin
+------
+
+The respin makes two changes with spare cells only, each at most 30 gates,
+with placement, the clock tree and the layers below M1 unchanged:
+
+- The hash becomes ``node = addr[6:3] XOR {0, 0, addr[12], addr[11]}``. In
+  each lane two XOR2 gates drive the outputs of the kept node buffers (16 in
+  all).
+- A sticky stray flag, set when a reply's tag names an idle context, is read
+  as bit 1 of ``STATUS`` and cleared by writing one, like ``misaligned``. It
+  ORs the eight idle-context bits that R1 registers in the base. The read-path
+  flops of bit 1 (``clk``-side holding register and ``pclk`` read data) are in
+  the base, tied low, so the respin adds no flop on the APB side.
+
+The base's own netlist check confirms that the node flops of every lane-queue
+entry and of N2, the eight idle-context bits, the kept node buffers and the
+reserved read-path flops exist.
+
+Verification
+------------
+
+The self-checking testbench drives ``rmp`` from the interface document alone.
+Its expected requests and drain beats come from the Python reference model,
+which writes the case files in tests/cases. Two Murphi models check the
+request, credit and reply messages and the issue, reply and drain pipeline
+with context reuse (``make model``, outside CI). The runs and the review
+findings that they cover are listed in the design review table.
