@@ -26,7 +26,8 @@ module rmp_node_stage (
 
   logic                        grant_enable;
   logic [LANES-1:0][NODES-1:0] lane_wants;
-  logic [NODES-1:0][LANES-1:0] node_grant;
+  logic [NODES-1:0]            node_open;
+  logic [NODES-1:0][LANES-1:0] priority_q;
   logic [LANES-1:0]            lane_grant;
 
   logic [LANES-1:0]            req_valid_q;
@@ -35,25 +36,57 @@ module rmp_node_stage (
   (* keep *)
   logic [LANES-1:0][3:0]       req_node_q;
 
-  assign grant_enable = ~reset & ~quiet;
+  // A grant in a reset cycle needs no gate, because the same edge resets the queues, counts,
+  // pointers and request registers that it would change.
+  assign grant_enable = ~quiet;
 
   // Decode head nodes
-  for (genvar j = 0; j < LANES; j++) begin : lane
-    for (genvar n = 0; n < NODES; n++) begin : node
+  for (genvar j = 0; j < LANES; j++) begin : decode
+    for (genvar n = 0; n < NODES; n++) begin : match
       assign lane_wants[j][n] = head_valid[j] & (head_node[4*j +: 4] == 4'(n));
     end
   end
 
+  // Grant each lane that no rival for its node precedes in that node's round robin order
+  for (genvar j = 0; j < LANES; j++) begin : arbitrate
+    logic [LANES-1:0] order;
+    logic             open;
+    logic [LANES-1:0] rivals;
+    logic [LANES-1:0] ahead;
+
+    always_comb begin
+      order = '0;
+      open = 1'b0;
+      for (int n = 0; n < NODES; n++) begin
+        order = order | (lane_wants[j][n] ? priority_q[n] : '0);
+        open = open | (lane_wants[j][n] & node_open[n]);
+      end
+    end
+
+    // Lanes above the last grant come first, each group in lane order
+    for (genvar k = 0; k < LANES; k++) begin : rival
+      if (k == j) begin : self
+        assign rivals[k] = 1'b0;
+        assign ahead[k] = 1'b0;
+      end else begin : other
+        assign rivals[k] = head_valid[k] & (head_node[4*k +: 4] == head_node[4*j +: 4]);
+        assign ahead[k] = k < j ? order[k] | ~order[j] : order[k] & ~order[j];
+      end
+    end
+
+    assign lane_grant[j] = open & ~|(rivals & ahead);
+  end
+
+  assign head_pop = lane_grant;
+
   for (genvar n = 0; n < NODES; n++) begin : node
     logic [6:0]       count_q;
+    logic             has_credit_q;
+    logic             within_limit_q;
     logic [6:0]       limit;
     logic [3:0]       returned;
-    logic             has_credit;
-    logic [LANES-1:0] request;
-    logic [LANES-1:0] priority_q;
-    logic [LANES-1:0] masked;
-    logic [LANES-1:0] masked_first;
-    logic [LANES-1:0] plain_first;
+    logic [LANES-1:0] wanted;
+    logic [LANES-1:0] granted_lane;
     logic [LANES-1:0] above_grant;
     logic             granted;
     logic [7:0]       after_return;
@@ -62,33 +95,26 @@ module rmp_node_stage (
 
     assign limit = credit_limit[7*n +: 7];
     assign returned = credit_return[4*n +: 4];
+    // A reply registered in R1 this cycle frees its credit for this cycle's grant. Any reply
+    // brings a count that was at most the limit below it, so only that case needs no compare.
+    assign node_open[n] = grant_enable & (has_credit_q | (|returned & within_limit_q));
 
-    // Collect requests with credit
-    assign has_credit = count_q < limit;
-
+    // Find the granted lane
     for (genvar j = 0; j < LANES; j++) begin : lane
-      assign request[j] = grant_enable & has_credit & lane_wants[j][n];
-    end
-
-    // Pick first lane above the last grant, else first lane
-    assign masked = request & priority_q;
-
-    for (genvar j = 0; j < LANES; j++) begin : first
       localparam logic [LANES-1:0] BELOW = LANES'((1 << j) - 1);
-      assign masked_first[j] = masked[j] & ~|(masked & BELOW);
-      assign plain_first[j] = request[j] & ~|(request & BELOW);
-      assign above_grant[j] = |(node_grant[n] & BELOW);
+      assign wanted[j] = lane_wants[j][n];
+      assign granted_lane[j] = lane_grant[j] & lane_wants[j][n];
+      assign above_grant[j] = |(granted_lane & BELOW);
     end
 
-    assign node_grant[n] = |masked ? masked_first : plain_first;
-    assign granted = |request;
+    assign granted = node_open[n] & |wanted;
 
     // Advance round robin pointer
     always_ff @(posedge clk) begin
       if (reset) begin
-        priority_q <= '1;
+        priority_q[n] <= '1;
       end else if (granted) begin
-        priority_q <= above_grant;
+        priority_q[n] <= above_grant;
       end
     end
 
@@ -105,18 +131,21 @@ module rmp_node_stage (
       end
     end
 
+    // Compare the next count, after this cycle's grant and returns, with the limit one cycle
+    // ahead. The compare stays out of the grant loop, and a new limit takes effect one cycle
+    // after it appears on credit_limit.
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        has_credit_q <= 1'b0;
+        within_limit_q <= 1'b0;
+      end else begin
+        has_credit_q <= granted ? count_granted < limit : count_idle < limit;
+        within_limit_q <= granted ? count_granted <= limit : count_idle <= limit;
+      end
+    end
+
     assign outstanding[7*n +: 7] = count_q;
   end
-
-  // Pop granted heads
-  always_comb begin
-    lane_grant = '0;
-    for (int n = 0; n < NODES; n++) begin
-      lane_grant = lane_grant | node_grant[n];
-    end
-  end
-
-  assign head_pop = lane_grant;
 
   // Register requests at the pins
   always_ff @(posedge clk) begin
@@ -127,13 +156,12 @@ module rmp_node_stage (
     end
   end
 
-  for (genvar j = 0; j < LANES; j++) begin : request
+  // Load the fields every cycle to keep the grant off their enables
+  for (genvar j = 0; j < LANES; j++) begin : pins
     always_ff @(posedge clk) begin
-      if (lane_grant[j]) begin
-        req_addr_q[j] <= head_addr[48*j +: 48];
-        req_tag_q[j] <= head_tag[11*j +: 11];
-        req_node_q[j] <= head_node[4*j +: 4];
-      end
+      req_addr_q[j] <= head_addr[48*j +: 48];
+      req_tag_q[j] <= head_tag[11*j +: 11];
+      req_node_q[j] <= head_node[4*j +: 4];
     end
 
     assign req_addr[48*j +: 48] = req_addr_q[j];
@@ -141,7 +169,8 @@ module rmp_node_stage (
     assign req_node[4*j +: 4] = req_node_q[j];
   end
 
-  // Reset forces the valid bits low after their flops because the flops have no reset pin.
+  // Gate the valid bits with reset after their flops, so that they fall in the first cycle of
+  // reset and not one edge later.
   assign req_valid = req_valid_q & ~{LANES{reset}};
 
 endmodule

@@ -1,0 +1,296 @@
+// Address generation unit
+
+module rmp_agu #(
+  parameter int N = 4
+) (
+  input  logic            clk,
+  input  logic            reset,
+
+  input  logic            vector_valid,
+  output logic            vector_ready,
+  input  logic [47:0]     vector_base,
+  input  logic [31:0]     vector_stride,
+  input  logic            vector_indexed,
+  input  logic [8:0]      vector_count,
+  input  logic [255:0]    vector_mask,
+  input  logic [7:0]      vector_id,
+
+  input  logic            index_valid,
+  output logic            index_ready,
+  input  logic [255:0]    index_data,
+
+  input  logic [N*32-1:0] slot_busy,
+  input  logic            rec_full,
+
+  input  logic [8*3-1:0]  queue_level,
+  output logic [7:0]      queue_write,
+  output logic [8*48-1:0] queue_addr,
+  output logic [8*11-1:0] queue_tag,
+  output logic [8*4-1:0]  queue_node,
+
+  output logic            issue_valid,
+  output logic [2:0]      issue_context,
+  output logic [4:0]      issue_group,
+  output logic [7:0]      issue_need,
+
+  output logic            rec_push,
+  output logic [7:0]      rec_id,
+  output logic [5:0]      rec_groups,
+  output logic [2:0]      rec_context,
+
+  output logic            misaligned_event
+);
+
+  localparam int LANES = 8;
+  localparam int QUEUE_ENTRIES = 4;
+
+  // Descriptor decode
+  logic                    vector_take;
+  logic [31:0]             vector_step;
+  logic [4:0]              vector_last_group;
+  logic [2:0]              context_counter;
+
+  logic                    decoded_valid;
+  logic                    decoded_move;
+  logic                    decoded_free;
+  logic [47:0]             decoded_base;
+  logic [31:0]             decoded_stride;
+  logic [LANES-1:0][37:0]  decoded_offset;
+  logic                    decoded_indexed;
+  logic [255:0]            decoded_mask;
+  logic [4:0]              decoded_last_group;
+  logic [7:0]              decoded_id;
+  logic [2:0]              decoded_context;
+
+  // Next vector
+  logic                    next_valid;
+  logic                    next_recorded;
+  logic                    next_ready;
+  logic                    next_move;
+  logic                    next_free;
+  logic [LANES-1:0][47:0]  next_start;
+  logic [31:0]             next_stride;
+  logic                    next_indexed;
+  logic [255:0]            next_mask;
+  logic [4:0]              next_last_group;
+  logic [7:0]              next_id;
+  logic [2:0]              next_context;
+
+  // Issuing vector (A1)
+  logic                    current_valid;
+  logic                    current_free;
+  logic [LANES-1:0][47:0]  current_address;
+  logic [31:0]             current_stride;
+  logic [47:0]             current_step;
+  logic                    current_indexed;
+  logic [255:0]            current_mask;
+  logic [4:0]              current_group;
+  logic [4:0]              current_last_group;
+  logic [2:0]              current_context;
+
+  logic [255:0]            busy_padded;
+  logic                    slot_free;
+  logic [LANES-1:0]        lane_enable;
+  logic [LANES-1:0]        lane_room;
+  logic [LANES-1:0][47:0]  lane_address;
+  logic [LANES-1:0]        lane_misaligned;
+  logic                    issue;
+  logic                    last_issue;
+
+  // Issued group (A2)
+  logic                    group_valid;
+  logic [LANES-1:0][47:3]  group_address;
+  logic [2:0]              group_context;
+  logic [4:0]              group_number;
+  logic [LANES-1:0]        group_enable;
+  logic                    misaligned_q;
+
+  // Advance the prepare stages
+  assign current_free = ~current_valid | last_issue;
+  assign next_ready = next_recorded | ~rec_full;
+  assign next_move = next_valid & next_ready & current_free;
+  assign next_free = ~next_valid | next_ready & current_free;
+  assign decoded_move = decoded_valid & next_free;
+  assign decoded_free = ~decoded_valid | ~next_valid | next_ready & current_free;
+  assign vector_ready = decoded_free;
+  assign vector_take = vector_valid & decoded_free;
+
+  // Find last group
+  assign vector_last_group = vector_count[8] ? 5'd31 : (vector_count[7:0] == 8'd0 ? 5'd0 : 5'((vector_count[7:0] - 8'd1) >> 3));
+
+  // Indexed vectors run with stride 0, so that every lane's running address stays at the base
+  // and the index is added to it in A1.
+  assign vector_step = vector_indexed ? 32'd0 : vector_stride;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      decoded_valid <= 1'b0;
+      context_counter <= '0;
+    end else begin
+      if (decoded_free) begin
+        decoded_valid <= vector_valid;
+      end
+      if (vector_take) begin
+        context_counter <= context_counter == 3'(N - 1) ? 3'd0 : context_counter + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (vector_take) begin
+      decoded_base <= vector_base;
+      decoded_stride <= vector_step;
+      decoded_indexed <= vector_indexed;
+      decoded_last_group <= vector_last_group;
+      decoded_id <= vector_id;
+      decoded_context <= context_counter;
+      for (int j = 0; j < LANES; j++) begin
+        decoded_offset[j] <= 38'(signed'(vector_step)) * 38'(8 * j);
+      end
+      for (int e = 0; e < 256; e++) begin
+        decoded_mask[e] <= vector_mask[e] & (9'(e) < vector_count);
+      end
+    end
+  end
+
+  // Form lane start addresses
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      next_valid <= 1'b0;
+      next_recorded <= 1'b0;
+    end else if (next_free) begin
+      next_valid <= decoded_valid;
+      next_recorded <= 1'b0;
+    end else if (rec_push) begin
+      next_recorded <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decoded_move) begin
+      for (int j = 0; j < LANES; j++) begin
+        next_start[j] <= decoded_base + 48'(signed'(decoded_offset[j]));
+      end
+      next_stride <= decoded_stride;
+      next_indexed <= decoded_indexed;
+      next_mask <= decoded_mask;
+      next_last_group <= decoded_last_group;
+      next_id <= decoded_id;
+      next_context <= decoded_context;
+    end
+  end
+
+  // Push the vector record
+  assign rec_push = next_valid & ~next_recorded & ~rec_full;
+  assign rec_id = next_id;
+  assign rec_groups = {1'b0, next_last_group} + 6'd1;
+  assign rec_context = next_context;
+
+  // Check slot, queue room and index beat
+  assign busy_padded = 256'(slot_busy);
+  assign slot_free = ~busy_padded[{current_context, current_group}];
+  assign lane_enable = current_mask[LANES-1:0];
+
+  // Room counts the group still in A2 and ignores this cycle's pops, so that the grant loop
+  // stays out of A1.
+  for (genvar j = 0; j < LANES; j++) begin : room
+    logic pending;
+
+    assign pending = group_valid & group_enable[j];
+    assign lane_room[j] = {1'b0, queue_level[3*j +: 3]} + 4'(pending) < 4'(QUEUE_ENTRIES);
+  end
+
+  assign issue = current_valid & slot_free & &(lane_room | ~lane_enable) & (index_valid | ~current_indexed);
+  assign last_issue = issue & (current_group == current_last_group);
+  assign index_ready = issue & current_indexed;
+
+  // Form group addresses
+  for (genvar j = 0; j < LANES; j++) begin : address
+    logic [47:0] index_offset;
+
+    assign index_offset = current_indexed ? 48'(signed'(index_data[32*j +: 32])) : 48'd0;
+    assign lane_address[j] = current_address[j] + index_offset;
+    assign lane_misaligned[j] = lane_enable[j] & |lane_address[j][2:0];
+  end
+
+  // Step the issuing vector
+  assign current_step = 48'(signed'(current_stride)) << 6;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      current_valid <= 1'b0;
+    end else if (current_free) begin
+      current_valid <= next_move;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_move) begin
+      current_address <= next_start;
+      current_stride <= next_stride;
+      current_indexed <= next_indexed;
+      current_mask <= next_mask;
+      current_group <= '0;
+      current_last_group <= next_last_group;
+      current_context <= next_context;
+    end else if (issue) begin
+      for (int j = 0; j < LANES; j++) begin
+        current_address[j] <= current_address[j] + current_step;
+      end
+      current_mask <= current_mask >> LANES;
+      current_group <= current_group + 5'd1;
+    end
+  end
+
+  // Register the issued group
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      group_valid <= 1'b0;
+      misaligned_q <= 1'b0;
+    end else begin
+      group_valid <= issue;
+      misaligned_q <= issue & |lane_misaligned;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      for (int j = 0; j < LANES; j++) begin
+        group_address[j] <= lane_address[j][47:3];
+      end
+      group_context <= current_context;
+      group_number <= current_group;
+      group_enable <= lane_enable;
+    end
+  end
+
+  assign misaligned_event = misaligned_q;
+
+  assign issue_valid = group_valid;
+  assign issue_context = group_context;
+  assign issue_group = group_number;
+  assign issue_need = group_enable;
+
+  // Write the lane queues
+  for (genvar j = 0; j < LANES; j++) begin : lane
+    logic [1:0] node_low;
+
+    // The respin changes node bits 1:0 here, so each passes a kept buffer that drives only the
+    // node field of the queue.
+    rmp_keep_buffer u_node_bit0 (
+      .in  (group_address[j][3]),
+      .out (node_low[0])
+    );
+
+    rmp_keep_buffer u_node_bit1 (
+      .in  (group_address[j][4]),
+      .out (node_low[1])
+    );
+
+    assign queue_write[j] = group_valid & group_enable[j];
+    assign queue_addr[48*j +: 48] = {group_address[j], 3'b000};
+    assign queue_tag[11*j +: 11] = {group_context, group_number, 3'(j)};
+    assign queue_node[4*j +: 4] = {group_address[j][6:5], node_low};
+  end
+
+endmodule
