@@ -11,12 +11,12 @@ and checks by their script.
 no.    failing case                 severity  fix                              test or run
 =====  ===========================  ========  ===============================  ===============================
 1      With about 7 port cycles     high      The round trip of the            ``test=workload`` at a memory
-       between issue and drain, a             requirements is defined as the   round trip of 128 − p = 120
+       between issue and drain, a             requirements is defined as the   round trip of 32·N − p = 56
        memory round trip of 127               slot cycle (issue to the next    prints
        cycles holds a slot 134                possible issue into the slot,    ``drain_cycles_per_vector`` (at
        cycles, 33.5 cycles per                at most 32·N), and the memory    most 32); ``test=rt127`` prints
        vector.                                round trip it allows is stated   its figure, reported in the
-                                              (128 − p).                       README.
+                                              (32·N − p).                      README.
 2      After a ``clk`` reset in     high      A quiet window of 512 cycles     ``test=reset_clk``
        mid-traffic, an old reply              after the reset drops every
        tagged for context 0 lands             reply and counts no credit;

@@ -19,7 +19,7 @@ at bit offset ``width * lane`` of its packed bus, lane 0 in the least
 significant bits.
 
 ``N`` is the number of vector contexts in the return buffer. It is a parameter
-of the RTL and is 4 in this revision.
+of the RTL and is 2 in this revision.
 
 Ports
 -----
@@ -156,8 +156,9 @@ Credits
 The port counts the requests outstanding at each node. It sends a request to
 node n only while that count is below the node's credit limit, so at most
 ``CREDIT_LIMIT[n]`` requests are outstanding at node n at any time. A reply
-returns one credit to the node named by its ``ret_node``, in the cycle after it
-is on the pins (a grant in the next cycle can use it). A grant and the count
+returns one credit to the node named by its ``ret_node``. A reply on the pins in
+cycle t makes its credit usable by a grant in cycle t+1, so the next request to
+that node can be on the request pins in cycle t+2. A grant and the count
 update take one cycle, so several requests to one node in consecutive cycles
 are possible while credits last. Counts saturate at 0 and at 127, which only a
 misbehaving memory system can reach.
@@ -171,8 +172,8 @@ grants to that node until enough replies have returned, and nothing already
 sent is withdrawn.
 
 With unit stride and a memory round trip of M cycles, each node holds about
-M / 2 requests, so the workload needs a limit of at least 61 at M = 120. The
-largest limit, 127, covers the largest round trip that sustains full rate.
+M / 2 requests, so full rate at M = 56 needs a limit of at least 29. Any limit
+of 64 or more covers every round trip that the buffer sustains at full rate.
 
 Replies and drain
 ~~~~~~~~~~~~~~~~~
@@ -208,8 +209,8 @@ cycle in which the group is issued to the cycle in which it is drained. The
 vector that follows N vectors later reuses the context, and may issue a group
 in the cycle after the old group was drained. The ring of N x 32 group slots
 sustains one group per cycle while this slot cycle is at most N x 32 cycles
-(128 at N = 4). The slot cycle is the memory round trip plus the port's own
-cycles p, so the memory round trip that sustains full rate is 128 - p, with p
+(64 at N = 2). The slot cycle is the memory round trip plus the port's own
+cycles p, so the memory round trip that sustains full rate is 32·N - p, with p
 given in the specification.
 
 Order where requests meet
@@ -275,8 +276,13 @@ bits     field           access  description
 1        reserved        RO      reads 0 in this revision
 2        ``quiet``       RO      the quiet window after a ``clk`` reset is running
 15:8     ``busy``        RO      bit c is set while context c holds a busy group
-18:16    ``vectors``     RO      vectors accepted and not yet drained, 0 to N+1
+18:16    ``vectors``     RO      vectors that hold a vector record, 0 to N+1
+                                 (see below)
 =======  ==============  ======  ================================================
+
+A vector holds a record from shortly before its first group is issued until
+its last beat is taken. Up to three accepted descriptors can wait in the input
+buffer without a record and are not counted in ``vectors``.
 
 The counters and ``STATUS`` are in the ``clk`` domain and are cleared by a
 ``clk`` reset. A read returns their value at one ``clk`` edge during the access.

@@ -99,7 +99,7 @@ The port issues one group and drains one beat per cycle, so a 256-element
 vector takes 32 cycles at each end. By Little's law the ring of N·32 group
 slots sustains that rate while each slot's cycle, from the group's issue in A1
 to the first cycle in which A1 may issue into the slot again, is at most N·32
-cycles (128 at N = 4). This slot cycle is the round trip of the requirements,
+cycles (64 at N = 2). This slot cycle is the round trip of the requirements,
 and it scales as 32·N.
 
 The slot cycle is the memory round trip M (request pin to return pin) plus the
@@ -114,14 +114,15 @@ drain to the next issue into the slot      0
 p                                          8
 =========================================  ======
 
-So M = 128 − p = 120 cycles sustains full rate at N = 4, and the workload of the
-testbench runs at that round trip. A round trip of 127 cycles gives a slot
-cycle of 135 and about 33.75 cycles per vector, which the testbench reports.
+So M = 64 − p = 56 cycles sustains full rate at N = 2, and the workload of the
+testbench runs at that round trip. A memory round trip of 127 cycles gives a
+slot cycle of 135 and about 135 / 64 x 32 = 67.5 cycles per vector, which the
+testbench reports.
 
 The credits must not limit the rate either. With unit stride each node
-receives one request every two cycles, so it holds about M / 2 = 60 requests;
-a limit of 64 leaves margin, and the largest limit (127) covers any round trip
-that the buffer can sustain.
+receives one request every two cycles, so it holds about M / 2 = 28 requests.
+A limit of 64 leaves margin for any round trip that the buffer can sustain,
+and the largest limit, 127, is there for slower memory.
 
 The quiet window after a ``clk`` reset is 512 cycles, more than four times the
 round trip that the buffer sustains, so a memory system that keeps its round
@@ -133,19 +134,20 @@ Size
 ============================================  =================================
 item                                          figure
 ============================================  =================================
-contexts N                                    4 (2 to 6 accepted)
+contexts N                                    2 (2 to 6 accepted)
 banks                                         16 x ``fakeregfile_64x64``
                                               (8.36 x 28.0 um, 3,745 um2 in all)
-scoreboard flops                              3 x 8 x N·32 = 3,072
+scoreboard flops                              3 x 8 x N·32 = 1,536
 lane queue entries                            8 x 4
-vector records                                N + 1 = 5
+vector records                                N + 1 = 3
 credit limit and count width                  7 bits
 planned standard cells                        about 48,000
 ============================================  =================================
 
 N is the sizing parameter. It was set from the first synthesis to come nearest
-the planned cell count (see the run records). N = 5 or 6 would need
-``fakeregfile_128x64`` banks.
+the planned cell count: 48,628 cells at N = 2, 54,459 at N = 3 and 59,907 at
+N = 4 (run record "Sizing synthesis"). N = 5 or 6 would need
+``fakeregfile_128x64`` banks. At N = 2 each bank uses 32 of its 64 words.
 
 Clocking
 --------

@@ -1,0 +1,51 @@
+Integration notes
+=================
+
+These notes are for the node top that places eight copies of ``rmp``, one
+beside each vector core. The behaviour at the ports is in the interface
+document.
+
+Placement
+---------
+
+``rmp`` abuts the load unit on its west edge and faces the router across a
+channel on its east edge. Its north edge takes the APB bus, both clocks, both
+resets and the scan ports on M5. East and west pins are on M4 and M6. The
+block uses M1 to M7 for signals and has its supply straps on M8 and M9, so the
+top can cross it on M8 and M9 only where it joins those straps.
+
+Clocks and resets
+-----------------
+
+``clk`` (1.125 GHz) and ``pclk`` (100 MHz) are asynchronous. Both clocks must
+run while either reset is asserted, and each reset must be held for at least
+three cycles of its clock. The port budgets count from the mean arrival of
+``clk`` at the block's registers (west 355 ps, east 445 ps, APB 4.5 ns), so the
+top balances its own registers to that arrival.
+
+Firmware
+--------
+
+The credit limits reset to 0, so the port sends no request after a ``clk``
+reset until firmware writes ``CREDIT_LIMIT[n]`` for every node. Firmware writes
+each limit to what its node accepts; 29 or more keeps unit-stride traffic at
+full rate at the memory round trip of 56 cycles that the buffer sustains. ``STATUS.quiet`` shows the
+quiet window of 512 cycles after a ``clk`` reset, during which APB accesses
+already work.
+
+Memory system
+-------------
+
+The router must return exactly one reply for each request, on return lane
+``tag[2:0]`` with the request's tag and the serving node, and keep the memory
+round trip below 512 cycles so that every reply to a request sent before a
+``clk`` reset arrives inside the quiet window. The port has no back-pressure
+on its reply lanes and accepts eight replies per cycle.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the GDS, the LEF abstract, Liberty views at SS, TT and
+FF (each written in a session with one corner loaded), the netlist, the SPEF
+and the SDC of both modes into build/handoff/. The banks have no layout in the
+kit, so the GDS holds them as black boxes.
