@@ -9,7 +9,7 @@ ADDRESS_BITS = 48
 ADDRESS_MASK = (1 << ADDRESS_BITS) - 1
 LANES = 8
 MAX_ELEMENTS = 256
-CONTEXTS = 4
+CONTEXTS = 2
 NODES = 16
 
 
@@ -190,7 +190,8 @@ def self_check():
     _check(results, "misaligned index flagged", vector.misaligned and not vectors[0].misaligned)
     _check(results, "tag holds the context", vector.requests[3].tag == (0 << 8) | 3)
     _check(results, "contexts taken in turn",
-           [v.context for v in expand([Descriptor(base=0, count=1)] * 6)] == [0, 1, 2, 3, 0, 1])
+           [v.context for v in expand([Descriptor(base=0, count=1)] * 6, contexts=4)]
+           == [0, 1, 2, 3, 0, 1])
 
     # respin hash folds address bits 12 and 11
     _check(results, "base hash", node_of(0x1808) == 1)
