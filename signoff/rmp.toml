@@ -16,6 +16,39 @@ sdc = ["constraints/rmp_func.sdc"]
 name = "shift"
 sdc = ["constraints/rmp_shift.sdc"]
 
+# Scan ports are static in functional mode
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+# Scan ports in shift mode, half the 10 ns shift period on each side
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+# Functional ports keep their budgets in shift mode
+[[timing.port]]
+name = ["desc_*", "idx_*", "drain_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = ["req_*", "ret_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["model/fakeregfile_64x64.sv"]
@@ -41,3 +74,4 @@ reason = "scan flops are swapped and stitched after placement"
 
 [power]
 mode = "func"
+

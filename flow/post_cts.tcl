@@ -1,0 +1,17 @@
+# After the clock tree
+
+# Hang the banks on the register tree
+source $::env(FLOW_SCRIPTS)/bank_clocks_on.tcl
+
+# Time against the built tree
+# Port budgets follow the mean clock arrival, which exists only once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(RMP_SDC_FILE)
+estimate_parasitics -placement
+
+# Repair and legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,84 @@
+# Eresma-RMP synthesis
+
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+yosys proc
+
+# Map the clock gate wrapper onto the kit's gate
+# The slang frontend gives every instance a module of its own (rmp_clock_gate$PATH).
+set gates [tee -q -s result.string select -list-mod rmp_clock_gate*]
+foreach module [split [string trim $gates] "\n"] {
+  chtype -map $module $::env(SYNTH_CLOCK_GATE)
+}
+puts "synth: [llength $gates] clock gate wrappers -> $::env(SYNTH_CLOCK_GATE)"
+
+# Build each keep buffer from one kit buffer
+# The respin rewires these buffers, so each must stay one cell of its own through placement.
+lassign $::env(MIN_BUF_CELL_AND_PORTS) buffer_cell buffer_in buffer_out
+insbuf -buf $buffer_cell $buffer_in $buffer_out rmp_keep_buffer*
+setattr -set keep 1 rmp_keep_buffer*/t:$buffer_cell
+yosys rename -enumerate -pattern keep_cell% rmp_keep_buffer*/t:$buffer_cell
+setattr -mod -unset keep_hierarchy rmp_keep_buffer*
+puts "synth: [llength [tee -q -s result.string select -list rmp_keep_buffer*/t:$buffer_cell]] keep buffers"
+
+# Map the kept flops first
+# Flops under a keep attribute are needed by the metal-only respin. Mapped to kit flops now, they
+# can be neither merged with equal flops nor swept as constants by the generic passes below.
+set keep_flop_cell $::env(SYNTH_KEEP_FLOP)
+set keep_map $::env(OBJECTS_DIR)/keep_flop_map.v
+set map_file [open $keep_map w]
+puts $map_file "module \\\$_DFF_P_ (input C, input D, output Q);"
+puts $map_file "  $keep_flop_cell _TECHMAP_REPLACE_ (.CLK(C), .D(~D), .QN(Q));"
+puts $map_file "endmodule"
+close $map_file
+attrmvcp -copy -attr keep
+select -set kept_flops t:\$dff a:keep %i
+setattr -set keep_flop 1 @kept_flops
+simplemap @kept_flops
+techmap -map $keep_map a:keep_flop
+setattr -set keep 1 t:$keep_flop_cell
+yosys rename -wire -suffix _keep t:$keep_flop_cell
+puts "synth: [llength [tee -q -s result.string select -list t:$keep_flop_cell]] kept flops mapped to $keep_flop_cell"
+
+# Synthesize flat
+set synth_args [concat [env_var_or_empty SYNTH_ARGS] -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+synth -flatten -run :fine {*}$synth_args
+synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+chformal -remove
+delete t:\$print
+yosys rename -wire
+opt -purge
+
+# Map latches
+techmap -map $::env(LATCH_MAP_FILE)
+
+# Gate the clocks of enabled registers
+# Each gate's test enable is tied low here and joined to scan_en after the floorplan.
+puts "synth: clock gating with $::env(SYNTH_CLOCK_GATE), at least $::env(SYNTH_CLOCK_GATE_MIN_FLOPS) flops a gate"
+clockgate -pos $::env(SYNTH_CLOCK_GATE) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(SYNTH_CLOCK_GATE_MIN_FLOPS)
+
+# Map flops
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+
+# Map logic
+puts "synth: abc at $::env(ABC_CLOCK_PERIOD_IN_PS) ps"
+log_cmd abc {*}$abc_args
+splitnets
+opt_clean -purge
+
+# Tie constants and buffer feedthroughs
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# Report
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+puts "synth: [llength [tee -q -s result.string select -list t:ICG*]] clock gates, [llength [tee -q -s result.string select -list t:DFF*]] flops"
+
+# Write the netlist
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
+exec cp $::env(SDC_FILE) $::env(RESULTS_DIR)/1_synth.sdc
