@@ -20,6 +20,9 @@ module rmp_agu #(
   input  logic [255:0]    index_data,
 
   input  logic [N*32-1:0] slot_busy,
+  input  logic            free_valid,
+  input  logic [2:0]      free_context,
+  input  logic [4:0]      free_group,
   input  logic            rec_full,
 
   input  logic [8*3-1:0]  queue_level,
@@ -43,6 +46,10 @@ module rmp_agu #(
 
   localparam int LANES = 8;
   localparam int QUEUE_ENTRIES = 4;
+  localparam int CANDIDATES = 3;
+  localparam int HOLD = 0;
+  localparam int STEP = 1;
+  localparam int START = 2;
 
   // Descriptor decode
   logic                    vector_take;
@@ -84,13 +91,19 @@ module rmp_agu #(
   logic [47:0]             current_step;
   logic                    current_indexed;
   logic [255:0]            current_mask;
+  logic [LANES-1:0]        current_enable;
   logic [4:0]              current_group;
   logic [4:0]              current_last_group;
   logic [2:0]              current_context;
 
+  logic [4:0]              following_group;
+  logic [LANES-1:0]        following_enable;
+  logic                    vector_start;
+
   logic [255:0]            busy_padded;
+  logic [CANDIDATES-1:0][7:0] candidate_slot;
+  logic [CANDIDATES-1:0]   candidate_free;
   logic                    slot_free;
-  logic [LANES-1:0]        lane_enable;
   logic [LANES-1:0]        lane_room;
   logic [LANES-1:0][47:0]  lane_address;
   logic [LANES-1:0]        lane_misaligned;
@@ -186,11 +199,36 @@ module rmp_agu #(
   assign rec_groups = {1'b0, next_last_group} + 6'd1;
   assign rec_context = next_context;
 
-  // Check slot, queue room and index beat
+  // Look up the slot of the next cycle
+  // The 64-to-1 busy lookup would sit ahead of the issue fanout, so it is made one cycle early
+  // for each slot that A1 can point at next, and the pointer update picks one. Each lookup
+  // applies this edge's drain and issue updates as rmp_drain does, so A1 can still issue into a
+  // slot in the cycle after the drain frees it.
   assign busy_padded = 256'(slot_busy);
-  assign slot_free = ~busy_padded[{current_context, current_group}];
-  assign lane_enable = current_mask[LANES-1:0];
+  assign candidate_slot[HOLD] = {current_context, current_group};
+  assign candidate_slot[STEP] = {current_context, following_group};
+  assign candidate_slot[START] = {next_context, 5'd0};
 
+  for (genvar i = 0; i < CANDIDATES; i++) begin : candidate
+    logic freed;
+    logic taken;
+
+    assign freed = free_valid & ({free_context, free_group} == candidate_slot[i]);
+    assign taken = group_valid & ({group_context, group_number} == candidate_slot[i]);
+    assign candidate_free[i] = (~busy_padded[candidate_slot[i]] | freed) & ~taken;
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_move) begin
+      slot_free <= candidate_free[START];
+    end else if (issue) begin
+      slot_free <= candidate_free[STEP];
+    end else begin
+      slot_free <= candidate_free[HOLD];
+    end
+  end
+
+  // Check slot, queue room and index beat
   // Room counts the group still in A2 and ignores this cycle's pops, so that the grant loop
   // stays out of A1.
   for (genvar j = 0; j < LANES; j++) begin : room
@@ -200,21 +238,28 @@ module rmp_agu #(
     assign lane_room[j] = {1'b0, queue_level[3*j +: 3]} + 4'(pending) < 4'(QUEUE_ENTRIES);
   end
 
-  assign issue = current_valid & slot_free & &(lane_room | ~lane_enable) & (index_valid | ~current_indexed);
+  assign issue = current_valid & slot_free & &(lane_room | ~current_enable) & (index_valid | ~current_indexed);
   assign last_issue = issue & (current_group == current_last_group);
   assign index_ready = issue & current_indexed;
 
   // Form group addresses
   for (genvar j = 0; j < LANES; j++) begin : address
-    logic [47:0] index_offset;
+    logic [47:0] indexed_address;
 
-    assign index_offset = current_indexed ? 48'(signed'(index_data[32*j +: 32])) : 48'd0;
-    assign lane_address[j] = current_address[j] + index_offset;
-    assign lane_misaligned[j] = lane_enable[j] & |lane_address[j][2:0];
+    // Select after the adder, so that the select's fanout tree runs beside the carry chain.
+    assign indexed_address = current_address[j] + 48'(signed'(index_data[32*j +: 32]));
+    assign lane_address[j] = current_indexed ? indexed_address : current_address[j];
+    assign lane_misaligned[j] = current_enable[j] & |lane_address[j][2:0];
   end
 
   // Step the issuing vector
   assign current_step = 48'(signed'(current_stride)) << 6;
+  assign following_group = current_group + 5'd1;
+  assign following_enable = current_mask[LANES*following_group +: LANES];
+
+  // This is next_move without its issue term. The two agree whenever the running registers
+  // load, so the issue drives only their enables and not their data selects.
+  assign vector_start = next_valid & next_ready & (~current_valid | current_group == current_last_group);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -226,19 +271,27 @@ module rmp_agu #(
 
   always_ff @(posedge clk) begin
     if (next_move) begin
-      current_address <= next_start;
       current_stride <= next_stride;
       current_indexed <= next_indexed;
       current_mask <= next_mask;
-      current_group <= '0;
       current_last_group <= next_last_group;
       current_context <= next_context;
-    end else if (issue) begin
-      for (int j = 0; j < LANES; j++) begin
-        current_address[j] <= current_address[j] + current_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_move | issue) begin
+      if (vector_start) begin
+        current_address <= next_start;
+        current_enable <= next_mask[LANES-1:0];
+        current_group <= '0;
+      end else begin
+        for (int j = 0; j < LANES; j++) begin
+          current_address[j] <= current_address[j] + current_step;
+        end
+        current_enable <= following_enable;
+        current_group <= following_group;
       end
-      current_mask <= current_mask >> LANES;
-      current_group <= current_group + 5'd1;
     end
   end
 
@@ -253,15 +306,15 @@ module rmp_agu #(
     end
   end
 
+  // Load the group fields in every cycle, so that the issue stays off their enables. A2 reads
+  // them only with group_valid.
   always_ff @(posedge clk) begin
-    if (issue) begin
-      for (int j = 0; j < LANES; j++) begin
-        group_address[j] <= lane_address[j][47:3];
-      end
-      group_context <= current_context;
-      group_number <= current_group;
-      group_enable <= lane_enable;
+    for (int j = 0; j < LANES; j++) begin
+      group_address[j] <= lane_address[j][47:3];
     end
+    group_context <= current_context;
+    group_number <= current_group;
+    group_enable <= current_enable;
   end
 
   assign misaligned_event = misaligned_q;

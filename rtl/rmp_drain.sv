@@ -52,6 +52,7 @@ module rmp_drain #(
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] next_pointer;
   logic [2:0] record_count;
+  logic [4:0] rec_last_group;
 
   logic [4:0] head_group;
   logic head_valid;
@@ -60,15 +61,19 @@ module rmp_drain #(
   logic fire;
   logic pop;
 
+  function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer);
+    return (pointer == POINTER_BITS'(RECORDS - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
   assign head_valid = record_count != 3'd0;
-  assign head_last = head_group == record_last_group[read_pointer];
   assign pop = fire & head_last;
+  assign rec_last_group = 5'(rec_groups - 6'd1);
 
   always_ff @(posedge clk) begin
     if (rec_push) begin
       record_context[write_pointer] <= rec_context;
       record_id[write_pointer] <= rec_id;
-      record_last_group[write_pointer] <= 5'(rec_groups - 6'd1);
+      record_last_group[write_pointer] <= rec_last_group;
     end
   end
 
@@ -79,7 +84,7 @@ module rmp_drain #(
       record_count <= '0;
     end else begin
       if (rec_push) begin
-        write_pointer <= (write_pointer == POINTER_BITS'(RECORDS - 1)) ? '0 : write_pointer + 1'b1;
+        write_pointer <= advance(write_pointer);
       end
       if (pop) begin
         read_pointer <= next_pointer;
@@ -88,7 +93,7 @@ module rmp_drain #(
     end
   end
 
-  assign next_pointer = (read_pointer == POINTER_BITS'(RECORDS - 1)) ? '0 : read_pointer + 1'b1;
+  assign next_pointer = advance(read_pointer);
   assign rec_full = record_count == 3'(RECORDS);
   assign vectors_in_flight = record_count;
 
@@ -101,9 +106,47 @@ module rmp_drain #(
     end
   end
 
-  assign free_context = record_context[read_pointer];
+  // Keep the head records in flops
+  // The head context, the context of the record behind it and the last-group flag reach every
+  // lane slice, so they are loaded with their values for the next cycle instead of being read
+  // behind the pointer. The record written at this edge is taken from rec_push.
+  logic [2:0] context_after [RECORDS];
+  logic [4:0] last_group_after [RECORDS];
+  logic [POINTER_BITS-1:0] stay_head;
+  logic [POINTER_BITS-1:0] stay_second;
+  logic [POINTER_BITS-1:0] pop_second;
+  logic [4:0] stay_group;
+  logic [2:0] head_context;
+  logic [2:0] second_context;
+
+  for (genvar i = 0; i < RECORDS; i++) begin : after
+    logic written;
+
+    assign written = rec_push && write_pointer == POINTER_BITS'(i);
+    assign context_after[i] = written ? rec_context : record_context[i];
+    assign last_group_after[i] = written ? rec_last_group : record_last_group[i];
+  end
+
+  assign stay_head = reset ? '0 : read_pointer;
+  assign stay_second = advance(stay_head);
+  assign pop_second = advance(next_pointer);
+  assign stay_group = reset ? 5'd0 : (fire ? head_group + 5'd1 : head_group);
+
+  always_ff @(posedge clk) begin
+    if (pop && !reset) begin
+      head_context <= context_after[next_pointer];
+      second_context <= context_after[pop_second];
+      head_last <= last_group_after[next_pointer] == 5'd0;
+    end else begin
+      head_context <= context_after[stay_head];
+      second_context <= context_after[stay_second];
+      head_last <= last_group_after[stay_head] == stay_group;
+    end
+  end
+
+  assign free_context = head_context;
   assign free_group = head_group;
-  assign next_context = head_last ? record_context[next_pointer] : free_context;
+  assign next_context = head_last ? second_context : head_context;
   assign next_group = head_last ? 5'd0 : head_group + 5'd1;
   assign next_valid = ~head_last | (record_count > 3'd1);
 

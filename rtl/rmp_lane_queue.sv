@@ -46,10 +46,16 @@ module rmp_lane_queue (
   end
 
   // Shift or write entries
+  // The late pop only enables an entry. Its data takes the write if either outcome writes the
+  // entry, because an entry that takes it needlessly is left empty by the pop.
   for (genvar i = 0; i < ENTRIES - 1; i++) begin : body
+    logic take_write;
+
+    assign take_write = write_if_pop[i] | write_if_hold[i];
+
     always_ff @(posedge clk) begin
-      if (pop) begin
-        if (write_if_pop[i]) begin
+      if (pop | write_if_hold[i]) begin
+        if (take_write) begin
           entry_addr[i] <= write_addr;
           entry_tag[i] <= write_tag;
           entry_node[i] <= write_node;
@@ -58,10 +64,6 @@ module rmp_lane_queue (
           entry_tag[i] <= entry_tag[i + 1];
           entry_node[i] <= entry_node[i + 1];
         end
-      end else if (write_if_hold[i]) begin
-        entry_addr[i] <= write_addr;
-        entry_tag[i] <= write_tag;
-        entry_node[i] <= write_node;
       end
     end
   end

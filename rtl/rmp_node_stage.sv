@@ -86,7 +86,8 @@ module rmp_node_stage (
     logic [6:0]       limit;
     logic [3:0]       returned;
     logic [LANES-1:0] wanted;
-    logic [LANES-1:0] granted_lane;
+    logic [LANES-1:0] preferred;
+    logic [LANES-1:0] candidates;
     logic [LANES-1:0] above_grant;
     logic             granted;
     logic [7:0]       after_return;
@@ -99,12 +100,17 @@ module rmp_node_stage (
     // brings a count that was at most the limit below it, so only that case needs no compare.
     assign node_open[n] = grant_enable & (has_credit_q | (|returned & within_limit_q));
 
-    // Find the granted lane
+    // Find the lanes above the granted one
+    // The granted lane is the first wanting lane in the pointer's order, as in the lane grants,
+    // so it is found again here from the wanting lanes and the pointer. The pointer then loads
+    // without waiting for the lane grants.
+    assign preferred = wanted & priority_q[n];
+    assign candidates = |preferred ? preferred : wanted;
+
     for (genvar j = 0; j < LANES; j++) begin : lane
       localparam logic [LANES-1:0] BELOW = LANES'((1 << j) - 1);
       assign wanted[j] = lane_wants[j][n];
-      assign granted_lane[j] = lane_grant[j] & lane_wants[j][n];
-      assign above_grant[j] = |(granted_lane & BELOW);
+      assign above_grant[j] = |(candidates & BELOW);
     end
 
     assign granted = node_open[n] & |wanted;

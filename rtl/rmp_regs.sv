@@ -105,11 +105,17 @@ module rmp_regs #(
   assign limit_write = write_strobe & (request_address[7:6] == 2'b00);
 
   // Write credit limits
+  // Decode the node with a loop rather than a variable part-select offset. Yosys writes that
+  // offset as a partly out-of-range select, which Verilator evaluates wrongly.
   always_ff @(posedge clk) begin
     if (reset) begin
       credit_limit <= '0;
     end else if (limit_write) begin
-      credit_limit[7*request_address[5:2] +: 7] <= request_data[6:0];
+      for (int node = 0; node < 16; node++) begin
+        if (request_address[5:2] == 4'(node)) begin
+          credit_limit[7*node +: 7] <= request_data[6:0];
+        end
+      end
     end
   end
 

@@ -26,7 +26,8 @@ module rmp_return_in #(
   output logic [7:0]      ret_idle
 );
 
-  logic [8*4-1:0] reply_node;
+  logic [7:0][15:0] ret_node_select;
+  logic [7:0][15:0] reply_node_select;
 
   // Register the east pins
   always_ff @(posedge clk) begin
@@ -39,7 +40,6 @@ module rmp_return_in #(
 
   always_ff @(posedge clk) begin
     reply_data <= ret_data;
-    reply_node <= ret_node;
   end
 
   // Keep context and group of each tag
@@ -49,15 +49,32 @@ module rmp_return_in #(
     end
   end
 
+  // Decode reply nodes
+  // The node of each reply is decoded ahead of the R1 register, within the input budget of the
+  // pins, so that the credit count behind it starts at a flop.
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int node = 0; node < 16; node++) begin
+        ret_node_select[lane][node] = ret_valid[lane] && ret_node[4*lane +: 4] == 4'(node);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reply_node_select <= '0;
+    end else begin
+      reply_node_select <= ret_node_select;
+    end
+  end
+
   // Return credits per node
   always_comb begin
     credit_return = '0;
     if (!reset && !quiet) begin
       for (int node = 0; node < 16; node++) begin
         for (int lane = 0; lane < 8; lane++) begin
-          if (reply_valid[lane] && reply_node[4*lane +: 4] == 4'(node)) begin
-            credit_return[4*node +: 4] = credit_return[4*node +: 4] + 4'd1;
-          end
+          credit_return[4*node +: 4] = credit_return[4*node +: 4] + 4'(reply_node_select[lane][node]);
         end
       end
     end
