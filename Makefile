@@ -14,17 +14,17 @@ all: place
 # Check the bench on the RTL
 bench:
 	@echo "make: lock, design and bench"
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j 8
 
 # Plant mutants in the RTL
 mutants:
 	@echo "make: mutants"
-	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/mutants
+	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/mutants -j 8
 
 # Judge constraints and taps on the placed database
 early: place
 	@echo "make: early sign-off on the placed database"
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j 8
 
 # Hold the placed design to the floorplan and scan targets
 check-placed: place
