@@ -1,9 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it
-and who read only the requirements and the plan. Each finding below was shown
-with a failing case. A second reading of the plan and the requirements gave
+The plan was reviewed before design work against the requirements alone. Each
+finding below was shown with a failing case. A second reading of the plan and the requirements gave
 cases 11 to 15. Runs are named by their testbench plusargs (``test=NAME``),
 and checks by their script.
 

@@ -197,9 +197,12 @@ Floorplan
 
 The outline is a rectangle whose north-south side is 1.6 times its east-west
 side, sized for 52% starting utilization (standard cells with scan and spares,
-plus banks, over the core). The flow computes it from the synthesized area.
-With the plan's estimate of 6,500 um2 of cells and 3,745 um2 of banks, the
-core is about 111 x 178 um.
+plus banks, over the core). The flow computes it from the synthesized netlist
+at the start of the floorplan. The plan's estimate of 6,500 um2 of cells and
+3,745 um2 of banks gave a core of about 111 x 178 um. The synthesized RTL
+(about 6,700 um2 of cells, 750 um2 more for scan and 150 um2 of spares) gives a die
+of 120.96 x 193.54 um and a core of 116.64 x 189.00 um (run record "Second
+placement"). The outline is fixed at RTL freeze, which has not been reached.
 
 The floorplan follows the data flow in three bands.
 
@@ -290,6 +293,54 @@ with placement, the clock tree and the layers below M1 unchanged:
 The base's own netlist check confirms that the node flops of every lane-queue
 entry and of N2, the eight idle-context bits, the kept node buffers and the
 reserved read-path flops exist.
+
+Protocol models
+---------------
+
+Two Murphi models (``make model``, with rumur, outside CI) check the protocol
+before and beside the RTL. Each finishes in under five minutes.
+
+=================  ===========================================  =========  ===================
+model              size                                         states     what it checks
+=================  ===========================================  =========  ===================
+``messages.m``     2 lanes, 2 nodes, 2 contexts, 2 groups of 2  2,659,167  credits never above
+                   elements, 3 records, limits 0 to 2                      the limit, one reply
+                                                                           per request, no stale
+                                                                           reply in a new vector,
+                                                                           every vector drains
+``pipeline.m``     1 lane, 2 contexts, 2 groups, 3 records,     1,776,382  issue, busy, need and
+                   two-entry skid, one rule per ``clk`` edge               valid bits, context
+                                                                           reuse, records, D0
+                                                                           look-ahead, order and
+                                                                           data at D1, deadlock
+=================  ===========================================  =========  ===================
+
+The models leave out the following, to stay under five minutes. The messages
+model has whole groups enabled or masked, lane queues of one entry, limits up
+to 2, no index beats and no misbehaving memory, and its liveness check does
+not prove round-robin fairness. The pipeline model has one lane, folds the
+request path and R1 and R2 into an arbitrary memory delay, sends index beats
+only after their descriptor, and checks data at D1 only. A ``clk`` reset is
+modelled as start states with any set of old requests still at the nodes.
+
+The models settled these rules, which the RTL follows:
+
+- A group is ready only when its slot is busy, and the drain's look-ahead
+  ignores a lookup of the next group made while no next record existed.
+- The scoreboard is written one edge after A1, so the slot check does not see
+  the group still in A2. This is safe only because consecutive groups never
+  share a slot, which holds for N of 2 or more.
+- A vector record is written before A1 issues the vector's first group and
+  freed when D1 reads its last group. The two-beat skid is both needed and
+  enough.
+- Contexts restart at 0 after a ``clk`` reset.
+
+Each counterexample found on a planted fault became a testbench check: an old
+reply at the end of the quiet window (``test=reset_clk``), limits at 0 after a
+reset and a limit lowered below the count (``test=reset_clk``,
+``test=credits``), a group not yet issued at the drain head
+(``test=masks``), a slot reused only after its beat was read (the request
+check of every run), and drain stalls (``test=random``).
 
 Verification
 ------------

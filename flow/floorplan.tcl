@@ -103,7 +103,7 @@ dict for {lane halves} $banks {
 set south_row_top [expr {$south_row_y + $stack_height}]
 set north_row_top [expr {$north_row_y + $stack_height}]
 
-# Pin helpers
+# Pin placement procedures
 proc bus_bits {block name {first 0} {count -1}} {
   set bits {}
   foreach bterm [$block getBTerms] {

@@ -46,6 +46,25 @@ def bit(name, field):
     return int(found.group(1)) if found else None
 
 
+# Kept flops take the name of the register or, after synthesis, of the port that it drives
+NODE_FIELDS = ("entry_node", "head_node")
+REQUEST_FIELDS = ("req_node_q", "req_node")
+IDLE_FIELDS = ("idle_flag", "ret_idle")
+HOLD_FIELDS = ("read_hold", "response_data")
+APB_READ_FIELDS = ("read_data", "apb_rdata")
+
+
+def kept_bit(name, unit, fields):
+    """Bus bit of a kept flop of one unit under any of its names, or None."""
+    if unit not in name:
+        return None
+    for field in fields:
+        index = bit(name, field)
+        if index is not None:
+            return index
+    return None
+
+
 def read_settings(config, work, names):
     flow_home = os.environ.get("FLOW_HOME")
     if not flow_home:
@@ -495,8 +514,8 @@ def check_spares(design, chains):
            f"{'none' if bottleneck is None else f'{bottleneck:.1f}'} um (at most {NEAR})")
 
     # Stray flag resources near R1 and the registers
-    idle = [f for f in design.flops if "idle_flag" in f.getName()]
-    hold = [f for f in design.flops if bit(f.getName(), "read_hold") == 1]
+    idle = [f for f in design.flops if kept_bit(f.getName(), "u_return_in", IDLE_FIELDS) is not None]
+    hold = [f for f in design.flops if kept_bit(f.getName(), "u_regs", HOLD_FIELDS) == 1]
     gates = [c for cells in clusters.values() for c in cells if c.getMaster().getName().startswith(("NOR2", "NAND2"))]
     spare_flops = [c for cells in clusters.values() for c in cells
                    if c.getMaster().getName().startswith("SDFH") and design.clock_of(c) == "clk"]
@@ -561,25 +580,27 @@ def check_respin(design):
     entries = defaultdict(set)
     for flop in design.flops:
         name = flop.getName()
-        if "entry_node" in name:
-            entries[bit(name, "lane")].add(bit(name, "entry_node"))
+        index = kept_bit(name, "u_lane_queue", NODE_FIELDS)
+        if index is not None:
+            entries[bit(name, "lane")].add(index)
     counts = {lane: len(bits) for lane, bits in sorted(entries.items(), key=lambda e: str(e[0]))}
     sizes = set(counts.values())
     report("respin.queue_node", set(entries) == set(range(8)) and len(sizes) == 1 and min(sizes) % 4 == 0,
            f"entry_node flops per lane {counts} (8 lanes, 4 bits per entry)")
 
     # Node flops of the N2 request registers
-    request = sorted(bit(f.getName(), "req_node_q") for f in design.flops if "req_node_q" in f.getName())
+    request = sorted(kept_bit(f.getName(), "u_node_stage", REQUEST_FIELDS) for f in design.flops
+                     if kept_bit(f.getName(), "u_node_stage", REQUEST_FIELDS) is not None)
     report("respin.request_node", request == list(range(32)), f"{len(request)} req_node_q flops (expected 32)")
 
     # Idle-context bits of R1
-    idle = sorted(bit(f.getName(), "idle_flag") for f in design.flops
-                  if "idle_flag" in f.getName() and "return_in" in f.getName())
+    idle = sorted(kept_bit(f.getName(), "u_return_in", IDLE_FIELDS) for f in design.flops
+                  if kept_bit(f.getName(), "u_return_in", IDLE_FIELDS) is not None)
     report("respin.idle_bits", idle == list(range(8)), f"{len(idle)} rmp_return_in idle_flag flops (expected 8)")
 
     # Reserved STATUS bit 1 on both sides
-    hold = [f for f in design.flops if bit(f.getName(), "read_hold") == 1]
-    read = [f for f in design.flops if bit(f.getName(), "read_data") == 1 and "apb" in f.getName()]
+    hold = [f for f in design.flops if kept_bit(f.getName(), "u_regs", HOLD_FIELDS) == 1]
+    read = [f for f in design.flops if kept_bit(f.getName(), "u_apb", APB_READ_FIELDS) == 1]
     domains = [design.clock_of(f) for f in hold] + [design.clock_of(f) for f in read]
     report("respin.status_bit", len(hold) == 1 and len(read) == 1 and domains == ["clk", "pclk"],
            f"read_hold[1] {[f.getName() for f in hold]}, APB read_data[1] {[f.getName() for f in read]}, "
@@ -610,7 +631,7 @@ def check_respin(design):
                 inst = iterm.getInst()
                 master = inst.getMaster()
                 if master.getName().startswith(("SDFH", "DFF", "ICG")) or master.isBlock():
-                    if "entry_node" in inst.getName():
+                    if kept_bit(inst.getName(), "u_lane_queue", NODE_FIELDS) is not None:
                         reached += 1
                     else:
                         strays.add(inst.getName())
