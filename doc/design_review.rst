@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work against the requirements alone. Each
-finding below was shown with a failing case. A second reading of the plan and the requirements gave
-cases 11 to 15. Runs are named by their testbench plusargs (``test=NAME``),
+finding below was shown with a failing case. A second reading of the plan and
+the requirements gave cases 11 to 15. Runs are named by their testbench plusargs (``test=NAME``),
 and checks by their script.
 
 =====  ===========================  ========  ===============================  ===============================
@@ -57,8 +57,8 @@ no.    failing case                 severity  fix                              t
        nodes.                                 cleared and a sticky
                                               ``misaligned`` bit is set.
 10     The crossing over the banks  low       The crossing is on M6 (about     first global route's congestion
-       was planned on M5 and M7,              300 nets against 875 tracks      map over the bank columns (not
-       which run north-south.                 per 56 um row).                  run yet)
+       was planned on M5 and M7,              300 nets against 875 tracks      map over the bank columns (a
+       which run north-south.                 per 56 um row).                  trial route only, not recorded)
 11     The drain takes a group      high      A group is ready only when its   Murphi pipeline model;
        before it is issued: a                 slot is busy; issue sets busy    ``test=masks`` delays the second
        slot keeps the mask bits of            and need and clears valid at     index beat of the reusing
