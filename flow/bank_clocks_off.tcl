@@ -1,22 +1,41 @@
-# Bank clocks off the tree
+# Bank clock gates off the tree
 
-# Take the bank clock pins off their gates
-# The tree builder would put the banks on a macro tree of their own, clocked well ahead of the
-# flops. Without them each gate is a sink of the register tree, and the pins go back afterwards.
+# Take the bank clock gates off the clock
+# The tree builder treats each gate as a macro sink and pads its branch with delay buffers to the
+# register tree's latency, which left the banks 500 ps after their flops. The gates go back on the
+# built tree afterwards, one level above the flops (bank_clocks_on.tcl).
 set block [ord::get_db_block]
-set ::bank_clock_nets {}
+set ::bank_clock_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach pin {wclk rclk} {
-    set iterm [$inst findITerm $pin]
-    set net [$iterm getNet]
+    set net [[$inst findITerm $pin] getNet]
     if {$net eq "NULL"} {
       utl::error FLW 931 "bank_clocks_off: [$inst getName]/$pin has no net"
     }
-    lappend ::bank_clock_nets [list [$inst getName] $pin [$net getName]]
-    $iterm disconnect
+    set gate NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+      utl::error FLW 934 "bank_clocks_off: [$inst getName]/$pin is not driven by a clock gate"
+    }
+    set clock_iterm [$gate findITerm CLK]
+    set clock_net [$clock_iterm getNet]
+    if {$clock_net eq "NULL"} {
+      utl::error FLW 935 "bank_clocks_off: [$gate getName]/CLK has no net"
+    }
+    lappend ::bank_clock_gates [list [$gate getName] [$clock_net getName]]
+    $clock_iterm disconnect
   }
 }
-puts "bank_clocks_off: [llength $::bank_clock_nets] bank clock pins taken off"
+puts "bank_clocks_off: [llength $::bank_clock_gates] bank clock gates taken off the clock"
+
+# Estimate clock wires on M5
+# The platform's mean clock wire (51 ohm/um) is about three times M5's.
+set_wire_rc -clock -layer M5
+puts "bank_clocks_off: clock wires estimated on M5"

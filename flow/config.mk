@@ -33,7 +33,6 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 export SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_R
-export SYNTH_CLOCK_GATE_MIN_FLOPS = 8
 export SYNTH_KEEP_FLOP = DFFHQNx1_ASAP7_75t_$(PRIMARY_VT_TAG)
 
 # Timing corners
@@ -67,8 +66,19 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export FLOW_SCRIPTS = $(FLOW_DIR)
 export RMP_SDC_FILE = $(SDC_FILE)
 export PRE_CTS_TCL ?= $(FLOW_DIR)/bank_clocks_off.tcl
+# The platform's clock wire estimate (51 ohm/um) is about three times M5's; the tree is built on
+# the M5 figure (set in the PRE_CTS hook) with large buffers.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL ?= $(FLOW_DIR)/post_cts.tcl
+
+# Repair margins
+# Margins are in ps. Hold is repaired at the fast corner with room for the routed extraction.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# Routing
+export SKIP_REPORT_METRICS = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL ?= $(FLOW_DIR)/layer_rc.tcl

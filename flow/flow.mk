@@ -3,29 +3,37 @@
 FLOW_SOURCE := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 FLOW_WORK ?= $(abspath $(FLOW_SOURCE)/../build/flow)
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/rmp/base
+FLOW_THREADS ?= 8
+PYTHON ?= python3
 
 # The platform sets DONT_USE_CELLS itself, so DFFHQx4 (no scan twin) is added on the command line.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_SOURCE)/config.mk \
-	WORK_HOME=$(FLOW_WORK) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+	WORK_HOME=$(FLOW_WORK) DONT_USE_CELLS='$(FLOW_DONT_USE)' NUM_CORES=$(FLOW_THREADS)
 
-.PHONY: synth floorplan place place-repair place-report
+# Results are kept or cleared by the content of their inputs, not by file dates, so that a new
+# checkout reuses a build folder whose stages are still current.
+STAMPS = $(PYTHON) $(FLOW_SOURCE)/stamps.py --results $(FLOW_RESULTS)
+define flow_stage
+	@mkdir -p $(FLOW_RESULTS)
+	$(STAMPS) check
+	$(ORFS) $(1)
+	$(STAMPS) record
+endef
 
-# Synthesis runs again when its script or settings change, which the platform flow does not track.
+.PHONY: synth floorplan place place-repair place-report cts route finish
+
 synth:
 	@echo "flow: synthesis"
-	@if [ -f $(FLOW_RESULTS)/1_2_yosys.v ] && [ -n "$$(find $(FLOW_SOURCE)/synth.tcl $(FLOW_SOURCE)/config.mk -newer $(FLOW_RESULTS)/1_2_yosys.v)" ]; then \
-		echo "flow: synthesis settings changed"; rm -f $(FLOW_RESULTS)/1_2_yosys.v; fi
-	$(ORFS) synth
+	$(call flow_stage,synth)
 
-floorplan: synth
+floorplan:
 	@echo "flow: floorplan, taps and power grid"
-	$(ORFS) floorplan
+	$(call flow_stage,floorplan)
 
-place: floorplan
+place:
 	@echo "flow: global and detailed placement"
-	$(ORFS) place
-	@echo "flow: databases in $(FLOW_RESULTS)"
+	$(call flow_stage,place)
 
 # Timing repair on the placed design, kept apart from the stock chain (3_6_place_repair_timing.odb).
 place-repair: place
@@ -34,7 +42,17 @@ place-repair: place
 
 place-report:
 	@echo "flow: placed timing"
-	cd $(FLOW_SOURCE)/.. && for stage in 3_place 3_6_place_repair_timing; do \
-		if [ "$$stage" = 3_place ] || [ $(FLOW_RESULTS)/$$stage.odb -nt $(FLOW_RESULTS)/3_place.odb ]; then \
-		FLOW_DATABASE=$(FLOW_RESULTS)/$$stage.odb FLOW_REPORTS=$(FLOW_WORK)/reports \
-		openroad -no_init -exit -threads 8 scripts/place_report.tcl || exit 1; fi; done
+	cd $(FLOW_SOURCE)/.. && FLOW_DATABASE=$(FLOW_RESULTS)/3_place.odb FLOW_REPORTS=$(FLOW_WORK)/reports \
+		openroad -no_init -exit -threads $(FLOW_THREADS) scripts/place_report.tcl
+
+cts:
+	@echo "flow: clock trees and timing repair"
+	$(call flow_stage,cts)
+
+route:
+	@echo "flow: global and detailed route, fill cells"
+	$(call flow_stage,route)
+
+finish:
+	@echo "flow: density fill, final report and GDS"
+	$(call flow_stage,finish)

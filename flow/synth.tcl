@@ -53,11 +53,6 @@ opt -purge
 # Map latches
 techmap -map $::env(LATCH_MAP_FILE)
 
-# Gate the clocks of enabled registers
-# Each gate's test enable is tied low here and joined to scan_en after the floorplan.
-puts "synth: clock gating with $::env(SYNTH_CLOCK_GATE), at least $::env(SYNTH_CLOCK_GATE_MIN_FLOPS) flops a gate"
-clockgate -pos $::env(SYNTH_CLOCK_GATE) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(SYNTH_CLOCK_GATE_MIN_FLOPS)
-
 # Map flops
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt

@@ -105,6 +105,7 @@ module rmp #(
   logic [7:0]       head_pop;
   logic [16*7-1:0]  credit_limit;
   logic [16*4-1:0]  credit_return;
+  logic [15:0]      credit_any;
   logic [16*7-1:0]  outstanding;
 
   // Replies and buffer
@@ -255,6 +256,7 @@ module rmp #(
     .head_pop      (head_pop),
     .credit_limit  (credit_limit),
     .credit_return (credit_return),
+    .credit_any    (credit_any),
     .outstanding   (outstanding),
     .req_valid     (req_valid),
     .req_addr      (req_addr),
@@ -278,6 +280,7 @@ module rmp #(
     .reply_data     (reply_data),
     .reply_slot     (reply_slot),
     .credit_return  (credit_return),
+    .credit_any     (credit_any),
     .drop_count_inc (drop_count_inc),
     .ret_idle       (ret_idle)
   );

@@ -13,6 +13,7 @@ module rmp_node_stage (
 
   input  logic [16*7-1:0] credit_limit,
   input  logic [16*4-1:0] credit_return,
+  input  logic [15:0]     credit_any,
   output logic [16*7-1:0] outstanding,
 
   output logic [7:0]      req_valid,
@@ -98,7 +99,7 @@ module rmp_node_stage (
     assign returned = credit_return[4*n +: 4];
     // A reply registered in R1 this cycle frees its credit for this cycle's grant. Any reply
     // brings a count that was at most the limit below it, so only that case needs no compare.
-    assign node_open[n] = grant_enable & (has_credit_q | (|returned & within_limit_q));
+    assign node_open[n] = grant_enable & (has_credit_q | (credit_any[n] & within_limit_q));
 
     // Find the lanes above the granted one
     // The granted lane is the first wanting lane in the pointer's order, as in the lane grants,

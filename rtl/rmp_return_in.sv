@@ -22,6 +22,7 @@ module rmp_return_in #(
   output logic [8*64-1:0] reply_data,
   output logic [8*8-1:0]  reply_slot,
   output logic [16*4-1:0] credit_return,
+  output logic [15:0]     credit_any,
   output logic [3:0]      drop_count_inc,
   output logic [7:0]      ret_idle
 );
@@ -75,6 +76,20 @@ module rmp_return_in #(
       for (int node = 0; node < 16; node++) begin
         for (int lane = 0; lane < 8; lane++) begin
           credit_return[4*node +: 4] = credit_return[4*node +: 4] + 4'(reply_node_select[lane][node]);
+        end
+      end
+    end
+  end
+
+  // Flag nodes with any reply
+  // The node stage's grant needs only whether a credit came back, which an OR of the select bits
+  // gives ahead of the count.
+  always_comb begin
+    credit_any = '0;
+    if (!reset && !quiet) begin
+      for (int node = 0; node < 16; node++) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          credit_any[node] = credit_any[node] | reply_node_select[lane][node];
         end
       end
     end

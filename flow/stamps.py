@@ -1,0 +1,107 @@
+#!/usr/bin/env python3
+# Flow stage stamps
+
+import argparse
+import glob
+import hashlib
+import os
+import re
+import sys
+import time
+
+# Each stage's result prefix, input files and config.mk sections, in flow order
+STAGES = [
+    ("synth", "1_", ["rtl/*.sv", "flow/synth.tcl", "constraints/rmp_func.sdc"],
+     ["Design", "Banks", "Synthesis", "Timing corners"]),
+    ("floorplan", "2_", ["flow/outline.tcl", "flow/floorplan.tcl", "flow/tapcell.tcl", "flow/pdn.tcl",
+                         "flow/scan_swap.tcl", "flow/keep_cells.tcl"], ["Floorplan"]),
+    ("place", "3_", ["flow/spares.tcl", "flow/scan_stitch.tcl"], ["Placement", "Scan and spares"]),
+    ("cts", "4_", ["flow/bank_clocks_off.tcl", "flow/bank_clocks_on.tcl", "flow/post_cts.tcl",
+                   "constraints/*.sdc"], ["Clock tree", "Repair margins"]),
+    ("route", "5_", ["flow/route_*.tcl"], ["Routing"]),
+    ("finish", "6_", ["flow/layer_rc.tcl", "flow/final_*.tcl"], ["Final report"]),
+]
+
+
+def config_sections(path):
+    sections = {}
+    name = None
+    previous = ""
+    with open(path) as config:
+        for line in config:
+            heading = re.match(r"^# (\S.*)$", line)
+            if heading and not previous.strip():
+                name = heading.group(1).strip()
+                sections[name] = []
+            elif name is not None:
+                sections[name].append(line)
+            previous = line
+    return sections
+
+
+def stage_hashes(root):
+    sections = config_sections(os.path.join(root, "flow/config.mk"))
+    digest = hashlib.sha256()
+    hashes = []
+    for name, _, patterns, wanted in STAGES:
+        for pattern in patterns:
+            for path in sorted(glob.glob(os.path.join(root, pattern))):
+                digest.update(os.path.relpath(path, root).encode())
+                with open(path, "rb") as source:
+                    digest.update(source.read())
+        for section in wanted:
+            if section not in sections:
+                sys.exit(f"stamps: config.mk has no section '{section}'")
+            digest.update("".join(sections[section]).encode())
+        hashes.append((name, digest.hexdigest()))
+    return hashes
+
+
+def outputs(results, prefix):
+    return sorted(glob.glob(os.path.join(results, prefix + "*")))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Keep or clear flow results by the content of their inputs.")
+    parser.add_argument("action", choices=["check", "record"])
+    parser.add_argument("--results", required=True)
+    parser.add_argument("--root", default=os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+    args = parser.parse_args()
+    stamp_dir = os.path.join(args.results, "stamps")
+    os.makedirs(stamp_dir, exist_ok=True)
+    hashes = stage_hashes(args.root)
+
+    stale = False
+    for (name, prefix, _, _), (_, digest) in zip(STAGES, hashes):
+        stamp = os.path.join(stamp_dir, name)
+        files = outputs(args.results, prefix)
+        recorded = open(stamp).read().strip() if os.path.exists(stamp) else None
+        if args.action == "record":
+            if files and not stale:
+                with open(stamp, "w") as out:
+                    out.write(digest + "\n")
+            else:
+                stale = True
+            continue
+
+        # Keep a stage whose inputs are unchanged, newer than every source
+        if not stale and files and recorded == digest:
+            now = time.time()
+            for path in files:
+                os.utime(path, (now, now))
+            print(f"stamps: {name} kept ({len(files)} files)")
+            continue
+
+        # Clear a changed stage and everything after it
+        if files or os.path.exists(stamp):
+            reason = "no stamp" if recorded is None else "inputs changed" if recorded != digest else "earlier stage cleared"
+            print(f"stamps: {name} cleared ({reason}, {len(files)} files)")
+        for path in files:
+            os.remove(path)
+        if os.path.exists(stamp):
+            os.remove(stamp)
+        stale = True
+
+
+if __name__ == "__main__":
+    main()
