@@ -1,5 +1,6 @@
 # Eresma-RMP
 
+SHELL = /bin/bash
 SIGNOFF ?= signoff
 CONFIG = signoff/rmp.toml
 PYTHON ?= python3
@@ -7,14 +8,21 @@ PYTHON ?= python3
 include flow/flow.mk
 include model/model.mk
 
-.PHONY: all ci bench mutants early check-placed check-placed-bad scan-flush
+.PHONY: all ci bench coverage mutants early check-placed check-placed-bad scan-flush scan-flush-bad \
+	reset-x reset-x-bad check-final check-final-bad clock-report clock-report-bad power-sources \
+	own-checks signoff
 
-all: place
+all: finish
 
 # Check the bench on the RTL
 bench:
 	@echo "make: lock, design and bench"
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j 8
+
+# Measure line and branch coverage of the bench
+coverage:
+	@echo "make: coverage"
+	$(SIGNOFF) run $(CONFIG) --only coverage --out build/signoff/coverage -j 8
 
 # Plant mutants in the RTL
 mutants:
@@ -29,16 +37,68 @@ early: place
 # Hold the placed design to the floorplan and scan targets
 check-placed: place
 	@echo "make: placed-design check"
-	openroad -python -exit scripts/check_placed.py
+	openroad -python -exit scripts/check_placed.py --odb $(FLOW_RESULTS)/3_place.odb
 
 # Show the placed-design check failing on planted faults
 check-placed-bad: place
 	@echo "make: placed-design check on planted faults"
-	openroad -python -exit tests/cases/check_placed_bad.py
+	openroad -python -exit tests/cases/check_placed_bad.py --odb $(FLOW_RESULTS)/3_place.odb
 
-# Shift a pattern through every scan chain
-scan-flush: place
+# Hold the routed design to the same targets, with its wires
+check-final: finish
+	@echo "make: final-design check"
+	openroad -python -exit scripts/check_placed.py --odb $(FLOW_RESULTS)/6_final.odb --final
+
+# Show the final-design check failing on planted faults
+check-final-bad: finish
+	@echo "make: final-design check on planted faults"
+	openroad -python -exit tests/cases/check_placed_bad.py --odb $(FLOW_RESULTS)/6_final.odb --final --output build/check_final
+
+# Report clock skew and insertion delay at each corner
+clock-report: finish
+	@echo "make: clock tree report"
+	bash scripts/clock_report.sh --odb $(FLOW_RESULTS)/6_final.odb --spef $(FLOW_RESULTS)/6_final.spef
+
+# Show the clock report failing on a database without a tree
+clock-report-bad: place
+	@echo "make: clock report on the placed database"
+	bash tests/cases/clock_report_bad.sh $(FLOW_RESULTS)/3_place.odb
+
+# Reset the final netlist from an unknown state
+reset-x: finish
+	@echo "make: gate-level reset"
+	$(PYTHON) scripts/reset_x.py --odb $(FLOW_RESULTS)/6_final.odb
+
+# Show the reset check failing on a flop without reset
+reset-x-bad: finish
+	@echo "make: gate-level reset on a planted fault"
+	$(PYTHON) tests/cases/reset_x_bad.py --odb $(FLOW_RESULTS)/6_final.odb
+
+# Shift a pattern through every scan chain of the final netlist
+scan-flush: finish
 	@echo "make: scan flush"
-	$(PYTHON) scripts/scan_flush.py
+	$(PYTHON) scripts/scan_flush.py --odb $(FLOW_RESULTS)/6_final.odb
 
-ci: bench mutants place early check-placed check-placed-bad
+# Show the flush failing on broken chains
+scan-flush-bad: finish
+	@echo "make: scan flush on broken chains"
+	$(PYTHON) tests/cases/scan_flush_bad.py --odb $(FLOW_RESULTS)/6_final.odb
+
+# Print the supply feed points of the floorplan for signoff/rmp.toml
+power-sources: floorplan
+	openroad -python -exit scripts/power_sources.py --odb $(FLOW_RESULTS)/2_floorplan.odb
+
+# Run the project's own checks on the final database, each with its planted failure
+own-checks: check-final check-final-bad clock-report clock-report-bad reset-x reset-x-bad scan-flush scan-flush-bad
+	@echo "make: own checks passed"
+
+# Rebuild everything and sign off
+# Both parts always run. The target fails when the sign-off fails or an own check fails.
+signoff: finish
+	@echo "make: sign-off"
+	@$(MAKE) --no-print-directory -k own-checks 2>&1 | tee build/own_checks.log; own=$${PIPESTATUS[0]}; \
+	$(SIGNOFF) run $(CONFIG) --record -j 8; status=$$?; \
+	echo "make: own checks exit $$own, sign-off exit $$status"; \
+	[ $$own -eq 0 ] && [ $$status -eq 0 ]
+
+ci: bench coverage mutants place early check-placed check-placed-bad clock-report-bad

@@ -169,12 +169,17 @@ acknowledge is high. No other signal crosses.
 
 Each bank's ``wclk`` and ``rclk`` are gated through ``rmp_clock_gate`` (an ICG
 cell) by the write and read enables of the cycle, with ``scan_en`` as test
-enable. Synthesis infers further ICG cells from register enables.
+enable. These are the only clock gates. Synthesis infers none from register
+enables, because an inferred gate is clocked ahead of its flops by the depth of
+its own subtree and needs 70 ps of setup, and the enables of the wide registers
+come from the grant loop and the west ports (run record cts-1).
 
-The ``clk`` tree is built from the north-centre pin. The bank clock pins are
-taken off the tree before clock tree synthesis, so the builder does not put
-them on a separate macro tree, and are hung on the register tree after it. The
-``pclk`` tree is small and local to ``rmp_apb`` near the north edge.
+The ``clk`` tree is built from the north-centre pin. The bank gates' clock
+inputs are taken off the clock before clock tree synthesis, because the
+builder treats the gates as macro sinks and pads their branches to the
+register latency. After the tree each gate is joined to the input net of the
+nearest leaf buffer, so the bank clock pins arrive close to the flops' clock
+pins. The ``pclk`` tree is small and local to ``rmp_apb`` near the north edge.
 
 Resets
 ------

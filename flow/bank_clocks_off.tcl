@@ -35,6 +35,18 @@ foreach inst [$block getInsts] {
 }
 puts "bank_clocks_off: [llength $::bank_clock_gates] bank clock gates taken off the clock"
 
+# Size the bank gates for the bank clock pin
+# A bank clock pin is 25 fF, which took an ICGx1 193 ps to drive at SS.
+set db [ord::get_db]
+set gate_master [$db findMaster $::env(BANK_CLOCK_GATE)]
+if {$gate_master eq "NULL"} {
+  utl::error FLW 936 "bank_clocks_off: no master $::env(BANK_CLOCK_GATE)"
+}
+foreach entry $::bank_clock_gates {
+  [$block findInst [lindex $entry 0]] swapMaster $gate_master
+}
+puts "bank_clocks_off: bank clock gates sized to $::env(BANK_CLOCK_GATE)"
+
 # Estimate clock wires on M5
 # The platform's mean clock wire (51 ohm/um) is about three times M5's.
 set_wire_rc -clock -layer M5

@@ -41,9 +41,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Hang each gate one level above the nearest leaf
-# The gate's own delay then stands in for the leaf buffer's, so the bank clock pins arrive close to
-# the flops' clock pins.
+# Hang each gate two levels above the nearest leaf
+# The gate and the two buffers it skips take about the same time, so the bank clock pins arrive a
+# little ahead of the flops' clock pins. That leaves the banks' 50 ps of hold to the flops'
+# clock-to-output, and gives the read path the difference.
 set worst 0.0
 foreach entry $::bank_clock_gates {
   lassign $entry gate_name clock_name
@@ -62,7 +63,17 @@ foreach entry $::bank_clock_gates {
       set best_distance $distance
     }
   }
-  [$gate findITerm CLK] connect [[$best findITerm A] getNet]
+  set tap [[$best findITerm A] getNet]
+  set driver NULL
+  foreach iterm [$tap getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "NULL" && [$driver findITerm A] ne "NULL"} {
+    set tap [[$driver findITerm A] getNet]
+  }
+  [$gate findITerm CLK] connect $tap
   set worst [expr {max($worst, $best_distance / double([$block getDbUnitsPerMicron]))}]
 }
 puts [format "bank_clocks_on: %d bank clock gates on the tree, farthest leaf %.1f um" \

@@ -66,6 +66,7 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export FLOW_SCRIPTS = $(FLOW_DIR)
 export RMP_SDC_FILE = $(SDC_FILE)
 export PRE_CTS_TCL ?= $(FLOW_DIR)/bank_clocks_off.tcl
+export BANK_CLOCK_GATE = ICGx4_ASAP7_75t_L
 # The platform's clock wire estimate (51 ohm/um) is about three times M5's; the tree is built on
 # the M5 figure (set in the PRE_CTS hook) with large buffers.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
@@ -73,9 +74,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL ?= $(FLOW_DIR)/post_cts.tcl
 
 # Repair margins
-# Margins are in ps. Hold is repaired at the fast corner with room for the routed extraction.
+# Margins are in ps. Hold is repaired at the fast corner with a little room for the routed
+# extraction. The scan chains' Q to SI hops, 2,771 of them, took most of 9,410 hold buffers at
+# 15 ps.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 8
 
 # Routing
 export SKIP_REPORT_METRICS = 1

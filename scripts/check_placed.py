@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Placed design check
+# Placed and final design check
 
 import argparse
 import math
@@ -24,6 +24,13 @@ SPARE_SHARE = 2.0
 SPARE_REACH = 15.0
 HASH_XORS = 16
 NEAR = 20.0
+UTILIZATION_CEILING = 70.0
+SLVT_SHARE = 25.0
+PHYSICAL_CELLS = ("TAPCELL", "FILLER", "DECAP")
+SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
+SUPPLY_LAYERS = ("M8", "M9")
+SYNCHRONIZERS = ("u_apb.preset_sync", "u_apb.acknowledge_sync", "u_regs.reset_sync", "u_regs.preset_sync",
+                 "u_regs.request_sync")
 PIN_RULES = [
     (re.compile(r"^(desc_|idx_|drain_)"), "west", {"M4", "M6"}),
     (re.compile(r"^(req_|ret_)"), "east", {"M4", "M6"}),
@@ -179,6 +186,62 @@ class Design:
                     pending.append(pair[1].getNet())
         return found
 
+    def chain(self, c):
+        """Flops of scan chain c in shift order, and the faults met on the way."""
+        port = self.block.findBTerm(f"scan_in[{c}]")
+        if port is None or port.getNet() is None:
+            return [], [f"scan_in[{c}] missing or unconnected"]
+        flops = []
+        seen = set()
+        net = port.getNet()
+        while True:
+            loads = self.scan_loads(net)
+            if len(loads) != 1:
+                return flops, [f"chain {c} position {len(flops)}: {len(loads)} scan loads"]
+            kind, target = loads[0]
+            if kind == "port":
+                if target != f"scan_out[{c}]":
+                    return flops, [f"chain {c} ends on {target}"]
+                return flops, []
+            if target.getName() in seen:
+                return flops, [f"chain {c} loops at {target.getName()}"]
+            seen.add(target.getName())
+            flops.append(target)
+            net = target.findITerm("QN").getNet()
+
+    @staticmethod
+    def standard(inst):
+        master = inst.getMaster()
+        return not master.isBlock() and not master.getName().startswith(PHYSICAL_CELLS)
+
+    @staticmethod
+    def driver(net):
+        outputs = [t for t in net.getITerms() if t.isOutputSignal()] if net is not None else []
+        return outputs[0].getInst() if outputs else None
+
+    def repeater(self, inst):
+        """True for a buffer or inverter whose output drives a net."""
+        pair = self.pass_through(inst)
+        return pair is not None and pair[1].getNet() is not None
+
+    def leaf(self, net):
+        """True for a clock net driven by a buffer or inverter that drives no further one."""
+        driver = self.driver(net)
+        if driver is None or net.getBTerms() or not self.repeater(driver):
+            return False
+        # Dummy loads that balance the tree have an open output and do not count as a level.
+        return not any(self.repeater(t.getInst()) for t in net.getITerms() if t.isInputSignal())
+
+    def tree_built(self):
+        """True once both clock ports drive buffers or inverters only."""
+        for name in ("clk", "pclk"):
+            port = self.block.findBTerm(name)
+            net = port.getNet() if port is not None else None
+            loads = [t.getInst() for t in net.getITerms() if t.isInputSignal()] if net is not None else []
+            if not loads or not all(self.repeater(inst) for inst in loads):
+                return False
+        return True
+
 
 def check_outline(design):
     width = design.um(design.die.dx())
@@ -216,6 +279,99 @@ def check_utilization(design, target):
            f"{utilization:.1f}% (cells {cell_area / design.dbu ** 2:.0f} um2 incl. spares and taps, "
            f"banks {macro_area / design.dbu ** 2:.0f} um2, core {core_area / design.dbu ** 2:.0f} um2), "
            f"floorplan target {target:.0f}% +/- {UTILIZATION_TOLERANCE:.0f}")
+
+
+def check_cell_utilization(design):
+    cell_area = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in design.insts if design.standard(i))
+    macro_area = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in design.insts
+                     if i.getMaster().isBlock())
+    core_area = design.core.dx() * design.core.dy()
+    utilization = 100 * (cell_area + macro_area) / core_area
+    report("utilization.cells", 0 < utilization <= UTILIZATION_CEILING,
+           f"{utilization:.1f}% (standard cells and spares {cell_area / design.dbu ** 2:.0f} um2 without taps, "
+           f"fill and decap, banks {macro_area / design.dbu ** 2:.0f} um2), at most {UTILIZATION_CEILING:.0f}%")
+
+
+def check_slvt(design):
+    cells = [i for i in design.insts if design.standard(i)]
+    slvt = sum(1 for i in cells if i.getMaster().getName().endswith("_SL"))
+    share = 100 * slvt / len(cells)
+    report("slvt", share <= SLVT_SHARE,
+           f"{slvt} of {len(cells)} standard cells on SLVT masters (_SL) = {share:.1f}% (at most {SLVT_SHARE:.0f}%)")
+
+
+def wire_layers(wire):
+    """Length in um per routing layer, and the layers that the vias join."""
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    lengths = defaultdict(int)
+    via_layers = set()
+    layer = None
+    last = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+            layer = decoder.getLayer()
+            last = None
+        elif opcode == odb.dbWireDecoder.JUNCTION:
+            layer = decoder.getLayer()
+            last = wire.getCoord(decoder.getJunctionValue())
+        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint() if opcode == odb.dbWireDecoder.POINT else decoder.getPoint_ext()[:2]
+            if last is not None and layer is not None:
+                lengths[layer.getName()] += abs(point[0] - last[0]) + abs(point[1] - last[1])
+            last = point[:2]
+        elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            via = decoder.getVia() if opcode == odb.dbWireDecoder.VIA else decoder.getTechVia()
+            via_layers.update((via.getBottomLayer().getName(), via.getTopLayer().getName()))
+            layer = decoder.getLayer()
+        elif opcode == odb.dbWireDecoder.RECT:
+            lengths.setdefault(decoder.getLayer().getName(), 0)
+    return lengths, via_layers
+
+
+def check_routing(design):
+    # Measure the signal wires
+    histogram = defaultdict(int)
+    off_layer = []
+    unrouted = []
+    routed = 0
+    for net in design.block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        wire = net.getWire()
+        if wire is None:
+            if len(net.getITerms()) + len(net.getBTerms()) > 1:
+                unrouted.append(net.getName())
+            continue
+        routed += 1
+        lengths, via_layers = wire_layers(wire)
+        for layer, length in lengths.items():
+            histogram[layer] += length
+        stray = (set(lengths) | via_layers) - SIGNAL_LAYERS
+        if stray:
+            off_layer.append(f"{net.getName()} on {'/'.join(sorted(stray))}")
+    order = sorted(histogram, key=lambda name: int(name[1:]) if name[1:].isdigit() else 99)
+    figure = ", ".join(f"{name} {design.um(histogram[name]):.0f}" for name in order)
+    print(f"check_placed: signal wire length per layer (um): {figure}", flush=True)
+    report("routing.signal_layers", routed > 0 and not off_layer,
+           f"{routed} routed signal nets, {len(off_layer)} with a wire or via off M1-M7 {off_layer[:3]}")
+    report("routing.complete", routed > 0 and not unrouted,
+           f"{len(unrouted)} signal nets with two or more pins and no wire {unrouted[:3]}")
+
+    # Find the supply straps
+    missing = []
+    for name in ("VDD", "VSS"):
+        net = design.block.findNet(name)
+        layers = set()
+        for swire in net.getSWires() if net is not None else []:
+            for box in swire.getWires():
+                if not box.isVia():
+                    layers.add(box.getTechLayer().getName())
+        missing += [f"{name} {layer}" for layer in SUPPLY_LAYERS if layer not in layers]
+    report("routing.supply_layers", not missing, f"VDD and VSS special wires on M8 and M9, missing {missing}")
 
 
 def check_banks(design, halo_x, halo_y):
@@ -366,30 +522,11 @@ def check_scan(design):
     chains = {}
     trace_errors = []
     for c in range(CHAINS):
+        flops, errors = design.chain(c)
+        trace_errors += errors
         port = design.block.findBTerm(f"scan_in[{c}]")
-        if port is None or port.getNet() is None:
-            trace_errors.append(f"scan_in[{c}] missing or unconnected")
-            continue
-        flops = []
-        seen = set()
-        net = port.getNet()
-        while True:
-            loads = design.scan_loads(net)
-            if len(loads) != 1:
-                trace_errors.append(f"chain {c} position {len(flops)}: {len(loads)} scan loads")
-                break
-            kind, target = loads[0]
-            if kind == "port":
-                if target != f"scan_out[{c}]":
-                    trace_errors.append(f"chain {c} ends on {target}")
-                break
-            if target.getName() in seen:
-                trace_errors.append(f"chain {c} loops at {target.getName()}")
-                break
-            seen.add(target.getName())
-            flops.append(target)
-            net = target.findITerm("QN").getNet()
-        chains[c] = flops
+        if port is not None and port.getNet() is not None:
+            chains[c] = flops
     lengths = {c: len(f) for c, f in chains.items()}
     report("scan.chains", not trace_errors and len(chains) == CHAINS,
            f"lengths {lengths}, {len(trace_errors)} trace errors {trace_errors[:4]}")
@@ -420,17 +557,21 @@ def check_scan(design):
            f"clk chains {min(clk_lengths)} to {max(clk_lengths)} flops (spread {spread}, at most {BALANCE})")
 
     # No chain ends on a synchronizer's first stage
-    ends = []
-    for c, flops in chains.items():
-        if flops and re.search(r"(^|[./])stage1(_q)?(\\?\[|\$|$)", flops[-1].getName()):
-            ends.append(f"chain {c} ends on {flops[-1].getName()}")
-    stage_ones = sum(1 for f in design.flops if re.search(r"(^|[./])stage1(\\?\[|\$|$)", f.getName()))
-    report("scan.synchronizers", not ends and stage_ones > 0,
-           f"{stage_ones} first stages found, {len(ends)} chain ends on one {ends[:2]}")
+    first_stages = {}
+    for instance in SYNCHRONIZERS:
+        pattern = re.compile(re.escape(instance) + r"\.stage1(_q)?(\$|$)")
+        first_stages[instance] = [f.getName() for f in design.flops if pattern.match(f.getName())]
+    lost = [instance for instance, found in first_stages.items() if len(found) != 1]
+    names = {name for found in first_stages.values() for name in found}
+    ends = [f"chain {c} ends on {flops[-1].getName()}" for c, flops in chains.items()
+            if flops and flops[-1].getName() in names]
+    report("scan.synchronizers", not ends and not lost,
+           f"{len(names)} first stages of {len(SYNCHRONIZERS)} synchronizers, {len(lost)} not found exactly once "
+           f"{lost[:2]}, {len(ends)} chain ends on one {ends[:2]}")
     return chains
 
 
-def check_spares(design, chains):
+def check_spares(design, chains, tree):
     clusters = defaultdict(list)
     for inst in design.insts:
         found = re.match(r"^(spare_[a-z]+_\d+)\.", inst.getName())
@@ -477,6 +618,16 @@ def check_spares(design, chains):
                 elif iterm.isOutputSignal() and net is not None and len(net.getITerms()) > 1:
                     faults.append(f"{cell.getName()}/{iterm.getMTerm().getName()} drives a load")
     report("spares.connections", not faults, f"{len(faults)} faults {faults[:4]}")
+
+    # Spare flops on clock leaves and chains
+    if tree:
+        on_chain = {f.getName() for flops in chains.values() for f in flops}
+        spare_flops = [c for cells in clusters.values() for c in cells if c.getMaster().getName().startswith("SDFH")]
+        off_leaf = [f.getName() for f in spare_flops if not design.leaf(f.findITerm("CLK").getNet())]
+        off_chain = [f.getName() for f in spare_flops if f.getName() not in on_chain]
+        report("spares.clock_tree", bool(spare_flops) and not off_leaf and not off_chain,
+               f"{len(spare_flops)} spare flops, {len(off_leaf)} off a clock-tree leaf {off_leaf[:3]}, "
+               f"{len(off_chain)} on no chain {off_chain[:3]}")
 
     # Area share
     spare_area = sum(c.getMaster().getWidth() * c.getMaster().getHeight()
@@ -645,11 +796,12 @@ def check_respin(design):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold the placed database to the floorplan and scan targets.")
+    parser = argparse.ArgumentParser(description="Hold the placed or final database to the floorplan and scan targets.")
     parser.add_argument("--odb", default="build/flow/results/asap7/rmp/base/3_place.odb")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--work", default="build/flow")
     parser.add_argument("--outline", default="flow/outline.tcl", help="script that states the starting utilization")
+    parser.add_argument("--final", action="store_true", help="apply the rules for the routed database as well")
     args = parser.parse_args()
 
     print(f"check_placed: reading {args.odb}", flush=True)
@@ -672,17 +824,28 @@ def main():
     design = loaded["design"]
     settings = loaded["settings"]
 
-    steps = [
-        ("outline", lambda: check_outline(design)),
-        ("utilization", lambda: check_utilization(design, loaded["target"])),
+    # Pick the rules for the stage
+    tree = design.tree_built()
+    print(f"check_placed: clock tree {'built' if tree else 'not built'}, "
+          f"{'routed' if args.final else 'placement'} rules", flush=True)
+    steps = [("outline", lambda: check_outline(design))]
+    if tree or args.final:
+        print("check_placed: the starting utilization target holds for the placed database only", flush=True)
+    else:
+        steps.append(("utilization", lambda: check_utilization(design, loaded["target"])))
+    steps += [
+        ("utilization.cells", lambda: check_cell_utilization(design)),
+        ("slvt", lambda: check_slvt(design)),
         ("banks", lambda: check_banks(design, float(settings["MACRO_ROWS_HALO_X"]),
                                       float(settings["MACRO_ROWS_HALO_Y"]))),
         ("pins", lambda: check_pins(design)),
         ("routing_layers", lambda: check_layers(settings)),
         ("scan", lambda: loaded.__setitem__("chains", check_scan(design))),
-        ("spares", lambda: check_spares(design, loaded.get("chains", {}))),
+        ("spares", lambda: check_spares(design, loaded.get("chains", {}), tree or args.final)),
         ("respin", lambda: check_respin(design)),
     ]
+    if args.final:
+        steps.append(("routing", lambda: check_routing(design)))
     for name, step in steps:
         print(f"check_placed: {name}", flush=True)
         try:

@@ -17,6 +17,7 @@ module scan_flush_tb;
   wire [CHAINS-1:0] scan_out;
 
   int length [CHAINS];
+  logic invert [CHAINS];
   int cycles;
   int seed;
   logic [CHAINS-1:0] pattern [MAX_CYCLES];
@@ -54,6 +55,10 @@ module scan_flush_tb;
         $finish;
       end
       length[c] = value;
+      invert[c] = length[c][0];
+      if ($value$plusargs($sformatf("invert%0d=%%d", c), value)) begin
+        invert[c] = value[0];
+      end
       if (length[c] > longest) begin
         longest = length[c];
       end
@@ -84,7 +89,7 @@ module scan_flush_tb;
   task automatic step(input int c, input int n);
     logic expected;
     if (n >= length[c] && n < cycles) begin
-      expected = pattern[n - length[c]][c] ^ length[c][0];
+      expected = pattern[n - length[c]][c] ^ invert[c];
       checked[c]++;
       if (scan_out[c] !== expected) begin
         if (errors[c] < 5) begin
