@@ -9,6 +9,14 @@ set ::clock_tree_built 1
 read_sdc $::env(RMP_SDC_FILE)
 estimate_parasitics -placement
 
+# Buffer the scan enable
+# The functional SDC holds scan_en at 0, and repair_design leaves a net under case analysis alone,
+# so its 10,444 pins are buffered here with the case lifted for the one command.
+unset_case_analysis [get_ports scan_en]
+repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+
 # Repair and legalize
 repair_timing_helper
 detailed_placement
