@@ -20,8 +20,13 @@ module rmp_tb;
   localparam int NEVER = 32'h3fff_ffff;
   localparam int RETURN_TO_DRAIN_LIMIT = 8;
   localparam int TURNAROUND_LIMIT = 2;
-  localparam int ROUND_ROBIN_SLACK = 8;
+  // A lane that waits for a node sees every other lane granted there at most once before its own grant.
+  localparam int ROUND_ROBIN_SLACK = LANES - 1;
   localparam int GRANT_SLACK = 3;
+  // A one-group vector takes about 33 cycles from acceptance to drain at a 16-cycle round trip, so the delays
+  // swept after it must reach beyond that.
+  localparam int RECORD_RACE_STEPS = 48;
+  localparam int TURNAROUNDS_PER_NODE = 4;
   localparam real PCLK_DRIVE = 2.5;
 
   localparam logic [7:0] STATUS = 8'h40;
@@ -581,12 +586,15 @@ module rmp_tb;
   int history_in_flight_low [HISTORY];
   int skipped [NODES][LANES];
   int contended_grants = 0;
+  int longest_wait = 0;
   int turnaround_reply [NODES];
+  int node_turnarounds [NODES];
   int starve_node = -1;
   int starve_run = 0;
   int pressure_cycles = 0;
   int turnaround_events = 0;
   int turnaround_max = 0;
+  int turnaround_max_node = -1;
   int turnaround_sum = 0;
 
   // reset timeline
@@ -884,6 +892,8 @@ module rmp_tb;
           end else if (lane_wants(k, node)) begin
             wanting++;
             skipped[node][k]++;
+            if (skipped[node][k] > longest_wait)
+              longest_wait = skipped[node][k];
             if (skipped[node][k] > ROUND_ROBIN_SLACK)
               fail($sformatf("node %0d granted %0d other requests while lane %0d waited", node, skipped[node][k], k));
           end else begin
@@ -895,9 +905,12 @@ module rmp_tb;
       end
       if (turnaround_reply[node] >= 0) begin
         turnaround_events++;
+        node_turnarounds[node]++;
         turnaround_sum += t - turnaround_reply[node];
-        if (t - turnaround_reply[node] > turnaround_max)
+        if (t - turnaround_reply[node] > turnaround_max) begin
           turnaround_max = t - turnaround_reply[node];
+          turnaround_max_node = node;
+        end
         turnaround_reply[node] = -1;
       end
       model_count[node]++;
@@ -1280,6 +1293,7 @@ module rmp_tb;
       limit_allow[n] = 0;
       limit_value[n] = 0;
       turnaround_reply[n] = -1;
+      node_turnarounds[n] = 0;
       for (int k = 0; k < lane_total; k++)
         skipped[n][k] = 0;
       for (int i = 0; i < HISTORY; i++) begin
@@ -1664,9 +1678,35 @@ module rmp_tb;
     wait_drained();
   endtask
 
+  // Offer the next descriptor at every delay after a one-group vector, so that in one of the steps its record
+  // is written in the cycle in which the drain reads the last group ahead of it.
+  task automatic run_record_race();
+    int single;
+    single = -1;
+    for (int v = 0; v < descriptor_total && single < 0; v++)
+      if (case_groups[v] == 1 && !case_indexed(v) && expected_we(case_expected_first[v]) != 0)
+        single = v;
+    if (single < 0)
+      fatal("masks case set lacks a one-group strided vector with an enabled element");
+    progress($sformatf("next descriptor offered 0 to %0d cycles after a one-group vector is taken", RECORD_RACE_STEPS - 1));
+    latency_min = 16;
+    latency_max = 16;
+    for (int delay = 0; delay < RECORD_RACE_STEPS; delay++) begin
+      append(single);
+      append(single);
+      desc_stop = send_length - 1;
+      while (desc_next < send_length - 1)
+        @(posedge clk);
+      wait_cycles(delay);
+      desc_stop = NEVER;
+      wait_drained();
+    end
+  endtask
+
   task automatic run_masks();
     start_port(127);
     wait_drained();
+    run_record_race();
   endtask
 
   task automatic run_indexed();
@@ -1678,24 +1718,45 @@ module rmp_tb;
       fail("the run did not offer index beats both before and after their descriptors");
   endtask
 
+  function automatic int least_measured_node();
+    int least;
+    least = 0;
+    for (int n = 1; n < node_total; n++)
+      if (node_turnarounds[n] < node_turnarounds[least])
+        least = n;
+    return least;
+  endfunction
+
+  // Send one vector at a time at limit 1 until every node is measured. Each vector then starts with all eight
+  // lanes waiting for its node, which is the hardest case for the round robin.
   task automatic run_onenode();
+    int least;
+    desc_stop = 0;
     start_port(1);
-    progress("credit limit 1 at every node");
-    while (turnaround_events < 40 && traffic_pending())
-      @(posedge clk);
+    progress("credit limit 1 at every node, one vector at a time");
+    while ((turnaround_events < 40 || node_turnarounds[least_measured_node()] < TURNAROUNDS_PER_NODE) && desc_next < send_length) begin
+      desc_stop = desc_next + 1;
+      wait_drained();
+    end
+    desc_stop = NEVER;
     turnaround_measure = 1'b0;
+    least = least_measured_node();
+    progress($sformatf("fewest credit turnarounds at one node: %0d at node %0d", node_turnarounds[least], least));
+    if (node_turnarounds[least] < TURNAROUNDS_PER_NODE)
+      fail($sformatf("only %0d credit turnarounds measured at node %0d", node_turnarounds[least], least));
     $display("FIGURE credit_turnaround_cycles %0d", turnaround_max);
     progress($sformatf("credit turnaround over %0d replies: mean %0.2f, max %0d cycles", turnaround_events,
                        real'(turnaround_sum) / real'(turnaround_events > 0 ? turnaround_events : 1), turnaround_max));
     if (turnaround_events < 10)
       fail($sformatf("only %0d credit turnarounds measured", turnaround_events));
     if (turnaround_max > TURNAROUND_LIMIT)
-      fail($sformatf("a request followed the freeing reply after %0d cycles at limit 1, limit %0d",
-                     turnaround_max, TURNAROUND_LIMIT));
+      fail($sformatf("a request to node %0d followed the freeing reply after %0d cycles at limit 1, limit %0d",
+                     turnaround_max_node, turnaround_max, TURNAROUND_LIMIT));
     progress("credit limit 3 at every node");
     write_limits(3);
     wait_drained();
-    progress($sformatf("%0d grants with other lanes waiting", contended_grants));
+    progress($sformatf("%0d grants with other lanes waiting, at most %0d grants to others while one lane waited",
+                       contended_grants, longest_wait));
     if (contended_grants < 20)
       fail("too few contended grants to judge round robin");
   endtask
