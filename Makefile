@@ -10,7 +10,7 @@ include model/model.mk
 
 .PHONY: all ci bench coverage mutants early check-placed check-placed-bad scan-flush scan-flush-bad \
 	reset-x reset-x-bad check-final check-final-bad clock-report clock-report-bad power-sources \
-	own-checks signoff
+	own-checks signoff ci-rtl ci-flow
 
 all: finish
 
@@ -93,12 +93,23 @@ own-checks: check-final check-final-bad clock-report clock-report-bad reset-x re
 	@echo "make: own checks passed"
 
 # Rebuild everything and sign off
-# Both parts always run. The target fails when the sign-off fails or an own check fails.
+# The own checks run beside the sign-off, logged in build/own_checks.log. The target fails when
+# either fails.
 signoff: finish
-	@echo "make: sign-off"
-	@$(MAKE) --no-print-directory -k own-checks 2>&1 | tee build/own_checks.log; own=$${PIPESTATUS[0]}; \
+	@echo "make: sign-off, own checks in build/own_checks.log"
+	@$(MAKE) --no-print-directory -k own-checks > build/own_checks.log 2>&1 & own_pid=$$!; \
 	$(SIGNOFF) run $(CONFIG) --record -j 8; status=$$?; \
+	wait $$own_pid; own=$$?; \
+	grep -E "^(make|check_placed|clock_report|RESET|scan_flush|reset_x)" build/own_checks.log | grep -E "PASS|FAIL|passed|failed|Error" | tail -40; \
 	echo "make: own checks exit $$own, sign-off exit $$status"; \
 	[ $$own -eq 0 ] && [ $$status -eq 0 ]
 
-ci: bench coverage mutants place early check-placed check-placed-bad clock-report-bad
+# The test command: RTL checks beside the flow to placement
+ci:
+	@$(MAKE) --no-print-directory -j 2 ci-rtl ci-flow
+
+ci-rtl:
+	@$(MAKE) --no-print-directory bench coverage mutants
+
+ci-flow:
+	@$(MAKE) --no-print-directory place early check-placed check-placed-bad clock-report-bad

@@ -204,10 +204,22 @@ The outline is a rectangle whose north-south side is 1.6 times its east-west
 side, sized for 52% starting utilization (standard cells with scan and spares,
 plus banks, over the core). The flow computes it from the synthesized netlist
 at the start of the floorplan. The plan's estimate of 6,500 um2 of cells and
-3,745 um2 of banks gave a core of about 111 x 178 um. The synthesized RTL
-(about 6,700 um2 of cells, 750 um2 more for scan and 150 um2 of spares) gives a die
-of 120.96 x 193.54 um and a core of 116.64 x 189.00 um (run record "Second
-placement"). The outline is fixed at RTL freeze, which has not been reached.
+3,745 um2 of banks gave a core of about 111 x 178 um.
+
+The RTL is frozen at commit f432db6. Its synthesized netlist (62,043 cells,
+7,858 um2 of cells, 752 um2 more for scan and 172 um2 of spares, with the
+banks' 3,745 um2) gave the fixed outline at 51.9% starting utilization:
+
+=======  ====================
+outline  size
+=======  ====================
+die      126.360 x 202.176 um
+core     122.040 x 197.640 um
+=======  ====================
+
+Later RTL changes need a reason from a report, a review finding or a failing
+test. Note that the flow still computes the outline from the netlist, so such
+a change must also pin the outline at these figures.
 
 The floorplan follows the data flow in three bands.
 

@@ -61,6 +61,11 @@ def outputs(results, prefix):
     return sorted(glob.glob(os.path.join(results, prefix + "*")))
 
 
+def logs(results, prefix):
+    folder = results.replace(os.sep + "results" + os.sep, os.sep + "logs" + os.sep)
+    return sorted(glob.glob(os.path.join(folder, prefix + "*")))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Keep or clear flow results by the content of their inputs.")
     parser.add_argument("action", choices=["check", "record"])
@@ -72,6 +77,7 @@ def main():
     hashes = stage_hashes(args.root)
 
     stale = False
+    kept = []
     for (name, prefix, _, _), (_, digest) in zip(STAGES, hashes):
         stamp = os.path.join(stamp_dir, name)
         files = outputs(args.results, prefix)
@@ -84,11 +90,9 @@ def main():
                 stale = True
             continue
 
-        # Keep a stage whose inputs are unchanged, newer than every source
+        # Keep a stage whose inputs are unchanged
         if not stale and files and recorded == digest:
-            now = time.time()
-            for path in files:
-                os.utime(path, (now, now))
+            kept += files + logs(args.results, prefix)
             print(f"stamps: {name} kept ({len(files)} files)")
             continue
 
@@ -101,6 +105,14 @@ def main():
         if os.path.exists(stamp):
             os.remove(stamp)
         stale = True
+
+    # Move the kept results and logs after every source, in their own order
+    # A new checkout gives every source the time of the checkout, which make would take as newer.
+    ordered = sorted(kept, key=lambda path: os.stat(path).st_mtime)
+    now = time.time()
+    for rank, path in enumerate(ordered):
+        stamp_time = now - 0.001 * (len(ordered) - rank)
+        os.utime(path, (stamp_time, stamp_time))
 
 
 if __name__ == "__main__":

@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each run that decided something has a record in this folder. Timing is at SS
-(0.63 V, 100 C) with 5% derates, 27 ps setup uncertainty and ideal clocks.
-Hold, overflow and DRC stay blank until a run reaches the clock tree and
-routing, which none has yet.
+Each run that decided something has a record in this folder. Setup is at SS
+(0.63 V, 100 C) and hold at FF, with 5% derates and 27 and 8 ps of
+uncertainty. Placement runs use ideal clocks, and later runs propagated
+clocks. Flow figures before the final report rest on placement or global-route
+parasitics.
 
 ===================  =========  =======  =======  ========  ========  ===  ======  ====================
 run                  stage      WNS, ps  TNS, ps  hold, ps  overflow  DRC  cells   cell area, um2
@@ -12,6 +13,10 @@ run                  stage      WNS, ps  TNS, ps  hold, ps  overflow  DRC  cells
 sizing, N = 2, 3, 4  synthesis                                             48,628  10,196 (banks incl.)
 place-1              placement  -123.6   -56,820                           53,712  7,710
 place-2              placement  -16.7    -127                              54,769  7,905
+cts-1                clock tree  -91.2   -159,044                          (stopped)
+cts-2                clock tree  +11.1   0        +15.0                    78,175
+cts-4                clock tree  +2.6    0        +8.0                     72,993
 ===================  =========  =======  =======  ========  ========  ===  ======  ====================
 
-Records: sizing.rst, place-1.rst, place-2.rst.
+Records: sizing.rst, place-1.rst, place-2.rst, cts-1.rst, cts-2.rst (cts-2 to
+cts-4).
