@@ -23,6 +23,10 @@ STAGES = [
 ]
 
 
+# Results that the platform writes from the final report, in the order it writes them
+AFTER_REPORT = ["6_final.def", "6_final.v", "6_final.odb", "6_final.spef", "6_1_merged.gds", "6_final.gds"]
+
+
 def config_sections(path):
     sections = {}
     name = None
@@ -92,7 +96,8 @@ def main():
 
         # Keep a stage whose inputs are unchanged
         if not stale and files and recorded == digest:
-            kept += files + logs(args.results, prefix)
+            late = [path for name in AFTER_REPORT for path in files if os.path.basename(path) == name]
+            kept += [path for path in files if path not in late] + logs(args.results, prefix) + late
             print(f"stamps: {name} kept ({len(files)} files)")
             continue
 
@@ -106,12 +111,13 @@ def main():
             os.remove(stamp)
         stale = True
 
-    # Move the kept results and logs after every source, in their own order
+    # Move the kept results and logs after every source, in build order
     # A new checkout gives every source the time of the checkout, which make would take as newer.
-    ordered = sorted(kept, key=lambda path: os.stat(path).st_mtime)
+    # The platform's step names sort in build order, and the final report's log comes before the
+    # files written from it.
     now = time.time()
-    for rank, path in enumerate(ordered):
-        stamp_time = now - 0.001 * (len(ordered) - rank)
+    for rank, path in enumerate(kept):
+        stamp_time = now - 0.001 * (len(kept) - rank)
         os.utime(path, (stamp_time, stamp_time))
 
 
