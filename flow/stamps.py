@@ -62,7 +62,12 @@ def stage_hashes(root):
 
 
 def outputs(results, prefix):
-    return sorted(glob.glob(os.path.join(results, prefix + "*")))
+    found = sorted(glob.glob(os.path.join(results, prefix + "*")))
+    # The platform derives the clock period file from the SDC ahead of synthesis
+    period = os.path.join(results, "clock_period.txt")
+    if prefix == "1_" and found and os.path.exists(period):
+        found.insert(0, period)
+    return found
 
 
 def logs(results, prefix):
