@@ -84,4 +84,4 @@ export HOLD_SLACK_MARGIN = 8
 export SKIP_REPORT_METRICS = 1
 
 # Final report
-export PRE_FINAL_REPORT_TCL ?= $(FLOW_DIR)/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL ?= $(FLOW_DIR)/final_report.tcl
