@@ -368,3 +368,26 @@ which writes the case files in tests/cases. Two Murphi models check the
 request, credit and reply messages and the issue, reply and drain pipeline
 with context reuse (``make model``, outside CI). The runs and the review
 findings that they cover are listed in the design review table.
+
+The bench checks the round-robin rule exactly (a waiting lane sees at most
+seven other grants at its node) and measures the credit turnaround at every
+node at a limit of 1. Coverage of the RTL must stay at 90% of lines and
+branches, which CI checks with ``signoff``.
+
+After layout the project's own scripts check what ``signoff`` does not
+measure:
+
+=========================  ==================================================
+script                     check
+=========================  ==================================================
+``check_placed.py``        outline, utilization, banks, pins, scan chains,
+                           spares and the respin's flops; with ``--final`` the
+                           routing layers and the supply straps
+``clock_report.sh``        skew and insertion delay at the registers and bank
+                           clock pins, one corner per session
+``reset_x.py``             no control output unknown after reset, from an
+                           all-unknown start in Icarus
+``scan_flush.py``          a pattern shifted through every chain
+=========================  ==================================================
+
+Each has a case in tests/cases that plants a fault and expects it to fail.

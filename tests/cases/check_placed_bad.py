@@ -217,13 +217,15 @@ def main():
             continue
         if name == "core" and not (args.final or design.tree_built()):
             expected = expected | {"utilization"}
+        # Once the tree is built, a spare flop beyond the break is on no chain either
+        optional = {"spares.clock_tree"} if name == "chain" and design.tree_built() else set()
         copy = os.path.join(args.output, f"planted_{name}.odb")
         odb.write_db(design.db, copy)
         print(f"check_placed_bad: {what}, written to {copy}", flush=True)
 
         # Run the check and expect exactly the new failure
         code, found = run_check(copy, check_args)
-        if code != 0 and found - baseline == expected and not expected & baseline:
+        if code != 0 and expected <= found - baseline <= expected | optional and not expected & baseline:
             passed += 1
             print(f"check_placed_bad: caught, exit {code}: FAIL {', '.join(sorted(expected))}", flush=True)
         else:
