@@ -108,8 +108,9 @@ signoff: finish
 ci:
 	@$(MAKE) --no-print-directory -j 2 ci-rtl ci-flow
 
+# Each half runs its targets in order; the platform's makefile is not safe in parallel.
 ci-rtl:
-	@$(MAKE) --no-print-directory bench coverage mutants
+	@$(MAKE) -j1 --no-print-directory bench coverage mutants
 
 ci-flow:
-	@$(MAKE) --no-print-directory place early check-placed check-placed-bad clock-report-bad
+	@$(MAKE) -j1 --no-print-directory place early check-placed check-placed-bad clock-report-bad

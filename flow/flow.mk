@@ -8,7 +8,7 @@ PYTHON ?= python3
 
 # The platform sets DONT_USE_CELLS itself, so DFFHQx4 (no scan twin) is added on the command line.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_SOURCE)/config.mk \
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_SOURCE)/config.mk \
 	WORK_HOME=$(FLOW_WORK) DONT_USE_CELLS='$(FLOW_DONT_USE)' NUM_CORES=$(FLOW_THREADS)
 
 # Results are kept or cleared by the content of their inputs, not by file dates, so that a new
