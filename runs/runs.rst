@@ -7,16 +7,22 @@ uncertainty. Placement runs use ideal clocks, and later runs propagated
 clocks. Flow figures before the final report rest on placement or global-route
 parasitics.
 
-===================  =========  =======  =======  ========  ========  ===  ======  ====================
-run                  stage      WNS, ps  TNS, ps  hold, ps  overflow  DRC  cells   cell area, um2
-===================  =========  =======  =======  ========  ========  ===  ======  ====================
-sizing, N = 2, 3, 4  synthesis                                             48,628  10,196 (banks incl.)
-place-1              placement  -123.6   -56,820                           53,712  7,710
-place-2              placement  -16.7    -127                              54,769  7,905
-cts-1                clock tree  -91.2   -159,044                          (stopped)
-cts-2                clock tree  +11.1   0        +15.0                    78,175
-cts-4                clock tree  +2.6    0        +8.0                     72,993
-===================  =========  =======  =======  ========  ========  ===  ======  ====================
+===================  ==========  =======  ========  ========  ========  =======  =======  ====================
+run                  stage       WNS, ps  TNS, ps   hold, ps  overflow  DRC      cells    cell area, um2
+===================  ==========  =======  ========  ========  ========  =======  =======  ====================
+sizing, N = 2, 3, 4  synthesis                                                   48,628   10,196 (banks incl.)
+place-1              placement   -123.6   -56,820                                53,712   7,710
+place-2              placement   -16.7    -127                                   54,769   7,905
+cts-1                clock tree  -91.2    -159,044                               stopped
+cts-2                clock tree  +11.1    0         +15.0                        78,175
+cts-4                clock tree  +2.6     0         +8.0                         72,993
+route-1              route                                    0         0        73,718   9,960
+signoff-1            sign-off    -5.1     -10       -2.1                185,980  73,718   9,960
+eco-1                ECO         failed
+signoff-2            sign-off    -5.1     -10       -2.1      0         1,262    73,718   9,960
+===================  ==========  =======  ========  ========  ========  =======  =======  ====================
 
 Records: sizing.rst, place-1.rst, place-2.rst, cts-1.rst, cts-2.rst (cts-2 to
-cts-4).
+cts-4), route-1.rst, signoff-1.rst, eco-1.rst, signoff-2.rst. Placement and
+clock-tree figures are the flow's own; sign-off figures are ``signoff``'s,
+setup at SS and hold at FF, in either mode.
