@@ -21,7 +21,9 @@ Clocks and resets
 run while either reset is asserted, and each reset must be held for at least
 three cycles of its clock. The port budgets count from the mean arrival of
 ``clk`` at the block's registers (west 355 ps, east 445 ps, APB 4.5 ns), so the
-top balances its own registers to that arrival.
+top balances its own registers to that arrival. On the routed database that
+mean arrival is 325 ps at SS, 237 ps at TT and 188 ps at FF from the ``clk``
+pin, and ``pclk`` arrives at 96 ps at SS (run record signoff-2).
 
 Firmware
 --------
@@ -42,10 +44,19 @@ round trip below 512 cycles so that every reply to a request sent before a
 ``clk`` reset arrives inside the quiet window. The port has no back-pressure
 on its reply lanes and accepts eight replies per cycle.
 
+Supply
+------
+
+Sign-off feeds the block at points on its M9 straps that stand for the top's
+bumps on a 50 um grid (``signoff/rmp.toml``). The block's own grid does not
+yet meet the 3% drop limit there, so the top must not count on it until the
+grid is redrawn.
+
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, the LEF abstract, Liberty views at SS, TT and
-FF (each written in a session with one corner loaded), the netlist, the SPEF
-and the SDC of both modes into build/handoff/. The banks have no layout in the
-kit, so the GDS holds them as black boxes.
+The hand-off views (GDS, LEF abstract, Liberty at SS, TT and FF, each written
+in a session with one corner loaded, netlist, SPEF and the SDC of both modes)
+are not built yet. Today the flow leaves the GDS, netlist, SPEF and SDC of
+the routed block in build/flow/results. The banks have no layout in the kit,
+so the GDS holds them as black boxes.
