@@ -40,8 +40,8 @@ no.    failing case                 severity  fix                              t
 6      Scan flops have no reset,    medium    Handshake outputs forced low     ``test=reset_clk`` asserts
        so ``desc_ready`` stays                after their registers by the     ``rst_n`` between edges with
        high into the reset and a              reset; reset held at least       ``desc_valid`` high; four-state
-       descriptor is taken and                three cycles of a running        reset simulation (not run yet)
-       lost.                                  clock.
+       descriptor is taken and                three cycles of a running        reset simulation (``make
+       lost.                                  clock.                           reset-x``, signoff-2)
 7      An APB write is executed     medium    The crossing's ``clk`` side is   ``test=reset_apb`` and
        on the ``clk`` side and                cleared only when both resets    ``test=reset_clk`` make accesses
        reported as an error on the            are asserted, and decides        across each reset and in the
