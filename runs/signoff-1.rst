@@ -21,7 +21,6 @@ What it said
    FAIL  clocks   port_skew/func/SS/clk: 0.080092 ns (at most 0.044444); 133 of 2952 port registers over
    PASS  design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
          crossings, placement, macros, parasitics, corners, power
-   N/A   lock     there is no ../shared/lock, so nothing was compared
 
 Causes and fixes
 ----------------
