@@ -1,4 +1,4 @@
-# Outline from the synthesized area
+# Starting utilization
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -32,39 +32,15 @@ set total [expr {$cell_area + $scan_area + $spare_area + $macro_area}]
 puts "outline: $cells cells ($flops flops)"
 puts [format "outline: cells %.1f um2, scan %.1f, spares %.1f, banks %.1f" $cell_area $scan_area $spare_area $macro_area]
 
-# Size the die
-# The die is 1.6 times as tall as it is wide and steps by ten sites (0.54 um), so its height
-# stays on the manufacturing grid. The 2.16 um margin is a whole number of sites, rows and M4
-# tracks, which keeps the banks on the placement grid with their pins on track. The width whose
-# starting utilization comes nearest 52% is taken.
-set margin 2.16
-set step 0.54
+# Report the starting utilization
+# The outline was fixed at RTL freeze from a 52% starting utilization (DIE_AREA and CORE_AREA in
+# config.mk). The floorplan check holds the die to it.
 set target 0.52
-set estimate [expr {sqrt($total / $target / 1.6) + 2 * $margin}]
-set best {}
-for {set offset -3} {$offset <= 3} {incr offset} {
-  set width [expr {(floor($estimate / $step) + $offset) * $step}]
-  set height [expr {1.6 * $width}]
-  set core_width [expr {$width - 2 * $margin}]
-  set core_height [expr {floor(($height - 2 * $margin) / 0.27 + 1e-9) * 0.27}]
-  set utilization [expr {$total / ($core_width * $core_height)}]
-  if {$best eq "" || abs($utilization - $target) < abs([lindex $best 4] - $target)} {
-    set best [list $width $height $core_width $core_height $utilization]
-  }
-}
-lassign $best width height core_width core_height utilization
-
-# The bank frame needs a core of at least 169 um: the south band, two slice rows with their
-# keep-outs, the gap between them and a small north band.
-if {$core_height < 169.0} {
-  utl::error FLW 941 [format "outline: core height %.1f um is below the bank frame" $core_height]
-}
-
-# Hand the outline to the floorplan
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%% at the start" \
-  $width $height $core_width $core_height [expr {100 * $utilization}]]
+lassign $::env(DIE_AREA) die_x0 die_y0 width height
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set utilization [expr {$total / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
+puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%% at the start (target %.0f%%)" \
+  $width $height [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] [expr {100 * $utilization}] [expr {100 * $target}]]
 
 # Hold the keep-list cells
 source $::env(FLOW_SCRIPTS)/keep_cells.tcl

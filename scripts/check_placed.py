@@ -13,6 +13,7 @@ import numpy
 import odb
 
 ASPECT = 1.6
+DIE = (126.360, 202.176)
 ASPECT_TOLERANCE = 0.01
 UTILIZATION_TOLERANCE = 3.0
 BANK_MASTER = "fakeregfile_64x64"
@@ -249,6 +250,11 @@ def check_outline(design):
     ratio = height / width
     report("outline.aspect", abs(ratio / ASPECT - 1) <= ASPECT_TOLERANCE,
            f"die {width:.3f} x {height:.3f} um, north-south / east-west = {ratio:.4f} (target {ASPECT} within 1%)")
+    frozen = design.die.xMin() == 0 and design.die.yMin() == 0 and (round(width, 3), round(height, 3)) == DIE
+    report("outline.die", frozen,
+           f"die ({design.um(design.die.xMin()):.3f}, {design.um(design.die.yMin()):.3f}) to "
+           f"({design.um(design.die.xMax()):.3f}, {design.um(design.die.yMax()):.3f}) um, "
+           f"fixed at freeze 0 0 {DIE[0]:.3f} {DIE[1]:.3f}")
 
 
 def read_utilization_target(settings, path):

@@ -75,3 +75,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_drain_cycles_per_vector"
 max = 32.0
+
+# Outline fixed at RTL freeze, 126.360 x 202.176 um
+[[goal]]
+figure = "die_area_um2"
+max = 25547.0

@@ -74,6 +74,12 @@ def shrink_core(design):
     return f"core cut to {scale:.2f} of its width and height from the north-east corner"
 
 
+def widen_die(design):
+    die = design.die
+    design.block.setDieArea(odb.Rect(die.xMin(), die.yMin() - design.dbu * 54 // 100, die.xMax(), die.yMax()))
+    return "die grown by 0.54 um to the south, where no pin stands, aspect still within 1%"
+
+
 def spare_off_leaf(design):
     flops = [i for i in design.insts if i.getName().startswith("spare_") and i.getMaster().getName().startswith("SDFH")]
     for flop in flops:
@@ -155,6 +161,7 @@ FAULTS = [
     ("chain", break_chain, {"scan.chains", "scan.coverage", "scan.balance"}, None),
     ("slvt", swap_to_slvt, {"slvt"}, None),
     ("core", shrink_core, {"utilization.cells"}, None),
+    ("die", widen_die, {"outline.die"}, None),
     ("synchronizer", end_on_synchronizer, {"scan.synchronizers"}, None),
     ("spare_clock", spare_off_leaf, {"spares.clock_tree"}, "tree"),
     ("m8_wire", signal_on_m8, {"routing.signal_layers"}, "wires"),
