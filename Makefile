@@ -7,6 +7,7 @@ PYTHON ?= python3
 
 include flow/flow.mk
 include model/model.mk
+include eco/eco.mk
 
 .PHONY: all ci bench coverage mutants early check-placed check-placed-bad scan-flush scan-flush-bad \
 	reset-x reset-x-bad check-final check-final-bad clock-report clock-report-bad power-sources \
