@@ -7,6 +7,7 @@ PYTHON ?= python3
 
 include flow/flow.mk
 include model/model.mk
+include scripts/respin_checks.mk
 include eco/eco.mk
 
 .PHONY: all ci bench coverage mutants early check-placed check-placed-bad scan-flush scan-flush-bad \
