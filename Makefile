@@ -11,7 +11,7 @@ include scripts/respin_checks.mk
 include eco/eco.mk
 
 .PHONY: all ci bench coverage mutants early check-placed check-placed-bad scan-flush scan-flush-bad \
-	reset-x reset-x-bad check-final check-final-bad clock-report clock-report-bad power-sources \
+	reset-x reset-x-bad check-final check-final-bad clock-report clock-report-bad power-sources ir-quick \
 	own-checks signoff ci-rtl ci-flow
 
 all: finish
@@ -86,9 +86,17 @@ scan-flush-bad: finish
 	@echo "make: scan flush on broken chains"
 	$(PYTHON) tests/cases/scan_flush_bad.py --odb $(FLOW_RESULTS)/6_final.odb
 
-# Print the supply feed points of the floorplan for signoff/rmp.toml
+# Write the supply bumps of the floorplan for signoff/rmp.toml
 power-sources: floorplan
-	openroad -python -exit scripts/power_sources.py --odb $(FLOW_RESULTS)/2_floorplan.odb
+	openroad -python -exit scripts/power_sources.py --odb $(FLOW_RESULTS)/2_floorplan.odb \
+		--toml build/power_sources.toml --vsrc build/ir_quick/sources
+
+# Estimate the static drop on the placed database, at the workload's power of the last sign-off
+# (77.0 mW at TT, 45.1 mW of it in the banks)
+ir-quick: place power-sources
+	IR_DATABASE=$(FLOW_RESULTS)/3_place.odb IR_SOURCES=build/ir_quick/sources IR_SDC=constraints/rmp_func.sdc \
+		IR_CELL_MW=31.9 IR_BANK_MW=2.82 IR_OUTPUT=build/ir_quick \
+		openroad -no_init -exit -threads 4 scripts/ir_quick.tcl
 
 # Run the project's own checks on the final database, each with its planted failure
 own-checks: check-final check-final-bad clock-report clock-report-bad reset-x reset-x-bad scan-flush scan-flush-bad

@@ -162,10 +162,10 @@ foreach inst [$block getInsts] {
   if { ![string match SDFH* $master_name] } {
     continue
   }
-  if { [regexp {idle_flag} $name] } {
+  if { [regexp {(idle_flag|ret_idle)\\?\[} $name] } {
     lappend idle_flops $inst
   }
-  if { [regexp {read_hold\\?\[1\\?\]} $name] } {
+  if { [regexp {(read_hold|response_data)\\?\[1\\?\]} $name] } {
     lappend status_flops $inst
   }
   if { [dict get $flop_domain [[[$inst findITerm CLK] getNet] getName]] == "pclk" } {
@@ -309,6 +309,9 @@ set copies [expr { max(1, int(ceil(2 * $needed / ($count * $pair_area)))) }]
 puts "spares: $count clusters, $copies gate sets each"
 
 # Build the clusters
+# Join the supplies at creation, since global_connect skips dont_touch cells (ODB-0383)
+set vdd_net [$block findNet VDD]
+set vss_net [$block findNet VSS]
 set spare_area 0
 set spare_cells [dict create]
 set index 0
@@ -357,6 +360,8 @@ foreach cluster $clusters {
       set inst_name [expr { [dict get $number $kind_name] == 1 ? "$prefix.flop" : "$prefix.flop_[dict get $number $kind_name]" }]
     }
     set inst [odb::dbInst_create $block $master $inst_name]
+    [$inst findITerm VDD] connect $vdd_net
+    [$inst findITerm VSS] connect $vss_net
     if { $place_x + [$master getWidth] > $start_x + $row_width + [$site getWidth] * 8 } {
       set place_x $start_x
       incr row_y $row_height
@@ -373,6 +378,8 @@ foreach cluster $clusters {
       set tie_master [$db findMaster TIELOx1_$vt]
       dict incr number tie
       set tie [odb::dbInst_create $block $tie_master "$prefix.tie_[dict get $number tie]"]
+      [$tie findITerm VDD] connect $vdd_net
+      [$tie findITerm VSS] connect $vss_net
       lappend ties $tie
       $tie setLocation $place_x $row_y
       $tie setOrient [row_orient $row_y $rows]
