@@ -41,7 +41,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-# The outline is sized from the synthesized netlist before the floorplan starts (DIE_AREA).
+# The outline is fixed at RTL freeze (see the specification, Floorplan). The bank frame, the pins and the
+# power grid are placed relative to the core.
+export DIE_AREA = 0 0 126.360 202.176
+export CORE_AREA = 2.160 2.160 124.200 199.800
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
@@ -51,6 +54,10 @@ export MACRO_ROWS_HALO_Y = 1.08
 
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.20
+# The placer's congestion estimate counts clk and scan_en as single nets of 10,300 pins each, so
+# its routability rounds never reach the stock target of 1.01 and ran 23 rounds, 2,265 of 2,604
+# iterations. The rounds stop once the estimate falls to 1.25.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 1.25
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -62,10 +69,14 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # Clock tree
-# The SDC is read again once the tree exists, so its path travels under a name of its own.
+# The trunk is placed from the floorplan (clock_tree.tcl): a root under the clk pin, a centre
+# buffer and four quadrant buffers, and a tap for each region of the bank frame. The tree builder
+# builds only the region trees below the taps, which are balanced afterwards with delay buffers
+# and the taps' drive (clock_balance.tcl). The SDC is read again once the tree exists, so its path
+# travels under a name of its own.
 export FLOW_SCRIPTS = $(FLOW_DIR)
 export RMP_SDC_FILE = $(SDC_FILE)
-export PRE_CTS_TCL ?= $(FLOW_DIR)/bank_clocks_off.tcl
+export PRE_CTS_TCL ?= $(FLOW_DIR)/clock_tree.tcl
 export BANK_CLOCK_GATE = ICGx4_ASAP7_75t_L
 # The platform's clock wire estimate (51 ohm/um) is about three times M5's; the tree is built on
 # the M5 figure (set in the PRE_CTS hook) with large buffers.
@@ -74,11 +85,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL ?= $(FLOW_DIR)/post_cts.tcl
 
 # Repair margins
-# Margins are in ps. Hold is repaired at the fast corner with a little room for the routed
-# extraction. The scan chains' Q to SI hops, 2,771 of them, took most of 9,410 hold buffers at
-# 15 ps.
-export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 8
+# Margins are in ps, set from the gap between the flow's last estimate and sign-off in the first
+# full pass: setup +2.6 ps after the tree against -5.1 ps signed off, hold +8.0 ps against
+# -2.1 ps (see the specification, Timing plan).
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 15
 
 # Routing
 export SKIP_REPORT_METRICS = 1

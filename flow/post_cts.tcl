@@ -7,6 +7,9 @@ source $::env(FLOW_SCRIPTS)/bank_clocks_on.tcl
 # Port budgets follow the mean clock arrival, which exists only once the tree is built.
 set ::clock_tree_built 1
 read_sdc $::env(RMP_SDC_FILE)
+
+# Balance the region trees
+source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 estimate_parasitics -placement
 
 # Buffer the scan enable

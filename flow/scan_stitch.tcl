@@ -177,6 +177,11 @@ proc port_net { block name } {
 }
 
 # Connect the chains
+# The scan outputs were tied when the ports were buffered, so each gets its port buffer here,
+# next to its pin, and detailed placement legalizes it.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set core [$block getCoreArea]
+set buffered 0
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $report "# chain position instance x_um y_um"
 foreach c [lsort -integer [dict keys $chains]] {
@@ -215,7 +220,16 @@ foreach c [lsort -integer [dict keys $chains]] {
     set tie_net $out_net
     set out_port [$block findBTerm "scan_out\[$c\]"]
     $out_port disconnect
-    $out_port connect $previous_net
+    set port_net [odb::dbNet_create $block "scan_out_$c"]
+    $out_port connect $port_net
+    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$c"]
+    [$buffer findITerm A] connect $previous_net
+    [$buffer findITerm Y] connect $port_net
+    set pin_box [$out_port getBBox]
+    $buffer setLocation [expr { min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$port_buffer getWidth]) }] \
+      [expr { min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$port_buffer getHeight]) }]
+    $buffer setPlacementStatus PLACED
+    incr buffered
   }
   if { $tie_net != "NULL" && [llength [$tie_net getITerms]] <= 1 && [llength [$tie_net getBTerms]] == 0 } {
     set tie [$tie_net getFirstOutput]
@@ -227,3 +241,7 @@ foreach c [lsort -integer [dict keys $chains]] {
   puts [format "scan_stitch: chain %d has %d flops, %.0f um from flop to flop" $c $position [expr { double($length) / $dbu }]]
 }
 close $report
+puts "scan_stitch: $buffered scan outputs given a port buffer"
+
+# Join the port buffers' supplies
+global_connect

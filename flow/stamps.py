@@ -16,7 +16,7 @@ STAGES = [
     ("floorplan", "2_", ["flow/outline.tcl", "flow/floorplan.tcl", "flow/tapcell.tcl", "flow/pdn.tcl",
                          "flow/scan_swap.tcl", "flow/keep_cells.tcl"], ["Floorplan"]),
     ("place", "3_", ["flow/spares.tcl", "flow/scan_stitch.tcl"], ["Placement", "Scan and spares"]),
-    ("cts", "4_", ["flow/bank_clocks_off.tcl", "flow/bank_clocks_on.tcl", "flow/post_cts.tcl",
+    ("cts", "4_", ["flow/bank_clocks_off.tcl", "flow/bank_clocks_on.tcl", "flow/post_cts.tcl", "flow/clock_*.tcl",
                    "constraints/*.sdc"], ["Clock tree", "Repair margins"]),
     ("route", "5_", ["flow/route_*.tcl"], ["Routing"]),
     ("finish", "6_", ["flow/layer_rc.tcl", "flow/final_*.tcl"], ["Final report"]),

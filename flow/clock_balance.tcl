@@ -1,0 +1,146 @@
+# Region balance
+
+# Find the registers under a net
+proc region_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
+        # Dummy loads that balance the tree have an open output
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {sinks} {
+  set total 0.0
+  set count 0
+  foreach iterm $sinks {
+    set time [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    if {[string is double -strict $time] && abs($time) < 1e6} {
+      set total [expr {$total + $time}]
+      incr count
+    }
+  }
+  return [expr {$count ? $total / $count : ""}]
+}
+
+# Delay the early regions
+# Each region's tree is built alone, so a region with fewer registers or a shorter spread has
+# fewer levels and arrives early. BUFx4 delay buffers go ahead of its tap in rounds, never more
+# than the measured delay of one buffer fits into the gap, until every region is within the
+# tolerance of the latest.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
+set taps [llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {^clock_tap_\d+_\d+_\d+$}]]
+if {!$taps} {
+  utl::error FLW 955 "clock_balance: the design has no region taps"
+}
+set tolerance 8.0
+set step 20.0
+set added 0
+set previous [dict create]
+set counts [dict create]
+for {set round 1} {$round <= 6} {incr round} {
+  estimate_parasitics -placement
+  set arrivals [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^clock_tap_\d+_\d+_\d+$} [$inst getName]]} {
+      set time [mean_arrival [region_sinks [[$inst findITerm Y] getNet]]]
+      if {$time ne ""} {
+        dict set arrivals $inst $time
+      }
+    }
+  }
+
+  # Measure what one buffer added in the last round
+  set steps {}
+  dict for {tap count} $counts {
+    lappend steps [expr {([dict get $arrivals $tap] - [dict get $previous $tap]) / $count}]
+  }
+  if {[llength $steps]} {
+    set step [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+  puts [format "clock_balance: round %d, region means %.1f to %.1f ps, %.1f ps a buffer" $round $earliest $latest $step]
+  set previous $arrivals
+  set counts [dict create]
+  dict for {tap time} $arrivals {
+    set count [expr {int(($latest - $time) / $step)}]
+    if {$latest - $time <= $tolerance || $count < 1} {
+      continue
+    }
+    dict set counts $tap $count
+    set input [$tap findITerm A]
+    set upper [$input getNet]
+    lassign [$tap getLocation] x y
+    for {set k 0} {$k < $count} {incr k} {
+      set name "clock_delay_[incr added]"
+      set buffer [odb::dbInst_create $block $delay_master $name]
+      [$buffer findITerm VDD] connect [$block findNet VDD]
+      [$buffer findITerm VSS] connect [$block findNet VSS]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      $input disconnect
+      [$buffer findITerm A] connect $upper
+      [$buffer findITerm Y] connect $net
+      $input connect $net
+      set upper $net
+    }
+  }
+  if {![dict size $counts]} {
+    break
+  }
+}
+puts "clock_balance: $added delay buffers ahead of the region taps"
+
+# Trim with the tap's drive
+# A gap smaller than one buffer is closed by a weaker tap, whose slower edge delays the region by
+# a few picoseconds. The weakest tap that keeps the region no later than the latest is kept.
+estimate_parasitics -placement
+set arrivals [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_tap_\d+_\d+_\d+$} [$inst getName]]} {
+    dict set arrivals $inst [mean_arrival [region_sinks [[$inst findITerm Y] getNet]]]
+  }
+}
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set trimmed 0
+dict for {tap time} $arrivals {
+  if {$latest - $time <= $tolerance} {
+    continue
+  }
+  set sinks [region_sinks [[$tap findITerm Y] getNet]]
+  set best [$tap getMaster]
+  foreach name {BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L} {
+    $tap swapMaster [$db findMaster $name]
+    set trial [mean_arrival $sinks]
+    if {$trial > $latest} {
+      break
+    }
+    set best [$tap getMaster]
+    set time $trial
+  }
+  $tap swapMaster $best
+  incr trimmed
+  puts [format "clock_balance: %s as %s, %.1f ps behind the latest" [$tap getName] [$best getName] [expr {$latest - $time}]]
+}
+puts "clock_balance: $trimmed taps trimmed"
+detailed_placement
