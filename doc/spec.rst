@@ -174,12 +174,45 @@ enables, because an inferred gate is clocked ahead of its flops by the depth of
 its own subtree and needs 70 ps of setup, and the enables of the wide registers
 come from the grant loop and the west ports (run record cts-1).
 
-The ``clk`` tree is built from the north-centre pin. The bank gates' clock
-inputs are taken off the clock before clock tree synthesis, because the
-builder treats the gates as macro sinks and pads their branches to the
-register latency. After the tree each gate is joined to the input net of the
-nearest leaf buffer, so the bank clock pins arrive close to the flops' clock
-pins. The ``pclk`` tree is small and local to ``rmp_apb`` near the north edge.
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` tree is built from the floorplan. The core is cut along the bank
+frame into regions: six columns (the west strip, the four bank columns with
+their channels and the east strip) by four bands (the south band, the two
+slice rows and the north band). A region of more than 600 registers is split
+at its median, and one of fewer than 64 joins its nearest neighbour, which
+gives 30 regions of 185 to 587 registers. Each region has a tap buffer at the
+centre of its registers.
+
+The trunk is placed by script. A root buffer under the north-centre pin drives
+a centre buffer in the gap between the slice rows, which drives four quadrant
+buffers at the middle of each quadrant, so the four branches are of equal
+length. Each quadrant buffer drives the taps of its quadrant. The tree builder
+then builds only the region trees below the taps, with sink clustering and
+balanced levels. Because each region tree is built alone, the regions are
+balanced afterwards. Delay buffers go ahead of the early regions' taps, and
+each tap that is still early is given the buffer size that brings its region
+nearest the latest one.
+
+The bank gates' clock inputs are taken off the clock before the tree is built,
+because the builder treats the gates as macro sinks and pads their branches to
+the register latency. Afterwards each gate is joined two levels above the
+nearest leaf buffer, so the bank clock pins arrive a little ahead of the
+flops' clock pins. The ``pclk`` tree is small and local to ``rmp_apb`` near
+the north edge.
+
+The goals below are for the ``clk`` registers, taken from the clock report
+(``make clock-report``) on the extracted database at each corner. Sign-off
+also holds every register on a port path within 5% of the period (44 ps) of
+their mean arrival.
+
+==========================  =========  =========  =========
+goal                        SS         TT         FF
+==========================  =========  =========  =========
+insertion delay, mean       360 ps     270 ps     220 ps
+register skew               40 ps      30 ps      25 ps
+==========================  =========  =========  =========
 
 Resets
 ------
@@ -202,8 +235,7 @@ Floorplan
 
 The outline is a rectangle whose north-south side is 1.6 times its east-west
 side, sized for 52% starting utilization (standard cells with scan and spares,
-plus banks, over the core). The flow computes it from the synthesized netlist
-at the start of the floorplan. The plan's estimate of 6,500 um2 of cells and
+plus banks, over the core). The plan's estimate of 6,500 um2 of cells and
 3,745 um2 of banks gave a core of about 111 x 178 um.
 
 The RTL is frozen at commit f432db6. Its synthesized netlist (62,043 cells,
@@ -218,8 +250,8 @@ core     122.040 x 197.640 um
 =======  ====================
 
 Later RTL changes need a reason from a report, a review finding or a failing
-test. Note that the flow still computes the outline from the netlist, so such
-a change must also pin the outline at these figures.
+test. The flow takes the outline from these figures (``DIE_AREA`` and
+``CORE_AREA``), and the floorplan check fails on any other die.
 
 The floorplan follows the data flow in three bands.
 
@@ -246,10 +278,51 @@ east-west. Reply data and drain data cross the bank columns on M6 above the
 banks' M1 to M4 obstructions, about 300 nets against some 875 M6 tracks in
 each 56 um row.
 
-Signals are routed on M1 to M7. The power grid has M1 and M2 rails and straps
-on M8 and M9, joined by via stacks to the rails and to the banks' M4 supply
-pins. Static IR drop must stay within 3% on each rail, with each bank counted
-at 1.5 mW on top of its Liberty power.
+Signals are routed on M1 to M7, and M8 and M9 carry the supply.
+
+Power grid
+~~~~~~~~~~
+
+The grid is sized for the workload's power at TT, the corner at which static
+IR drop is signed off. The first full pass measured 77.0 mW, of which 45.1 mW
+is in the banks (their Liberty power and 1.5 mW each on top) and 31.9 mW in
+the cells. These are estimates, because the banks have a typical view only.
+At 0.7 V each rail carries 110 mA, and the 3% limit leaves 21 mV per rail.
+
+The node top feeds the block through its bumps, which stand on a square grid
+of 25.272 um (five columns by eight rows over the block) with VDD and VSS
+alternating in both directions, 20 of each, on 12 um pads. A bump of either
+net lands on two M9 straps of its own net wherever it stands, because both
+nets alternate every 3 um on M9.
+
+========================  =============================  ===========  =========
+path                      drawn as                       current      budget
+========================  =============================  ===========  =========
+bump and M9               1.8 um straps, 6 um pitch per  5.5 mA a     6 mV
+                          net                            bump
+M9 to M8                  1.6 um M8 straps, 5.4 um pitch  about 0.2    2 mV
+                          per net, a via array of 14 x   mA a
+                          16 cuts at every crossing      crossing
+M8 to M5                  a 14-cut stack at every        about 0.1    3 mV
+                          crossing with an M5 strap      mA a stack
+M5 and the rails          0.12 um M5 straps, 4.32 um     about 5 uA   4 mV
+                          pitch per net, M2 to M5 stack  a stack
+                          at every rail
+bank pins                 0.312 um M5 straps every       4 mA a bank  6 mV
+                          1.08 um over each bank, on
+                          its eighteen M4 bars per net
+========================  =============================  ===========  =========
+
+Every layer pair is joined only where two straps of one net cross, so no via
+stack passes a strap of the other net. Cuts above M5 keep a pitch of
+0.114 um, which the V6, V7 and V8 spacing rules need.
+
+The bank pins took most of the drop in the first trials, so the straps over
+the banks were widened from 0.12 to 0.312 um and the M8 pitch halved. On the
+placed database, with the power above and the bumps as sign-off feeds them,
+the quick analysis (``make ir-quick``) estimates 9.9 mV (1.42%) on VDD and
+8.4 mV (1.20%) on VSS, worst at the bank pins. Sign-off's own figures are in
+the README.
 
 Timing plan
 -----------
@@ -277,6 +350,14 @@ APB crossing                                one clock  ``set_max_delay`` of
                                             period     the destination's
                                                        period
 ==========================================  =========  =====================
+
+The flow repairs setup with a margin of 20 ps and hold with 15 ps, at the slow
+and fast corners with placement estimates. In the first full pass the flow's
+last estimate after the tree was +2.6 ps of setup and +8.0 ps of hold, and
+sign-off read -5.1 ps and -2.1 ps on the extracted layout, gaps of 7.7 and
+10.1 ps. The margins cover those gaps with about 5 ps to spare. Whatever the
+routed database still misses is repaired by the ECO stage (``make eco``) on
+extracted parasitics.
 
 Test and spares
 ---------------

@@ -112,16 +112,11 @@ for {set round 1} {$round <= 6} {incr round} {
 puts "clock_balance: $added delay buffers ahead of the region taps"
 
 # Trim with the tap's drive
-# A gap smaller than one buffer is closed by a weaker tap, whose slower edge delays the region by
-# a few picoseconds. The weakest tap that keeps the region no later than the latest is kept.
-estimate_parasitics -placement
-set arrivals [dict create]
-foreach inst [$block getInsts] {
-  if {[regexp {^clock_tap_\d+_\d+_\d+$} [$inst getName]]} {
-    dict set arrivals $inst [mean_arrival [region_sinks [[$inst findITerm Y] getNet]]]
-  }
-}
-set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+# A gap smaller than one buffer is closed by sizing the tap. The tap's drive and its input load
+# on the quadrant net move the region both ways (a BUFx4 tap made one region 20 ps earlier than a
+# BUFx12), so every size is timed and the one nearest the latest region is kept.
+set sizes {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set trimmed 0
 dict for {tap time} $arrivals {
   if {$latest - $time <= $tolerance} {
@@ -129,18 +124,18 @@ dict for {tap time} $arrivals {
   }
   set sinks [region_sinks [[$tap findITerm Y] getNet]]
   set best [$tap getMaster]
-  foreach name {BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L} {
+  set best_gap [expr {abs($latest - $time)}]
+  foreach name $sizes {
     $tap swapMaster [$db findMaster $name]
     set trial [mean_arrival $sinks]
-    if {$trial > $latest} {
-      break
+    if {abs($latest - $trial) < $best_gap} {
+      set best [$tap getMaster]
+      set best_gap [expr {abs($latest - $trial)}]
     }
-    set best [$tap getMaster]
-    set time $trial
   }
   $tap swapMaster $best
   incr trimmed
-  puts [format "clock_balance: %s as %s, %.1f ps behind the latest" [$tap getName] [$best getName] [expr {$latest - $time}]]
+  puts [format "clock_balance: %s as %s, %.1f ps from the latest" [$tap getName] [$best getName] $best_gap]
 }
 puts "clock_balance: $trimmed taps trimmed"
 detailed_placement
