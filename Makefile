@@ -9,6 +9,7 @@ include flow/flow.mk
 include model/model.mk
 include scripts/respin_checks.mk
 include eco/eco.mk
+include flow/views.mk
 
 .PHONY: all ci bench coverage mutants early check-placed check-placed-bad scan-flush scan-flush-bad \
 	reset-x reset-x-bad check-final check-final-bad clock-report clock-report-bad power-sources ir-quick \
