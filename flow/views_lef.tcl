@@ -4,6 +4,7 @@ set design $::env(VIEWS_DESIGN)
 set output $::env(VIEWS_OUTPUT)
 set database $::env(VIEWS_DATABASE)
 set supply_layer $::env(VIEWS_SUPPLY_LAYER)
+set signal_layers $::env(VIEWS_SIGNAL_LAYERS)
 set result $output/$design.lef
 if {![file exists $database]} {
   puts "views: FAIL $database is missing"
@@ -12,40 +13,39 @@ if {![file exists $database]} {
 file delete $result
 
 # Write the abstract
-# Every layer that the block uses is obstructed over the whole outline.
 read_db $database
 set written $output/work/$design.written.lef
 write_abstract_lef -bloat_occupied_layers $written
-
-# Open the supply layer
-# Its shapes are the supply straps, which are pins. Obstructed, they would hide the pins from the
-# top's grid, which joins the block there.
 set input [open $written]
-set lines {}
-set obstruction 0
-set skip 0
-set removed 0
-foreach line [split [read $input] \n] {
-  set words [string trim $line]
-  if {$words eq "OBS"} {
-    set obstruction 1
-  } elseif {$obstruction && $words eq "END"} {
-    set obstruction 0
-    set skip 0
-  } elseif {$obstruction && [regexp {^LAYER (\S+) ;$} $words -> layer]} {
-    set skip [expr {$layer eq $supply_layer}]
-    incr removed $skip
-  }
-  if {!$skip} {
-    lappend lines $line
-  }
-}
+set text [read $input]
 close $input
-if {$removed != 1} {
-  puts "views: FAIL the abstract has $removed obstructions on $supply_layer, 1 expected"
+
+# Obstruct the whole outline
+# The abstract obstructs only the extent of each layer's shapes, which left a 2.1 um strip open
+# along the south edge, under the core. Every signal layer is obstructed up to the outline, and
+# the supply layer is left open, because its shapes are the supply straps, which are pins that
+# the top's grid joins.
+if {![regexp {\n  SIZE (\S+) BY (\S+) ;} $text -> width height]
+    || ![regexp {^(.*\n  OBS\n)(.*?)(  END\n.*)$} $text -> head body tail]} {
+  puts "views: FAIL no outline or obstructions in $written"
   exit 1
 }
+set layers {}
+foreach {-> layer} [regexp -all -inline {LAYER (\S+) ;} $body] {
+  if {$layer ne $supply_layer && $layer ni $layers} {
+    lappend layers $layer
+  }
+}
+foreach layer $signal_layers {
+  if {$layer ni $layers} {
+    lappend layers $layer
+  }
+}
+set body ""
+foreach layer $layers {
+  append body "    LAYER $layer ;\n     RECT  0 0 $width $height ;\n"
+}
 set file [open $result w]
-puts -nonewline $file [join $lines \n]
+puts -nonewline $file "$head$body$tail"
 close $file
-puts "views: wrote $result, obstruction on $supply_layer removed"
+puts "views: wrote $result, obstructions over $width x $height um on [join $layers { }]"

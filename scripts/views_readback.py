@@ -87,11 +87,14 @@ def klayout_lef(path, die, ports, args):
     # Collect the pin labels and obstructions by layer
     labels = {}
     obstructed = set()
+    covered = set()
     for index in layout.layer_indexes():
         name = layout.get_info(index).name
         layer, _, purpose = name.partition(".")
         if purpose == "OBS" and not top.shapes(index).is_empty():
             obstructed.add(layer)
+            if kdb.Region(top.shapes(index)).merged().bbox() == top.bbox():
+                covered.add(layer)
         if purpose == "LABEL":
             for shape in top.shapes(index).each():
                 if shape.is_text():
@@ -106,10 +109,10 @@ def klayout_lef(path, die, ports, args):
            f"{len(labels)} pin labels for {len(ports)} ports, each on its port's layer"
            + (f", faults: {'; '.join(misplaced[:5])}" if misplaced else "")
            + (f", extra: {', '.join(extra[:5])}" if extra else ""))
-    missing = [layer for layer in args.signal_layers if layer not in obstructed]
+    missing = [layer for layer in args.signal_layers if layer not in covered]
     record(not missing and args.supply_layer not in obstructed, "LEF", path.name, "KLayout",
-           f"obstructions on {' '.join(sorted(obstructed))}"
-           + (f", missing on {' '.join(missing)}" if missing else "")
+           f"obstructions on {' '.join(sorted(obstructed))}, over the whole macro on {' '.join(sorted(covered))}"
+           + (f", short of the outline or missing on {' '.join(missing)}" if missing else "")
            + (f", {args.supply_layer} obstructed" if args.supply_layer in obstructed else ""))
 
 

@@ -32,6 +32,13 @@ def move_pin(text, pin, layer):
     return text[:start] + body + text[end:]
 
 
+def shrink_obstruction(text, layer):
+    """Start a layer's obstruction 1 um above the outline's south edge."""
+    head, _, obstructions = text.partition("\n  OBS\n")
+    obstructions = re.sub(rf"(LAYER {layer} ;\n\s+RECT\s+\S+ )\S+", r"\g<1>1", obstructions, count=1)
+    return head + "\n  OBS\n" + obstructions
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", type=Path, required=True)
@@ -82,10 +89,13 @@ def main():
     cases = [
         ("lef_layer", f"{signal[0]} moved from {signal[3]} to {other_layer} in the LEF",
          {lef.name: move_pin(open(lef).read(), signal[0], other_layer)}, "lef",
-         rf"FAIL LEF .*{re.escape(signal[0])}"),
+         rf"FAIL LEF .*OpenROAD.*{re.escape(signal[0])}"),
         ("lef_supply", f"{supply[0]} moved from {args.supply_layer} to {below_supply} in the LEF",
          {lef.name: move_pin(open(lef).read(), supply[0], below_supply)}, "lef",
          rf"FAIL LEF .*OpenROAD.*{re.escape(supply[0])}"),
+        ("lef_obstruction", f"the {args.signal_layers[0]} obstruction stopped 1 um short of the south edge",
+         {lef.name: shrink_obstruction(open(lef).read(), args.signal_layers[0])},
+         "lef", rf"FAIL LEF .*KLayout: .*short of the outline or missing on {args.signal_layers[0]}"),
         ("liberty_missing", f"{design}_{args.corners[-1]}.lib left out",
          {f"{design}_{args.corners[-1]}.lib": None}, "files,liberty",
          rf"FAIL all .*missing or empty: .*{design}_{args.corners[-1]}\.lib"),
