@@ -56,3 +56,5 @@ route:
 finish:
 	@echo "flow: density fill, final report and GDS"
 	$(call flow_stage,finish)
+
+include $(FLOW_SOURCE)/eco.mk

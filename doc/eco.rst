@@ -1,0 +1,152 @@
+Routed-database ECO
+===================
+
+The ECO stage edits the routed ``rmp`` database and reroutes only the nets
+that the edits touched. Its result is an ORFS flow variant of its own
+(``eco``), which the stock final report and GDS steps then finish, so that
+sign-off and the project's own checks can read it like the base run.
+
+Running it
+----------
+
+Run ``make eco`` once the base flow has finished, since the target depends on
+``finish``. It uses the flow's settings, margins and thread count
+(``FLOW_THREADS``), and these variables:
+
+=======================  ==========================================  ==========================
+variable                 use                                         default
+=======================  ==========================================  ==========================
+``ECO_INPUT``            routed database to start from               base ``6_final.odb``
+``ECO_SDC``              constraints for the round                   the input's ``.sdc``
+``ECO_EDITS``            Tcl file with the edits                     ``flow/eco_timing.tcl``
+``ECO_VARIANT``          flow variant that receives the results      ``eco``
+``ECO_SLACK_TOLERANCE``  loss of worst slack allowed, in ps          0
+=======================  ==========================================  ==========================
+
+For example, a timing round on four threads is run with
+``make eco FLOW_THREADS=4``, and a second round on its result with
+``make eco ECO_INPUT=build/flow/results/asap7/rmp/eco/6_final.odb ECO_VARIANT=eco2``.
+
+The results are written to ``build/flow/results/asap7/rmp/eco``:
+
+==============================  ======================================================
+file                            content
+==============================  ======================================================
+``6_0_eco_before.spef``         extraction of the input
+``6_1_fill.odb``, ``.sdc``      edited and rerouted database, with its constraints
+``6_0_eco_after.spef``          extraction of the result
+``6_final.*``                   final report's database, DEF, netlist, SPEF and SDC
+``6_final.gds``                 merged layout
+``6_0_eco-failed.odb``          database of a failed round, for inspection only
+==============================  ======================================================
+
+The logs are ``6_0_eco_extract.log`` and ``6_0_eco.log`` in
+``build/flow/logs/asap7/rmp/eco``. Every progress line of the stage begins with
+``eco:``.
+
+A round
+-------
+
+The input is extracted with the platform's RCX rules in a session of its own.
+The ECO session then reads the database and the SPEF, once for each corner, so
+that the edits see extracted values. It takes out the fill cells, starts an
+incremental global route and sources the edit file.
+
+Cells that the edits added or resized are legalized while every other cell is
+locked. Each net whose pins changed or moved loses its wire, the incremental
+global route gives it new guides, and the detailed router routes it among the
+kept wires. The fill cells are placed again and the supplies connected. The
+database is written as ``6_1_fill.odb`` before the result is extracted and
+timed.
+
+The reroute (``eco_reroute`` in ``flow/eco_route.tcl``) takes the list of
+changed nets, so an edit file or another script can call it after rewiring.
+
+Checks
+------
+
+The round stops with a non-zero exit in these cases:
+
+================================================  ==========================================
+case                                              where it stops
+================================================  ==========================================
+an input file is missing                          before the database is read
+a changed net has no guide that reaches a pin     before the detailed route
+the detailed router leaves a violation            after the route, fill and connection
+a net is left unrouted                            after the route, fill and connection
+worst setup or hold slack is lower than before    after the new extraction
+================================================  ==========================================
+
+The log also gives the number of kept nets that the router rerouted, with the
+first 20 names. The router fixes whatever its own check finds in the input.
+On the test design that alone rerouted two clock nets, and a round without
+edits lost 0.11 ps of worst setup slack (1.53 ps on an earlier build of the
+design), so it failed the slack check. A round that should leave timing alone,
+such as a metal-only rewiring, may therefore need an ``ECO_SLACK_TOLERANCE`` of
+a few ps.
+
+Writing edits
+-------------
+
+The edit file is sourced in the ECO session after the incremental route has
+started, with the flow's environment and ``eco_slack`` for progress. It may
+call ``repair_timing``, ``replace_cell`` or odb connect and disconnect, and it
+must not extract or estimate parasitics. Rebuffering must be left out
+(``-skip_buffering``), since it builds its trees from global routes that a
+routed database does not have in full.
+
+For a metal-only respin, the edit file connects the spare cells and leaves
+every cell in place. The stage then moves no cell and places the same fill
+cells again, so only the metal and via layers change.
+
+Tool behaviour
+--------------
+
+These traps of the OpenROAD build on this machine shaped the stage. Each was
+met on the test design.
+
+- Ending an incremental global route that was started in a fresh session
+  destroys the wire of every net. The kept wires are detached across it.
+- The global router reaches a pin through access points kept from the base
+  run. A resized cell has none for its new master, and its nets got guides that
+  missed the pin. Pin access is therefore run again before the global route.
+- After an extraction in the same session, the detailed router found the pins
+  of untouched nets unconnected (DRT-0206). The input is extracted in its own
+  session, and the result only after the database is written.
+- Rebuffering on the routed database stopped with RSZ-0074. With no
+  incremental route open, ``repair_timing`` crashed outright, so the edits run
+  inside one.
+- Detailed routing on a routed database keeps the wires it finds and reroutes
+  only where its own check finds a violation.
+
+Test on gcd
+-----------
+
+The stage was developed on the platform's ``gcd`` design, set up like ``rmp``
+(three Vts, slow and fast corners, 950 ps clock), with 717 instances after the
+base flow. Each round ran through ``flow/eco.mk`` on four threads and took
+under three minutes. The timing round used an 870 ps clock and a hold margin
+of 55 ps to give ``repair_timing`` work.
+
+====================  ========  ========  ========  ========  =============  ===========  ==========
+round                 setup     setup     hold      hold      changed nets   kept nets    router
+                      before    after     before    after     routed         rerouted     violations
+====================  ========  ========  ========  ========  =============  ===========  ==========
+timing                -32.05    15.28     43.47     55.78     33             2 of 372     0
+metal-only, 4 swaps   -32.05    -32.33    43.47     43.48     8              2 of 391     0
+no edits              -32.05    -32.16    43.47     43.47     0              2 of 399     0
+====================  ========  ========  ========  ========  =============  ===========  ==========
+
+Slacks are in ps, worst over both corners.
+
+The timing round swapped six cells to SLVT and inserted six hold buffers. Its
+final report gave a worst setup slack of 15.28 ps and no hold violation, and
+``check_placement`` passed on its ``6_final.odb``. The metal-only round moved
+no cell, placed the same 317 fill cells and passed with a tolerance of 1 ps.
+Without a tolerance it stopped, as did the round without edits. Each check in
+the table of checks was seen to stop a round on a planted fault (a router cut
+short after two passes, a net stripped of wire and guides, three cells on the
+worst path set to LVT, upsized cells without the pin access refresh, a missing
+input).
+
+The stage has not yet been run on ``rmp``.

@@ -1,0 +1,112 @@
+# Routed-database ECO
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source [file join [file dirname [info script]] eco_route.tcl]
+
+proc eco_read_spef {spef} {
+  if {[env_var_exists_and_non_empty CORNERS]} {
+    foreach corner $::env(CORNERS) {
+      log_cmd read_spef -corner $corner $spef
+    }
+  } else {
+    log_cmd read_spef $spef
+  }
+}
+
+proc eco_slack {label} {
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  puts [format "eco: %-24s worst setup %9.2f  worst hold %9.2f  setup TNS %10.2f" \
+    $label $setup $hold [total_negative_slack -max]]
+  return [list $setup $hold]
+}
+
+# Check the inputs
+set input $::env(ECO_INPUT)
+set sdc [file rootname $input].sdc
+if {[env_var_exists_and_non_empty ECO_SDC]} {
+  set sdc $::env(ECO_SDC)
+}
+set edits $::env(ECO_EDITS)
+set results $::env(RESULTS_DIR)
+set spef $results/6_0_eco_before.spef
+foreach file [list $input $sdc $edits $spef $::env(RCX_RULES)] {
+  if {![file readable $file]} {
+    error "eco: cannot read $file"
+  }
+}
+if {[env_var_equals USE_FILL 1]} {
+  error "eco: density fill (USE_FILL) is not taken out and put back by this stage"
+}
+puts "eco: $input with $sdc, edits from $edits, [thread_count] threads"
+
+# Read the routed design
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $input
+log_cmd read_sdc $sdc
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Read the input's extraction
+# The SPEF comes from its own session (eco_extract.tcl), and no estimate is made here: mixed
+# with read_spef, estimate_parasitics left repair_timing with EST-0104.
+eco_read_spef $spef
+lassign [eco_slack "before the ECO"] setup_before hold_before
+
+# Open the incremental route
+set snapshot [eco_snapshot]
+remove_fillers
+log_cmd global_route -start_incremental
+
+# Apply the edits
+puts "eco: sourcing $edits"
+source $edits
+
+# Place and reroute
+set status [catch {
+  eco_place $snapshot
+  eco_reroute [eco_changed_nets $snapshot]
+} message]
+if {$status} {
+  write_db $results/6_0_eco-failed.odb
+  error $message
+}
+
+# Write the database
+# It is written ahead of the extraction below, which rewrites the wires in the database.
+log_cmd write_db $results/6_1_fill.odb
+file copy -force $sdc $results/6_1_fill.sdc
+
+# Time the result on a new extraction
+define_process_corner -ext_model_index 0 X
+log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/6_0_eco_after.spef
+eco_read_spef $results/6_0_eco_after.spef
+lassign [eco_slack "after the ECO"] setup_after hold_after
+
+# Compare with the input
+set tolerance 0
+if {[env_var_exists_and_non_empty ECO_SLACK_TOLERANCE]} {
+  set tolerance $::env(ECO_SLACK_TOLERANCE)
+}
+puts [format "eco: setup %.2f to %.2f, hold %.2f to %.2f, tolerance %s" \
+  $setup_before $setup_after $hold_before $hold_after $tolerance]
+set worse {}
+if {$setup_after < $setup_before - $tolerance} {
+  lappend worse setup
+}
+if {$hold_after < $hold_before - $tolerance} {
+  lappend worse hold
+}
+if {[llength $worse] > 0} {
+  file rename -force $results/6_1_fill.odb $results/6_0_eco-failed.odb
+  error "eco: [join $worse { and }] slack got worse, database kept as 6_0_eco-failed.odb"
+}
+puts "eco: wrote $results/6_1_fill.odb"

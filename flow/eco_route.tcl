@@ -1,0 +1,301 @@
+# ECO placement and reroute
+
+proc eco_cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc eco_signal_net {net} {
+  return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
+}
+
+proc eco_wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set signature ""
+  set length [$wire length]
+  for {set index 0} {$index < $length} {incr index} {
+    append signature [$wire getOpcode $index] " " [$wire getData $index] " "
+  }
+  return $signature
+}
+
+proc eco_box {rect} {
+  return [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+}
+
+proc eco_guide_signature {net} {
+  set signature {}
+  foreach guide [$net getGuides] {
+    lappend signature [list [[$guide getLayer] getName] {*}[eco_box [$guide getBox]]]
+  }
+  return [lsort $signature]
+}
+
+# Record cells and signal nets
+proc eco_snapshot {} {
+  set block [ord::get_db_block]
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [eco_cell_state $inst]
+  }
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[eco_signal_net $net]} {
+      dict set nets [$net getName] [eco_net_pins $net]
+    }
+  }
+  puts "eco: snapshot of [dict size $cells] cells and [dict size $nets] signal nets"
+  return [list $cells $nets]
+}
+
+# List cells added, resized or moved
+proc eco_changed_cells {snapshot} {
+  set cells [lindex $snapshot 0]
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name] || [dict get $cells $name] ne [eco_cell_state $inst]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# List nets whose pins changed or moved
+proc eco_changed_nets {snapshot} {
+  set nets [lindex $snapshot 1]
+  set moved [dict create]
+  foreach inst [eco_changed_cells $snapshot] {
+    dict set moved [$inst getName] 1
+  }
+  set changed {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![eco_signal_net $net]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $nets $name] || [dict get $nets $name] ne [eco_net_pins $net]} {
+      lappend changed $net
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved [[$iterm getInst] getName]]} {
+        lappend changed $net
+        break
+      }
+    }
+  }
+  return $changed
+}
+
+# Legalize new and resized cells
+# Every other placed cell is locked for the placer and set back to PLACED afterwards, so that
+# the wires on it stay valid.
+proc eco_place {snapshot} {
+  set free [dict create]
+  foreach inst [eco_changed_cells $snapshot] {
+    dict set free [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "eco: [dict size $free] cells free to move, [llength $locked] locked"
+
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set status [catch {detailed_placement} message]
+
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$status} {
+    error "eco: detailed placement failed: $message"
+  }
+  check_placement -verbose
+}
+
+# Find pins that no guide reaches
+proc eco_unguided_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [eco_box [$iterm getBBox]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName] [eco_box [$bterm getBBox]]
+  }
+  if {[llength $pins] < 4} {
+    return {}
+  }
+  set guides [lmap guide [$net getGuides] {eco_box [$guide getBox]}]
+  set unguided {}
+  foreach {name pin} $pins {
+    lassign $pin x0 y0 x1 y1
+    set reached 0
+    foreach guide $guides {
+      lassign $guide gx0 gy0 gx1 gy1
+      if {$x0 <= $gx1 && $x1 >= $gx0 && $y0 <= $gy1 && $y1 >= $gy0} {
+        set reached 1
+        break
+      }
+    }
+    if {!$reached} {
+      lappend unguided $name
+    }
+  }
+  return $unguided
+}
+
+proc eco_detailed_route {} {
+  set arguments {}
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments OR_K -or_k 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 {*}$arguments
+  return [detailed_route_num_drvs]
+}
+
+# Reroute the changed nets
+# Call it after global_route -start_incremental and the edits, with the nets whose pins changed
+# or moved. Their wires are destroyed, the incremental global route gives them new guides, and
+# the detailed router routes them among the wires that are kept. It fails when the router
+# leaves a violation or an unrouted net.
+# No extraction may run in the session before it. After one, the detailed router found the
+# pins of untouched nets unconnected and stopped with DRT-0206.
+proc eco_reroute {nets} {
+  set block [ord::get_db_block]
+
+  # Refresh pin access
+  # The global router reaches a pin through its access points, kept from the base run. A
+  # resized cell has none for its new master, and its nets got guides that missed the pin.
+  set arguments {}
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  log_cmd pin_access {*}$arguments
+
+  # Destroy the changed wires
+  set changed [dict create]
+  set destroyed 0
+  foreach net $nets {
+    dict set changed [$net getName] 1
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: [llength $nets] changed nets, $destroyed of their wires destroyed"
+
+  # Hold the other wires aside
+  # Ending an incremental global route that was started in a fresh session destroys every
+  # net's wire. The kept wires are detached for it and attached again afterwards.
+  set held {}
+  set kept [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [eco_signal_net $net]} {
+      dict set kept [$net getName] [list [eco_wire_signature $net] [eco_guide_signature $net]]
+      $wire detach
+      lappend held $net $wire
+    }
+  }
+  puts "eco: [dict size $kept] wires held aside"
+
+  # Route the changed nets globally
+  log_cmd global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
+
+  # Attach the kept wires
+  set reguided 0
+  foreach {net wire} $held {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $wire attach $net
+    if {[eco_guide_signature $net] ne [lindex [dict get $kept [$net getName]] 1]} {
+      incr reguided
+    }
+  }
+  puts "eco: kept wires attached again, $reguided of their nets have new guides"
+
+  # Check the changed nets' guides
+  set unguided 0
+  foreach net $nets {
+    set pins [eco_unguided_pins $net]
+    if {[llength $pins] > 0} {
+      puts "eco: net [$net getName] has no guide at [join $pins {, }]"
+      incr unguided
+    }
+  }
+  if {$unguided > 0} {
+    error "eco: $unguided changed nets have no guide to a pin, detailed route not started"
+  }
+  puts "eco: every changed net has guides to its pins"
+
+  # Route in detail
+  set violations [eco_detailed_route]
+  puts "eco: detailed route left $violations violations"
+
+  # Repair antennas
+  # Rerouted nets can break the antenna rules again, so the flow's repair loop runs here too.
+  if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT)
+      && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+    set round 0
+    while {[check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+      repair_antennas
+      set violations [eco_detailed_route]
+      incr round
+      puts "eco: antenna round $round, detailed route left $violations violations"
+    }
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+
+  # Count the rerouted nets
+  set rerouted {}
+  dict for {name signature} $kept {
+    if {[lindex $signature 0] ne [eco_wire_signature [$block findNet $name]]} {
+      lappend rerouted $name
+    }
+  }
+  puts "eco: router routed [llength $nets] changed nets and rerouted [llength $rerouted] of\
+    [dict size $kept] kept nets"
+  foreach name [lrange $rerouted 0 19] {
+    puts "eco:   kept net rerouted: $name"
+  }
+
+  # Place fill and connect supplies
+  log_cmd filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  global_connect
+
+  # Judge the route
+  set routed [design_is_routed -verbose]
+  if {$violations > 0 || !$routed} {
+    set state [expr {$routed ? "every net routed" : "unrouted nets left"}]
+    error "eco: route not clean, $violations violations, $state"
+  }
+  puts "eco: route clean, 0 violations, every net routed"
+}
