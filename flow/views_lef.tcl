@@ -21,10 +21,10 @@ set text [read $input]
 close $input
 
 # Obstruct the whole outline
-# The abstract obstructs only the extent of each layer's shapes, which left a 2.1 um strip open
-# along the south edge, under the core. Every signal layer is obstructed up to the outline, and
-# the supply layer is left open, because its shapes are the supply straps, which are pins that
-# the top's grid joins.
+# The abstract obstructs only the extent of each layer's shapes, which can leave a strip open
+# along an edge without pins (2.1 um under rmp's core). Every signal layer is obstructed up to the
+# outline instead. The supply layer is left open, because its shapes are the supply straps, which
+# are pins that the top's grid joins.
 if {![regexp {\n  SIZE (\S+) BY (\S+) ;} $text -> width height]
     || ![regexp {^(.*\n  OBS\n)(.*?)(  END\n.*)$} $text -> head body tail]} {
   puts "views: FAIL no outline or obstructions in $written"

@@ -117,8 +117,21 @@ if {$::env(VIEWS_CHECK) eq "liberty"} {
   set counts [join [lmap {role count} $roles { string cat "$count $role" }] ", "]
   check [expr {[llength $outputs] && [llength $inputs]}] "arcs: $counts"
 
-  # Report a few arcs
-  foreach arc [lrange [lsort -index 0 $outputs] 0 2] {
+  # Report a few arcs, the first of each clock ahead of the rest
+  set chosen {}
+  set clocks {}
+  foreach arc [lsort -index 0 $outputs] {
+    if {[lindex $arc 1] ni $clocks} {
+      lappend clocks [lindex $arc 1]
+      lappend chosen $arc
+    }
+  }
+  foreach arc [lsort -index 0 $outputs] {
+    if {$arc ni $chosen} {
+      lappend chosen $arc
+    }
+  }
+  foreach arc [lrange $chosen 0 2] {
     lassign $arc to from delay
     report_edges -from $from -to $to
     puts "readback: arc [string map {u_block/ {}} $from] to [string map {u_block/ {}} $to] clock to output [format %.2f $delay]"
