@@ -9,6 +9,9 @@ include flow/flow.mk
 include model/model.mk
 include scripts/respin_checks.mk
 include eco/eco.mk
+
+# The signed-off database is the ECO stage's result
+FINAL_RESULTS = $(dir $(FLOW_RESULTS))eco
 include flow/views.mk
 
 .PHONY: all ci bench coverage mutants early check-placed check-placed-bad scan-flush scan-flush-bad \
@@ -48,19 +51,19 @@ check-placed-bad: place
 	openroad -python -exit tests/cases/check_placed_bad.py --odb $(FLOW_RESULTS)/3_place.odb
 
 # Hold the routed design to the same targets, with its wires
-check-final: finish
+check-final: eco
 	@echo "make: final-design check"
-	openroad -python -exit scripts/check_placed.py --odb $(FLOW_RESULTS)/6_final.odb --final
+	openroad -python -exit scripts/check_placed.py --odb $(FINAL_RESULTS)/6_final.odb --final
 
 # Show the final-design check failing on planted faults
-check-final-bad: finish
+check-final-bad: eco
 	@echo "make: final-design check on planted faults"
-	openroad -python -exit tests/cases/check_placed_bad.py --odb $(FLOW_RESULTS)/6_final.odb --final --output build/check_final
+	openroad -python -exit tests/cases/check_placed_bad.py --odb $(FINAL_RESULTS)/6_final.odb --final --output build/check_final
 
 # Report clock skew and insertion delay at each corner
-clock-report: finish
+clock-report: eco
 	@echo "make: clock tree report"
-	bash scripts/clock_report.sh --odb $(FLOW_RESULTS)/6_final.odb --spef $(FLOW_RESULTS)/6_final.spef
+	bash scripts/clock_report.sh --odb $(FINAL_RESULTS)/6_final.odb --spef $(FINAL_RESULTS)/6_final.spef
 
 # Show the clock report failing on a database without a tree
 clock-report-bad: place
@@ -68,24 +71,24 @@ clock-report-bad: place
 	bash tests/cases/clock_report_bad.sh $(FLOW_RESULTS)/3_place.odb
 
 # Reset the final netlist from an unknown state
-reset-x: finish
+reset-x: eco
 	@echo "make: gate-level reset"
-	$(PYTHON) scripts/reset_x.py --odb $(FLOW_RESULTS)/6_final.odb
+	$(PYTHON) scripts/reset_x.py --odb $(FINAL_RESULTS)/6_final.odb
 
 # Show the reset check failing on a flop without reset
-reset-x-bad: finish
+reset-x-bad: eco
 	@echo "make: gate-level reset on a planted fault"
-	$(PYTHON) tests/cases/reset_x_bad.py --odb $(FLOW_RESULTS)/6_final.odb
+	$(PYTHON) tests/cases/reset_x_bad.py --odb $(FINAL_RESULTS)/6_final.odb
 
 # Shift a pattern through every scan chain of the final netlist
-scan-flush: finish
+scan-flush: eco
 	@echo "make: scan flush"
-	$(PYTHON) scripts/scan_flush.py --odb $(FLOW_RESULTS)/6_final.odb
+	$(PYTHON) scripts/scan_flush.py --odb $(FINAL_RESULTS)/6_final.odb
 
 # Show the flush failing on broken chains
-scan-flush-bad: finish
+scan-flush-bad: eco
 	@echo "make: scan flush on broken chains"
-	$(PYTHON) tests/cases/scan_flush_bad.py --odb $(FLOW_RESULTS)/6_final.odb
+	$(PYTHON) tests/cases/scan_flush_bad.py --odb $(FINAL_RESULTS)/6_final.odb
 
 # Write the supply bumps of the floorplan for signoff/rmp.toml
 power-sources: floorplan
@@ -106,7 +109,7 @@ own-checks: check-final check-final-bad clock-report clock-report-bad reset-x re
 # Rebuild everything and sign off
 # The own checks run beside the sign-off, logged in build/own_checks.log. The target fails when
 # either fails.
-signoff: finish
+signoff: eco
 	@echo "make: sign-off, own checks in build/own_checks.log"
 	@$(MAKE) --no-print-directory -k own-checks > build/own_checks.log 2>&1 & own_pid=$$!; \
 	$(SIGNOFF) run $(CONFIG) --record -j 8; status=$$?; \

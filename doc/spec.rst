@@ -320,8 +320,8 @@ stack passes a strap of the other net. Cuts above M5 keep a pitch of
 The bank pins took most of the drop in the first trials, so the straps over
 the banks were widened from 0.12 to 0.312 um and the M8 pitch halved. On the
 placed database, with the power above and the bumps as sign-off feeds them,
-the quick analysis (``make ir-quick``) estimates 9.9 mV (1.42%) on VDD and
-8.4 mV (1.20%) on VSS, worst at the bank pins. Sign-off's own figures are in
+the quick analysis (``make ir-quick``) estimates 10.8 mV (1.54%) on VDD and
+8.5 mV (1.21%) on VSS, worst at the bank pins (run record place-3). Sign-off's own figures are in
 the README.
 
 Timing plan

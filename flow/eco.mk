@@ -9,12 +9,18 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT=$(ECO_INPUT) ECO_EDITS=
 .PHONY: eco
 
 # Edit and reroute the routed design, then report and stream it as its own variant
+# The round is kept while the content of its input database and scripts is unchanged.
 eco: finish
-	@echo "flow: ECO of $(ECO_INPUT) with $(ECO_EDITS) into $(ECO_RESULTS)"
 	@test "$(ECO_VARIANT)" != base || { echo "flow: ECO_VARIANT may not be base"; exit 1; }
-	rm -f $(ECO_RESULTS)/6_*
-	$(ECO_ORFS) RUN_SCRIPT=$(FLOW_SOURCE)/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract run
-	$(ECO_ORFS) RUN_SCRIPT=$(FLOW_SOURCE)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	$(ECO_ORFS) do-6_report
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO_ORFS) do-gds
+	@mkdir -p $(ECO_RESULTS)
+	@stamp=$$(cat $(ECO_INPUT) $(FLOW_SOURCE)/eco*.tcl $(ECO_EDITS) $(FLOW_SOURCE)/config.mk | sha256sum | cut -c1-32); \
+	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/eco.stamp 2>/dev/null)" = "$$stamp" ]; then \
+	  echo "flow: ECO of $(ECO_INPUT) kept in $(ECO_RESULTS)"; exit 0; fi; \
+	echo "flow: ECO of $(ECO_INPUT) with $(ECO_EDITS) into $(ECO_RESULTS)"; \
+	rm -f $(ECO_RESULTS)/6_* $(ECO_RESULTS)/eco.stamp && \
+	$(ECO_ORFS) RUN_SCRIPT=$(FLOW_SOURCE)/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract run && \
+	$(ECO_ORFS) RUN_SCRIPT=$(FLOW_SOURCE)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
+	$(ECO_ORFS) do-6_report && \
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
+	$(ECO_ORFS) do-gds && \
+	echo "$$stamp" > $(ECO_RESULTS)/eco.stamp
