@@ -58,3 +58,4 @@ finish:
 	$(call flow_stage,finish)
 
 include $(FLOW_SOURCE)/eco.mk
+include $(FLOW_SOURCE)/respin.mk

@@ -1,0 +1,34 @@
+# Eresma-RMP respin synthesis and ECO
+
+RESPIN_COPY := build/respin/both
+RESPIN_SYNTH_VARIANT := respin_synth
+RESPIN_BASE_ODB = $(FLOW_RESULTS)/6_final.odb
+RESPIN_HASH_RESULTS = $(dir $(FLOW_RESULTS))respin_hash
+RESPIN_FINAL_RESULTS = $(dir $(FLOW_RESULTS))respin
+# The respin's sign-off configuration reads its netlist, database and GDS here.
+RESPIN_SIGNOFF_RESULTS := build/respin/flow/results/asap7/rmp/respin
+
+.PHONY: respin-synth respin-eco
+
+# Synthesize the patched RTL of both changes
+respin-synth: $(RESPIN_COPY)
+	@echo "flow: synthesis of $(RESPIN_COPY)/rtl as $(RESPIN_SYNTH_VARIANT)"
+	$(ORFS) FLOW_VARIANT=$(RESPIN_SYNTH_VARIANT) \
+		VERILOG_FILES="$$(grep -L '^ *module *fakeregfile' $(abspath $(RESPIN_COPY))/rtl/*.sv | tr '\n' ' ')" synth
+	mkdir -p $(RESPIN_SIGNOFF_RESULTS)
+	cp $(dir $(FLOW_RESULTS))$(RESPIN_SYNTH_VARIANT)/1_2_yosys.v $(RESPIN_SIGNOFF_RESULTS)/1_2_yosys.v
+
+# Edit the routed base with spares, the hash first and then the stray flag
+# Each step is its own ECO variant, so the spares that each one takes can be counted apart.
+respin-eco:
+	@test -f $(RESPIN_BASE_ODB) || { echo "flow: no routed base at $(RESPIN_BASE_ODB)"; exit 1; }
+	@echo "flow: respin hash step"
+	$(MAKE) --no-print-directory eco ECO_VARIANT=respin_hash ECO_INPUT=$(RESPIN_BASE_ODB) \
+		ECO_EDITS=$(FLOW_SOURCE)/respin_hash.tcl
+	@echo "flow: respin stray flag step"
+	$(MAKE) --no-print-directory eco ECO_VARIANT=respin ECO_INPUT=$(RESPIN_HASH_RESULTS)/6_final.odb \
+		ECO_EDITS=$(FLOW_SOURCE)/respin_stray.tcl
+	$(MAKE) --no-print-directory respin-gates BASE_ODB=$(RESPIN_BASE_ODB) \
+		HASH_ODB=$(RESPIN_HASH_RESULTS)/6_final.odb STRAY_ODB=$(RESPIN_FINAL_RESULTS)/6_final.odb
+	mkdir -p $(RESPIN_SIGNOFF_RESULTS)
+	cp $(RESPIN_FINAL_RESULTS)/6_final.odb $(RESPIN_FINAL_RESULTS)/6_final.gds $(RESPIN_SIGNOFF_RESULTS)/
