@@ -53,8 +53,12 @@ route:
 	@echo "flow: global and detailed route, fill cells"
 	$(call flow_stage,route)
 
+# The platform's layer file names the LEFs relative to the results folder, so a build folder read
+# from another path streams a GDS without the cells' vias, with warnings only. The file is written
+# again for every stream.
 finish:
 	@echo "flow: density fill, final report and GDS"
+	rm -f $(FLOW_WORK)/objects/asap7/rmp/base/klayout.lyt
 	$(call flow_stage,finish)
 
 include $(FLOW_SOURCE)/eco.mk
