@@ -56,9 +56,11 @@ no.    failing case                 severity  fix                              t
        spans two words on two                 multiples of 8; bits 2:0 are
        nodes.                                 cleared and a sticky
                                               ``misaligned`` bit is set.
-10     The crossing over the banks  low       The crossing is on M6 (about     first global route's congestion
-       was planned on M5 and M7,              300 nets against 875 tracks      map over the bank columns (a
-       which run north-south.                 per 56 um row).                  trial route only, not recorded)
+10     The crossing over the banks  low       The crossing is on M6 (about     global route of route-2: 41 to
+       was planned on M5 and M7,              300 nets against 875 tracks      65 nets cross each bank column
+       which run north-south.                 per 56 um row).                  on M6 in each slice row, against
+                                                                               876 tracks, 1 to 3 on M2 and M4
+                                                                               (``scripts/bank_crossing.py``)
 11     The drain takes a group      high      A group is ready only when its   Murphi pipeline model;
        before it is issued: a                 slot is busy; issue sets busy    ``test=masks`` delays the second
        slot keeps the mask bits of            and need and clears valid at     index beat of the reusing

@@ -47,10 +47,20 @@ on its reply lanes and accepts eight replies per cycle.
 Supply
 ------
 
-Sign-off feeds the block at points on its M9 straps that stand for the top's
-bumps on a 50 um grid (``signoff/rmp.toml``). The block's own grid does not
-yet meet the 3% drop limit there, so the top must not count on it until the
-grid is redrawn.
+The block's grid ends in M9 straps, 1.8 um wide, with VDD and VSS alternating
+every 3 um, and these straps are its supply pins. The static drop was analysed
+with the top's bumps on a square grid of 25.272 um over the block, five
+columns by eight rows counted from the block's south-west corner, VDD and VSS
+alternating in both directions (VDD at the south-west bump), 20 of each, each
+a 12 um pad. A bump of either net lands on two M9 straps of its own net
+wherever it stands. The sign-off configuration feeds the grid at points 1 um
+apart along those straps under each pad.
+
+At the workload's power (77.0 mW at TT, an estimate because the banks have a
+typical view only) the block's own drop is estimated at 1.54% on VDD and
+1.21% on VSS on the placed database. That leaves the top about half of the 3%
+limit for its bumps and package. Sign-off's figure on the routed block is
+given in the README.
 
 Hand-off views
 --------------

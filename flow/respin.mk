@@ -2,7 +2,8 @@
 
 RESPIN_COPY := build/respin/both
 RESPIN_SYNTH_VARIANT := respin_synth
-RESPIN_BASE_ODB = $(FLOW_RESULTS)/6_final.odb
+# The respin starts from the signed-off base, which is the timing ECO's result.
+RESPIN_BASE_ODB = $(dir $(FLOW_RESULTS))eco/6_final.odb
 RESPIN_HASH_RESULTS = $(dir $(FLOW_RESULTS))respin_hash
 RESPIN_FINAL_RESULTS = $(dir $(FLOW_RESULTS))respin
 # The respin's sign-off configuration reads its netlist, database and GDS here.
@@ -20,14 +21,16 @@ respin-synth: $(RESPIN_COPY)
 
 # Edit the routed base with spares, the hash first and then the stray flag
 # Each step is its own ECO variant, so the spares that each one takes can be counted apart.
-respin-eco:
+# A step may lose up to 5 ps of worst slack to the reroute of its own and neighbouring nets; sign-off
+# of the respin judges the result.
+respin-eco: eco
 	@test -f $(RESPIN_BASE_ODB) || { echo "flow: no routed base at $(RESPIN_BASE_ODB)"; exit 1; }
 	@echo "flow: respin hash step"
 	$(MAKE) --no-print-directory eco ECO_VARIANT=respin_hash ECO_INPUT=$(RESPIN_BASE_ODB) \
-		ECO_EDITS=$(FLOW_SOURCE)/respin_hash.tcl
+		ECO_EDITS=$(FLOW_SOURCE)/respin_hash.tcl ECO_SLACK_TOLERANCE=5
 	@echo "flow: respin stray flag step"
 	$(MAKE) --no-print-directory eco ECO_VARIANT=respin ECO_INPUT=$(RESPIN_HASH_RESULTS)/6_final.odb \
-		ECO_EDITS=$(FLOW_SOURCE)/respin_stray.tcl
+		ECO_EDITS=$(FLOW_SOURCE)/respin_stray.tcl ECO_SLACK_TOLERANCE=5
 	$(MAKE) --no-print-directory respin-gates BASE_ODB=$(RESPIN_BASE_ODB) \
 		HASH_ODB=$(RESPIN_HASH_RESULTS)/6_final.odb STRAY_ODB=$(RESPIN_FINAL_RESULTS)/6_final.odb
 	mkdir -p $(RESPIN_SIGNOFF_RESULTS)
