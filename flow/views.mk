@@ -1,6 +1,6 @@
 # Eresma-RMP hand-off views
 
-VIEWS_VARIANT ?= base
+VIEWS_VARIANT ?= eco
 VIEWS_DESIGN ?= rmp
 VIEWS_RESULTS ?= build/flow/results/asap7/$(VIEWS_DESIGN)/$(VIEWS_VARIANT)
 VIEWS_OUTPUT ?= build/views/$(VIEWS_VARIANT)
