@@ -48,3 +48,20 @@ counts more than its drive), and it sent every early tap to BUFx4 in one
 clock-tree run, which was stopped. The trim now times every size and keeps the
 one nearest the latest region; on the designed tree above it kept every
 BUFx12. The designed tree took more hold buffers, which was not traced.
+
+Flow run cts-6
+--------------
+
+The designed tree then ran in the flow on the placement of place-3 (commit
+577dfd8, 8 threads). The balance added four delay buffers and kept every tap
+at BUFx12, so the regions' means stayed within 26 ps of each other, one
+buffer's delay. Repair ended at -5.4 ps of setup on placement estimates
+(``u_agu.queue_addr[239]``) after 4,942 hold buffers.
+
+======  ==============  =============  ==========
+corner  registers mean  register skew  banks mean
+======  ==============  =============  ==========
+SS      333.5 ps        30.6 ps        323.6 ps
+TT      252.3 ps        22.7 ps        241.7 ps
+FF      206.8 ps        19.0 ps        195.9 ps
+======  ==============  =============  ==========

@@ -1,0 +1,29 @@
+Second route
+============
+
+Commit a101860's flow from the clock tree of cts-6 through global routing
+with repair, detailed routing on M2 to M7, filler cells, the final report and
+the GDS, by ``make route finish`` on 8 threads.
+
+Global route
+------------
+
+::
+
+   [INFO GRT-0096] Final congestion report:
+   M2   39.07%   M3   47.46%   M4   24.21%   M5   25.16%   M6   14.35%   M7   8.09%
+   Total          3281511        937110           28.56%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 677961 um
+
+There was no overflow at any iteration. On global-route parasitics the
+setup slack fell from -5.4 ps after the tree to -184.0 ps, worst on the west
+input registers of ``u_desc_in`` and the AGU's adders. Repair there took
+31 minutes (878 cells resized, 56 buffers, 24 clones, 2,028 hold buffers)
+and left -67.4 ps on the global-route estimate, which is known to read worse
+than the extracted layout. The stage took 47 minutes, against 15 in the first
+route.
+
+The nets that cross the bank columns were counted on the guides
+(``scripts/bank_crossing.py``): 41 to 65 per column and slice row on M6,
+against 876 M6 tracks over each 56 um row, and 1 to 3 on M2 and M4 at the
+columns' edges.

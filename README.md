@@ -87,14 +87,21 @@ beside the flow to placement.
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, beside the flow through placement, `signoff run --early` on the placed database, the placed-design check and the clock report's planted failure |
 | `make bench` | `signoff run signoff/rmp.toml --only lock,design,bench` |
 | `make place`, `make cts`, `make route`, `make finish` | the flow in build/flow, from synthesis to the GDS |
-| `make signoff` | the flow, then `signoff run signoff/rmp.toml --record` beside the project's own checks (`make own-checks`, logged in build/own_checks.log) |
+| `make ir-quick` | the static drop on the placed database at the workload's power, an estimate for judging the grid before routing |
+| `make eco` | the ECO stage on the routed database: extraction, setup and hold repair, incremental routing, fill and a new GDS in the `eco` variant |
+| `make signoff` | the flow and the ECO stage, then `signoff run signoff/rmp.toml --record` beside the project's own checks (`make own-checks`, logged in build/own_checks.log) |
 | `make own-checks` | final-design check, clock report, four-state reset simulation and scan flush on the final database, each with its planted failure |
+| `make views` | hand-off views of a variant (`VIEWS_VARIANT`, default the signed-off `eco`), each read back, in build/views |
+| `make respin`, `make respin-bench` | the patched sources of the respin in build/respin and their bench |
+| `make respin-synth`, `make respin-eco` | synthesis of the patched RTL, and the two spare-cell ECO steps on the signed-off base |
+| `make respin-gates`, `make gds-xor` | gates and spares each respin step takes, and the XOR of the layers below M1 (with `-bad` targets that plant faults) |
 | `make model` | the two Murphi models (outside CI) |
 | `make cases` | regenerates tests/cases from the Python reference model |
 
 Make build/ a link to a folder outside the checkout before a long run. Each
 flow stage is kept while the content of its inputs is unchanged
-(`flow/stamps.py`), so a new checkout with the same build folder starts from
-the first changed stage. Build in place: a build folder copied to another
-path streamed a GDS whose cells did not match the database (run record
-signoff-1), and the cause was not confirmed.
+(`flow/stamps.py`), and so is an ECO round, so a new checkout with the same
+build folder starts from the first changed stage. The GDS layer file names the
+LEFs relative to the results folder, so it is written again before every
+stream; a build folder copied to another path had streamed a GDS that lost
+the cells' vias (run record signoff-1).
