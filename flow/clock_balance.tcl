@@ -96,7 +96,7 @@ for {set round 1} {$round <= 6} {incr round} {
       [$buffer findITerm VSS] connect [$block findNet VSS]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_out]
       $net setSigType CLOCK
       $input disconnect
       [$buffer findITerm A] connect $upper

@@ -138,7 +138,7 @@ dict for {key sinks} $regions {
   [$tap findITerm VSS] connect [$block findNet VSS]
   $tap setLocation $tap_x $tap_y
   $tap setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "clock_tap_${column}_${band}_$part"]
+  set net [odb::dbNet_create $block "clock_tap_${column}_${band}_${part}_out"]
   $net setSigType CLOCK
   [$tap findITerm Y] connect $net
   foreach sink $sinks {
@@ -164,7 +164,7 @@ proc trunk_buffer {block master name x y input} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $input
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   return $net

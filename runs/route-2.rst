@@ -27,3 +27,32 @@ The nets that cross the bank columns were counted on the guides
 (``scripts/bank_crossing.py``): 41 to 65 per column and slice row on M6,
 against 876 M6 tracks over each 56 um row, and 1 to 3 on M2 and M4 at the
 columns' edges.
+
+Detailed route
+--------------
+
+::
+
+   [INFO DRT-0199]   Number of violations = 24171.   (iteration 0, 31 minutes)
+   [INFO DRT-0199]   Number of violations = 2872.    (iteration 1, 41 minutes)
+   [INFO DRT-0199]   Number of violations = 1564.    (iteration 2, 23 minutes)
+   [INFO DRT-0199]   Number of violations = 25.      (iteration 3, 9 minutes)
+   [INFO DRT-0199]   Number of violations = 0.       (iteration 4, 1.5 minutes)
+   Took 6909 seconds: detailed_route ...  Peak memory: 27023192KB
+
+Detailed routing ended clean, in 115 minutes and 27 GB, against 68 minutes and
+24 GB in the first route. The first two iterations took most of it. The
+grid now puts a stack from M5 to M8 at every crossing of an M5 and an M8
+strap of one net, about twice as many M6 and M7 landing pads as before, and
+the repair at global route added 2,100 cells; which of the two slowed the
+router was not separated.
+
+========================  ========================================
+figure                    route-2
+========================  ========================================
+overflow, global route    0 (28.6% of the resources)
+router violations         0
+wire length               545 mm (M3 211 mm, M2 and M4 102 mm each)
+vias                      794,191
+detailed route            115 minutes, 27 GB, 8 threads
+========================  ========================================
