@@ -20,9 +20,18 @@ route-1              route                                    0         0       
 signoff-1            sign-off    -5.1     -10       -2.1                185,980  73,718   9,960
 eco-1                ECO         failed
 signoff-2            sign-off    -5.1     -10       -2.1      0         1,262    73,718   9,960
+grid-1 (trials)      placement                                          (drop 1.42 to 1.83% quick)
+place-3              placement                                                   67,002   9,257 (taps, spares)
+cts-5 stock          clock tree  +18.7              +15.0                        (1,649 hold buffers)
+cts-5 designed       clock tree  +11.9              +15.0                        (4,453 hold buffers)
+cts-6                clock tree  -5.4               +15.0                        (4,942 hold buffers)
+route-2              route       -67.4 GR                     0         0        74,915
+signoff-3            sign-off    -53.8    -17,510   passes              506
 ===================  ==========  =======  ========  ========  ========  =======  =======  ====================
 
 Records: sizing.rst, place-1.rst, place-2.rst, cts-1.rst, cts-2.rst (cts-2 to
-cts-4), route-1.rst, signoff-1.rst, eco-1.rst, signoff-2.rst. Placement and
+cts-4), route-1.rst, signoff-1.rst, eco-1.rst, signoff-2.rst, grid-1.rst,
+place-3.rst, cts-5.rst (cts-5 and cts-6), route-2.rst, signoff-3.rst. The
+route-2 WNS is the global-route estimate (GR). Placement and
 clock-tree figures are the flow's own; sign-off figures are ``signoff``'s,
 setup at SS and hold at FF, in either mode.
