@@ -5,6 +5,12 @@ Commit a101860's flow from the clock tree of cts-6 through global routing
 with repair, detailed routing on M2 to M7, filler cells, the final report and
 the GDS, by ``make route finish`` on 8 threads.
 
+.. image:: route-2.png
+   :width: 300
+
+Banks are blue, request path orange, reply registers and lane slices green,
+drain cyan, registers yellow, spares magenta, and unnamed gates grey.
+
 Global route
 ------------
 

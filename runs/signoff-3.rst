@@ -21,7 +21,9 @@ What it said
    FAIL  electrical  slew/func/SS: 85 pins over (worst 0.399 ns against 0.32); port_buffers: nothing fails, remove the row
    FAIL  drc         rule/M6.W.2: 505 markers; rule/M3.S.6: 1; V8.S.1-2 and V8.W.1: nothing fails, remove the rows
    FAIL  routing     rules/Corner_Spacing/M3: 1, net14963 and net2309 at 110.583 160.170 um
-   PASS  lock, design, bench, coverage, mutants, size, placement, grid, macros, corners, lvs
+   FAIL  clocks      the pending port-skew row: nothing fails, remove the row (port skew 19.9 ps)
+   PASS  lock, design, bench, coverage, mutants, size, placement, grid, macros, corners, lvs,
+         constrained, sdc, goals
    (renamed copy) PASS power 76.8 mW; ir: drop 0.62% on VDD, 0.55% on VSS; the pending ir row: nothing fails, remove the row
 
 Causes and what follows
@@ -53,6 +55,11 @@ static drop VDD / VSS              25.2% / 34.6%       0.62% / 0.55% (renamed co
 power at TT                        77.0 mW             76.8 mW (estimates)
 DRC markers beyond stock           1,262 (two V8 rules) 506 (M6.W.2, M3.S.6)
 scan output port buffers           missing             present
+port-register skew (limit 44 ps)   80 ps               19.9 ps
+register skew, clock latency       113 ps, 325 ps SS   32.3 ps, 214.5 ps
+setup TT / FF, func                +111.9 / +171.8 ps  +108.9 / +171.9 ps
+hold FF                            -2.1 ps             +10.0 ps
+cells placed, utilization          73,718, 57.5%       77,023, 58.6%
 =================================  ==================  ===================
 
 The quick analysis of the same grid on the placed database read 1.54% and
