@@ -12,8 +12,9 @@ order, eight elements per cycle. It is a flat ASAP7 block, `rmp`, at 1.125 GHz.
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers
 in [doc/interface.rst](doc/interface.rst), the review of the plan in
-[doc/design_review.rst](doc/design_review.rst) and notes for the node top in
-[doc/integration.rst](doc/integration.rst). Run records are in [runs/](runs/).
+[doc/design_review.rst](doc/design_review.rst), notes for the node top in
+[doc/integration.rst](doc/integration.rst) and the ECO stage in
+[doc/eco.rst](doc/eco.rst). Run records are in [runs/](runs/).
 
 ## Status
 
