@@ -158,22 +158,35 @@ set warnings [capture { read_spef $spef }]
 set warnings [lsearch -all -inline [split $warnings \n] *Warning*]
 
 # Sort the unannotated drivers
-# A driver whose net has no load has no wire, so the extractor leaves it out of the SPEF.
+# A driver whose net has no load has no wire, so the extractor leaves it out of the SPEF. A
+# partially annotated driver is listed with its unannotated loads below it, indented once more.
 set annotation [capture { report_parasitic_annotation -report_unannotated }]
+puts $annotation
 set section ""
 set unloaded {}
 set unannotated {}
+set partial {}
 set unparsed {}
 foreach line [split $annotation \n] {
   if {[regexp {^Found \d+ unannotated drivers} $line]} {
     set section full
   } elseif {[regexp {^Found \d+ partially unannotated drivers} $line]} {
     set section partial
-  } elseif {[regexp {^\s+(\S+)$} $line -> name] && $section ne ""} {
-    set pin [get_pins -quiet $name]
-    set net [expr {[llength $pin] == 1 ? [$pin net] : ""}]
-    if {$section eq "full" && [llength $pin] == 1 && ($net in {"" NULL}
-        || ([llength [get_pins -of_objects $net]] == 1 && ![llength [get_ports -quiet -of_objects $net]]))} {
+  } elseif {$section eq "partial" && [regexp {^ (\S+)$} $line -> name]} {
+    lappend partial $name
+  } elseif {$section eq "partial" && [regexp {^  (\S+)$} $line]} {
+    continue
+  } elseif {$section eq "full" && [regexp {^ (\S+)$} $line -> name]} {
+    # An input port's net carries the port's name in the netlist.
+    if {[llength [get_ports -quiet $name]] == 1} {
+      set net [get_nets -quiet $name]
+    } elseif {[llength [get_pins -quiet $name]] == 1} {
+      set net [[get_pins $name] net]
+    } else {
+      set net unknown
+    }
+    if {$net in {"" NULL} || ($net ne "unknown"
+        && [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] == 1)} {
       lappend unloaded $name
     } else {
       lappend unannotated $name
@@ -185,8 +198,8 @@ foreach line [split $annotation \n] {
 if {$::env(VIEWS_SPEF_CHECK)} {
   check [expr {![llength $missing]}] "netlist $design.v has every signal port of the database[expr {[llength $missing] ? ", missing [first $missing]" : ""}]"
   check [expr {![llength $warnings]}] "read_spef [file tail $spef] with [llength $warnings] warnings[expr {[llength $warnings] ? ": [first $warnings]" : ""}]"
-  check [expr {![llength $unannotated] && ![llength $unparsed] && $section eq "partial"}] \
-    "[llength [get_nets *]] nets, [llength $unannotated] unannotated drivers[expr {[llength $unannotated] ? " ([first $unannotated])" : ""}], [llength $unloaded] without a load[expr {[llength $unloaded] ? " ([first $unloaded])" : ""}][expr {[llength $unparsed] ? ", unparsed: [first $unparsed]" : ""}]"
+  check [expr {![llength $unannotated] && ![llength $partial] && ![llength $unparsed] && $section eq "partial"}] \
+    "[llength [get_nets *]] nets, [llength $unannotated] unannotated drivers[expr {[llength $unannotated] ? " ([first $unannotated])" : ""}], [llength $partial] partially annotated[expr {[llength $partial] ? " ([first $partial])" : ""}], [llength $unloaded] without a load[expr {[llength $unloaded] ? " ([first $unloaded])" : ""}][expr {[llength $unparsed] ? ", unparsed: [first $unparsed]" : ""}]"
 }
 
 # Read the constraints
