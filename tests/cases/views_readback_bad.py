@@ -51,10 +51,10 @@ def main():
     parser.add_argument("--signal-layers", nargs="+", required=True)
     parser.add_argument("--supply-layer", required=True)
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--work", type=Path, help="default: VIEWS/bad")
+    parser.add_argument("--work", type=Path, help="default: VIEWS_bad beside the views, outside the hand-off")
     args = parser.parse_args()
     views = args.views
-    work = args.work or views / "bad"
+    work = args.work or views.parent / f"{views.name}_bad"
     design = args.design
     mode, corner = args.modes[0], args.corners[0]
     lef = views / f"{design}.lef"
