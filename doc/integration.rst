@@ -65,8 +65,15 @@ given in the README.
 Hand-off views
 --------------
 
-The hand-off views (GDS, LEF abstract, Liberty at SS, TT and FF, each written
-in a session with one corner loaded, netlist, SPEF and the SDC of both modes)
-are not built yet. Today the flow leaves the GDS, netlist, SPEF and SDC of
-the routed block in build/flow/results. The banks have no layout in the kit,
-so the GDS holds them as black boxes.
+``make views`` writes the views of a flow variant into build/views and reads
+each back with the tool that uses it: the GDS, a LEF abstract (signal pins on
+their edges and layers, M1 to M7 obstructed over the whole outline, VDD and
+VSS pins on the M9 straps), Liberty at SS, TT and FF in the func mode, each
+written in a session with one corner loaded and without a driving cell, the
+netlist, a SPEF per corner (one extraction, since the kit has one rule set)
+and a stand-alone SDC for each mode and corner with the port budgets and the
+clock insertion written as numbers. On the route-2 database 42 of 48
+read-backs passed. The six SPEF failures come from the clock trunk's nets,
+which had their buffers' names in that database, so those views must not be
+handed off; they are built again after the next route. The Liberty views have
+no ``pg_pin`` groups and the LEF has no antenna values.
