@@ -303,7 +303,7 @@ bump and M9               1.8 um straps, 6 um pitch per  5.5 mA a     6 mV
 M9 to M8                  1.6 um M8 straps, 5.4 um pitch  about 0.2    2 mV
                           per net, a via array of 14 x   mA a
                           16 cuts at every crossing      crossing
-M8 to M5                  a 14-cut stack at every        about 0.1    3 mV
+M8 to M5                  a 5-cut stack at every         about 0.1    3 mV
                           crossing with an M5 strap      mA a stack
 M5 and the rails          0.12 um M5 straps, 4.32 um     about 5 uA   4 mV
                           pitch per net, M2 to M5 stack  a stack
@@ -315,7 +315,12 @@ bank pins                 0.312 um M5 straps every       4 mA a bank  6 mV
 
 Every layer pair is joined only where two straps of one net cross, so no via
 stack passes a strap of the other net. Cuts above M5 keep a pitch of
-0.114 um, which the V6, V7 and V8 spacing rules need.
+0.114 um, which the V6, V7 and V8 spacing rules need. A stack from M5 to M8
+keeps five rows of cuts: its M6 and M7 landing pads are as tall as its
+array, and the deck allows M6 at most 0.64 um tall (M6.W.2), which the
+full-height arrays under the 1.6 um M8 straps broke 505 times in the third
+sign-off run. Five cuts through V5, V6 and V7 in parallel come to about
+6 ohm, 0.6 mV at 0.1 mA.
 
 The bank pins took most of the drop in the first trials, so the straps over
 the banks were widened from 0.12 to 0.312 um and the M8 pitch halved. On the
@@ -358,6 +363,10 @@ sign-off read -5.1 ps and -2.1 ps on the extracted layout, gaps of 7.7 and
 10.1 ps. The margins cover those gaps with about 5 ps to spare. Whatever the
 routed database still misses is repaired by the ECO stage (``make eco``) on
 extracted parasitics.
+
+Design repair keeps a 25% margin on slew: in the third sign-off run, 85 pins
+that repair had passed on estimates broke the 320 ps limit at SS on the
+extracted layout, the worst by 25% (399 ps).
 
 Test and spares
 ---------------

@@ -90,6 +90,10 @@ export POST_CTS_TCL ?= $(FLOW_DIR)/post_cts.tcl
 # -2.1 ps (see the specification, Timing plan).
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
+# On the extracted layout of the third sign-off run, 85 pins broke the 320 ps slew limit at SS by
+# up to 25% (399 ps) after repair_design had passed them on estimates. Design repair keeps a 25%
+# margin on slew.
+export SLEW_MARGIN = 25
 
 # Routing
 export SKIP_REPORT_METRICS = 1

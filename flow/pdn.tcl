@@ -26,10 +26,12 @@ add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 1
 # Via stacks
 # Every layer pair is joined only where two straps of one net cross, so no stack passes a strap
 # of the other net. Cuts above M5 keep a 0.114 um pitch, which the V6, V7 and V8 spacing rules
-# need (pdngen's default arrays are denser than the deck allows).
+# need (pdngen's default arrays are denser than the deck allows). A stack from M5 to M8 lands on
+# M6 and M7 pads as tall as its array, and the deck allows M6 at most 0.64 um tall (M6.W.2), so
+# the array under a 1.6 um M8 strap keeps five rows of cuts: pads 0.51 um tall.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 5
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Bank supply pins
@@ -39,4 +41,4 @@ define_pdn_grid -name banks -macro -cells fakeregfile_64x64 -voltage_domains COR
   -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid banks -layer M5 -width 0.312 -spacing 0.228 -pitch 1.08 -offset 0.2
 add_pdn_connect -grid banks -layers {M4 M5}
-add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 5
