@@ -16,7 +16,7 @@ include flow/views.mk
 
 .PHONY: all ci bench coverage mutants early check-placed check-placed-bad scan-flush scan-flush-bad \
 	reset-x reset-x-bad check-final check-final-bad clock-report clock-report-bad power-sources ir-quick \
-	own-checks signoff ci-rtl ci-flow
+	own-checks signoff signoff-base signoff-respin respin-checks ci-rtl ci-flow
 
 all: finish
 
@@ -106,16 +106,37 @@ ir-quick: place power-sources
 own-checks: check-final check-final-bad clock-report clock-report-bad reset-x reset-x-bad scan-flush scan-flush-bad
 	@echo "make: own checks passed"
 
-# Rebuild everything and sign off
-# The own checks run beside the sign-off, logged in build/own_checks.log. The target fails when
-# either fails.
-signoff: eco
-	@echo "make: sign-off, own checks in build/own_checks.log"
+# Rebuild everything and sign off both revisions
+# The base is signed off beside the respin's two ECO steps, which start from the base's result.
+# Each revision's sign-off runs beside its own checks, logged in build/own_checks.log and
+# build/respin_checks.log. The target fails when any of them fails.
+signoff:
+	@$(MAKE) --no-print-directory -j 2 signoff-base signoff-respin
+
+signoff-base: eco
+	@echo "make: sign-off of the base, own checks in build/own_checks.log"
 	@$(MAKE) --no-print-directory -k own-checks > build/own_checks.log 2>&1 & own_pid=$$!; \
-	$(SIGNOFF) run $(CONFIG) --record -j 8; status=$$?; \
+	$(SIGNOFF) run $(CONFIG) --record -j 6; status=$$?; \
 	wait $$own_pid; own=$$?; \
 	grep -E "^(make|check_placed|clock_report|RESET|scan_flush|reset_x)" build/own_checks.log | grep -E "PASS|FAIL|passed|failed|Error" | tail -40; \
-	echo "make: own checks exit $$own, sign-off exit $$status"; \
+	echo "make: base own checks exit $$own, sign-off exit $$status"; \
+	[ $$own -eq 0 ] && [ $$status -eq 0 ]
+
+# The respin's checks: spare gates per step (run by respin-eco), layers below M1 against the
+# base, and each check's planted failures
+respin-checks: respin-eco
+	$(MAKE) --no-print-directory gds-xor BASE_GDS=$(FINAL_RESULTS)/6_final.gds \
+		RESPIN_GDS=$(RESPIN_SIGNOFF_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory gds-xor-bad respin-gates-bad
+	@echo "make: respin checks passed"
+
+signoff-respin: respin-eco
+	@echo "make: sign-off of the respin, its checks in build/respin_checks.log"
+	@$(MAKE) --no-print-directory respin-checks > build/respin_checks.log 2>&1 & own_pid=$$!; \
+	$(SIGNOFF) run $(RESPIN_CONFIG) --record -j 6; status=$$?; \
+	wait $$own_pid; own=$$?; \
+	grep -E "^(make|gds_xor|respin_gates)|PASS|FAIL" build/respin_checks.log | tail -40; \
+	echo "make: respin checks exit $$own, sign-off exit $$status"; \
 	[ $$own -eq 0 ] && [ $$status -eq 0 ]
 
 # The test command: RTL checks beside the flow to placement

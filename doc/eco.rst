@@ -85,6 +85,29 @@ design), so it failed the slack check. A round that should leave timing alone,
 such as a metal-only rewiring, may therefore need an ``ECO_SLACK_TOLERANCE`` of
 a few ps.
 
+Timing edits
+------------
+
+The default edit file, ``flow/eco_timing.tcl``, works on the extracted
+parasitics in this order:
+
+1. ``repair_design`` with a 5% margin on slew and capacitance, for the pins
+   that the flow's design repair passed on estimates;
+2. ``repair_timing -setup`` by sizing and Vt swaps, with the flow's setup
+   margin;
+3. an SLVT sweep: every cell on a path that still misses the setup margin at
+   the slow corner goes to its SLVT twin, worst paths first, registers
+   included, up to an SLVT share of ``ECO_SLVT_SHARE`` percent of the cells
+   (default 20; the specification allows 25). Cells that drive a clock net
+   and clock gates keep their Vt, so the tree is left alone;
+4. ``repair_timing -setup`` again with the SDFH sizes opened, since the flow
+   keeps scan flops out of all its repairs;
+5. ``repair_timing -hold``.
+
+The kit's LVT, RVT and SLVT twins differ only in their Vt layers, so a Vt swap
+alone moves no pin: the round counts a cell as changed only when its footprint
+or place changes, and a swapped cell's nets keep their wires.
+
 Writing edits
 -------------
 

@@ -1,7 +1,10 @@
 # ECO placement and reroute
 
+# A cell's footprint and place. The kit's LVT, RVT and SLVT twins differ only in their Vt layers,
+# so a Vt swap moves no pin and needs no new wire.
 proc eco_cell_state {inst} {
-  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} footprint
+  return [list $footprint {*}[$inst getLocation] [$inst getOrient]]
 }
 
 proc eco_net_pins {net} {

@@ -2,6 +2,12 @@
 
 eco_slack "before repair"
 
+# Repair slew and capacitance
+# Sign-off's limits on the extracted layout: the flow's design repair judged the same nets on
+# estimates (third sign-off run: 85 pins over 320 ps at SS).
+log_cmd repair_design -slew_margin 5 -cap_margin 5 -verbose
+eco_slack "after design repair"
+
 # Repair setup, then hold
 # Setup is repaired by sizing and Vt swaps only. Rebuffering builds its trees from the global
 # routes, which a routed database holds only as guides, and it stopped with RSZ-0074. Pin swaps,
@@ -9,6 +15,104 @@ eco_slack "before repair"
 log_cmd repair_timing -setup \
   -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose
+eco_slack "after setup repair"
+
+# Swap the cells of the failing paths to SLVT
+# The repair above swaps one cell at a time. What it leaves, this swaps by whole paths: every
+# logic cell on a path that still misses the margin at the slow corner goes to its SLVT twin,
+# worst paths first, while the SLVT share stays under ECO_SLVT_SHARE (the specification allows
+# 25%). The twins have the same layout apart from the Vt layers, so no wire moves. The launching
+# and capturing registers are swapped too (the flow's repair may not touch scan flops); clock
+# gates and the clock tree's buffers, which no data path passes, keep their Vt.
+proc eco_slvt_twin {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> base]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  if {$twin eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+
+# A path's pins start on the launching clock's tree; cells that drive a clock net are left out.
+proc eco_clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc eco_slvt_sweep {margin share_limit} {
+  set block [ord::get_db_block]
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isCore]} {
+      incr cells
+      if {[string match *_SL [$master getName]]} {
+        incr slvt
+      }
+    }
+  }
+  set swapped 0
+  set limit [expr {int($cells * $share_limit / 100.0)}]
+  foreach round {1 2 3 4 5 6} {
+    set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 2000 \
+      -endpoint_path_count 1 -slack_max $margin]
+    set round_swaps 0
+    foreach path $paths {
+      foreach pin [[$path path] pins] {
+        if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst eq "NULL" || $inst eq ""} {
+          continue
+        }
+        set master [$inst getMaster]
+        if {![$master isCore] || [string match ICG* [$master getName]] || [eco_clock_cell $inst]} {
+          continue
+        }
+        set twin [eco_slvt_twin $master]
+        if {$twin eq "" || [$inst isDoNotTouch]} {
+          continue
+        }
+        if {$slvt >= $limit} {
+          break
+        }
+        $inst swapMaster $twin
+        incr slvt
+        incr swapped
+        incr round_swaps
+      }
+    }
+    puts [format "eco: SLVT round %d: %d cells swapped on %d paths, share %.2f%%" \
+      $round $round_swaps [llength $paths] [expr {100.0 * $slvt / $cells}]]
+    if {$round_swaps == 0} {
+      break
+    }
+  }
+  return $swapped
+}
+
+set share_limit 20
+if {[env_var_exists_and_non_empty ECO_SLVT_SHARE]} {
+  set share_limit $::env(ECO_SLVT_SHARE)
+}
+eco_slvt_sweep $::env(SETUP_SLACK_MARGIN) $share_limit
+eco_slack "after the SLVT sweep"
+
+# Size the registers that the failing paths still start or end on
+# The flow keeps scan flops out of its repairs (they are swapped in by odb, and synthesis must not
+# map to them), so no register was sized before this. Only SDFH sizes are opened, and only here.
+unset_dont_use [get_lib_cells {SDFH*x*}]
+log_cmd repair_timing -setup \
+  -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose
+set_dont_use [get_lib_cells {SDFH*x*}]
+eco_slack "after register sizing"
+
 log_cmd repair_timing -hold \
   -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose

@@ -23,7 +23,7 @@ respin-synth: $(RESPIN_COPY)
 # Each step is its own ECO variant, so the spares that each one takes can be counted apart.
 # A step may lose up to 5 ps of worst slack to the reroute of its own and neighbouring nets; sign-off
 # of the respin judges the result.
-respin-eco: eco
+respin-eco: eco respin-synth
 	@test -f $(RESPIN_BASE_ODB) || { echo "flow: no routed base at $(RESPIN_BASE_ODB)"; exit 1; }
 	@echo "flow: respin hash step"
 	$(MAKE) --no-print-directory eco ECO_VARIANT=respin_hash ECO_INPUT=$(RESPIN_BASE_ODB) \
