@@ -55,10 +55,12 @@ route:
 
 # The platform's layer file names the LEFs relative to the results folder, so a build folder read
 # from another path streams a GDS without the cells' vias, with warnings only. The file is written
-# again for every stream.
+# again, and the GDS streamed again, when a LEF path does not resolve from the results folder.
+LYT = $(FLOW_WORK)/objects/asap7/rmp/base/klayout.lyt
 finish:
 	@echo "flow: density fill, final report and GDS"
-	rm -f $(FLOW_WORK)/objects/asap7/rmp/base/klayout.lyt
+	@if [ -f $(LYT) ] && ! $(PYTHON) $(FLOW_SOURCE)/lyt_paths.py $(LYT) $(FLOW_RESULTS); then \
+	  echo "flow: layer file written again"; rm -f $(LYT); fi
 	$(call flow_stage,finish)
 
 include $(FLOW_SOURCE)/eco.mk
