@@ -123,8 +123,9 @@ signoff-base: eco
 	[ $$own -eq 0 ] && [ $$status -eq 0 ]
 
 # The respin's checks: spare gates per step (run by respin-eco), layers below M1 against the
-# base, and each check's planted failures
-respin-checks: respin-eco
+# base, and each check's planted failures. They read the built GDS files and build nothing, since
+# they run beside the respin's sign-off, which reads the same build.
+respin-checks:
 	$(MAKE) --no-print-directory gds-xor BASE_GDS=$(FINAL_RESULTS)/6_final.gds \
 		RESPIN_GDS=$(RESPIN_SIGNOFF_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory gds-xor-bad respin-gates-bad
