@@ -19,13 +19,11 @@ def main():
     if not paths:
         print(f"lyt_paths: {lyt} names no LEF file")
         return 1
-    # A reader may resolve '..' after the links of the folder's path or before them, so a path
-    # must resolve both ways.
+    # The system resolves '..' after the links of the folder's path, as the platform counted them
+    # when it wrote the file, so the check does too. (Resolved before the links, the paths out of
+    # a linked build folder can miss while the stream still finds them.)
     physical = os.path.realpath(results)
-    lexical = os.path.abspath(results)
-    missing = [p for p in paths
-               if not os.path.isfile(os.path.normpath(os.path.join(physical, p)))
-               or not os.path.isfile(os.path.normpath(os.path.join(lexical, p)))]
+    missing = [p for p in paths if not os.path.isfile(os.path.normpath(os.path.join(physical, p)))]
     for path in missing:
         print(f"lyt_paths: {path} does not resolve from {results}")
     if missing:
