@@ -180,6 +180,59 @@ proc eco_detailed_route {} {
   return [detailed_route_num_drvs]
 }
 
+# The pin that stopped the detailed router with DRT-1231
+# The error reaches Tcl as its code only; the pin is named in the session's log.
+proc eco_pin_without_access {} {
+  set found ""
+  set latest -1
+  foreach log [glob -nocomplain [file join $::env(LOG_DIR) *.log]] {
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {[llength $pins] > 0 && [file mtime $log] >= $latest} {
+      set latest [file mtime $log]
+      set found [lindex $pins end]
+    }
+  }
+  return $found
+}
+
+# Route in detail, again after DRT-1231
+# The router can stop with DRT-1231 (a pin without an access point) on a cell that the edits
+# did not touch, next to one that they placed: on the route-3 database it stopped so in its third
+# iteration. Each time, the wires of every net on that cell are destroyed and the route is run
+# again, at most four times.
+proc eco_detailed_route_retried {} {
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    if {![catch {eco_detailed_route} result]} {
+      return $result
+    }
+    if {![string match *DRT-1231* $result]} {
+      error $result
+    }
+    set pin [eco_pin_without_access]
+    if {$pin eq ""} {
+      error "eco: the router stopped with DRT-1231, and no log names the pin"
+    }
+    set iterm [[ord::get_db_block] findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco: the router stopped with DRT-1231 at $pin, which the database lacks"
+    }
+    set inst [$iterm getInst]
+    set destroyed 0
+    foreach other [$inst getITerms] {
+      set net [$other getNet]
+      if {$net ne "NULL" && [eco_signal_net $net] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts "eco: DRT-1231 at $pin, $destroyed wires of [$inst getName] destroyed, routing again"
+  }
+  error "eco: the router stopped with DRT-1231 four times"
+}
+
 # Reroute the changed nets
 # Call it after global_route -start_incremental and the edits, with the nets whose pins changed
 # or moved. Their wires are destroyed, the incremental global route gives them new guides, and
@@ -259,7 +312,7 @@ proc eco_reroute {nets} {
   puts "eco: every changed net has guides to its pins"
 
   # Route in detail
-  set violations [eco_detailed_route]
+  set violations [eco_detailed_route_retried]
   puts "eco: detailed route left $violations violations"
 
   # Repair antennas
@@ -269,7 +322,7 @@ proc eco_reroute {nets} {
     set round 0
     while {[check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
       repair_antennas
-      set violations [eco_detailed_route]
+      set violations [eco_detailed_route_retried]
       incr round
       puts "eco: antenna round $round, detailed route left $violations violations"
     }
