@@ -5,14 +5,28 @@ These notes are for the node top that places eight copies of ``rmp``, one
 beside each vector core. The behaviour at the ports is in the interface
 document.
 
-Placement
----------
+Placement and pins
+------------------
 
 ``rmp`` abuts the load unit on its west edge and faces the router across a
-channel on its east edge. Its north edge takes the APB bus, both clocks, both
-resets and the scan ports on M5. East and west pins are on M4 and M6. The
-block uses M1 to M7 for signals and has its supply straps on M8 and M9, so the
-top can cross it on M8 and M9 only where it joins those straps.
+channel on its east edge. The block uses M1 to M7 for signals and has its
+supply straps on M8 and M9, so the top can cross it on M8 and M9 only where it
+joins those straps. Its pins, from the placed database of the third pass
+(place-4), which the routed database keeps:
+
+=====  =====  =====  ===========================================================
+edge   layer  pins   ports
+=====  =====  =====  ===========================================================
+west   M4     577    descriptor, index and drain channels, inputs and outputs
+west   M6     568    descriptor, index and drain channels, inputs and outputs
+east   M4     576    request and return lanes
+east   M6     576    request and return lanes
+north  M5     98     APB, ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_en``,
+                     ``scan_in[7:0]``, ``scan_out[7:0]``
+=====  =====  =====  ===========================================================
+
+``VDD`` and ``VSS`` are the block's M9 straps (20 and 21 of them), which run
+north to south over the whole block.
 
 Clocks and resets
 -----------------
@@ -21,9 +35,16 @@ Clocks and resets
 run while either reset is asserted, and each reset must be held for at least
 three cycles of its clock. The port budgets count from the mean arrival of
 ``clk`` at the block's registers (west 355 ps, east 445 ps, APB 4.5 ns), so the
-top balances its own registers to that arrival. On the routed database that
-mean arrival is 325 ps at SS, 237 ps at TT and 188 ps at FF from the ``clk``
-pin, and ``pclk`` arrives at 96 ps at SS (run record signoff-2).
+top balances its own registers to that arrival. On the routed database of the
+third pass (route-3, before the ECO stage, its own extraction) the mean
+arrival of ``clk`` at the registers is 332.7 ps at SS, 252.3 ps at TT and
+207.0 ps at FF from the pin, spread over 66.1, 59.4 and 55.5 ps, and ``pclk``
+arrives at 102.2, 71.3 and 53.9 ps (``scripts/clock_report.sh``). The banks'
+clock pins see 243.1 ps at TT. A top balances by giving the block's ``clk``
+pin its own early branch: the top's registers that talk to the block should
+see their clock about the block's mean arrival after the block's pin does.
+The stand-alone SDC of the views (``make views``) writes these latencies as
+numbers for each corner.
 
 Firmware
 --------
@@ -34,6 +55,29 @@ each limit to what its node accepts; 29 or more keeps unit-stride traffic at
 full rate at the memory round trip of 56 cycles that the buffer sustains. ``STATUS.quiet`` shows the
 quiet window of 512 cycles after a ``clk`` reset, during which APB accesses
 already work.
+
+Revisions
+---------
+
+Two revisions share one placement, one clock tree and every layer below M1;
+the respin differs in metal and via layers only, by spare cells that the base
+placed and tied. The respin's two changes are patches in ``eco/``, each its own
+ECO step on the base's routed database (``make respin-eco``):
+
+=========================  ==================================  ==================================
+                           base                                respin
+=========================  ==================================  ==================================
+node of a request          ``addr[6:3]``                       ``addr[6:3] XOR {0, 0, addr[12],
+                                                               addr[11]}``, 16 spare XOR2
+``STATUS`` bit 1           reserved, reads 0                   ``stray``, W1C: set when a reply's
+                                                               tag names an idle context; 16
+                                                               spare gates and one spare flop
+=========================  ==================================  ==================================
+
+The hash follows the memory nodes' next stepping: a top that keeps the present
+nodes keeps the base. The stray flag waits for the customer's firmware
+approval; firmware that does not use it may ignore bit 1, which reads 0 until
+a stray reply arrives and is cleared by a ``clk`` reset.
 
 Memory system
 -------------
@@ -57,10 +101,10 @@ wherever it stands. The sign-off configuration feeds the grid at points 1 um
 apart along those straps under each pad.
 
 At the workload's power (77.0 mW at TT, an estimate because the banks have a
-typical view only) the block's own drop is estimated at 1.54% on VDD and
-1.21% on VSS on the placed database. That leaves the top about half of the 3%
-limit for its bumps and package. Sign-off's figure on the routed block is
-given in the README.
+typical view only) the block's own drop is estimated at 1.75% on VDD and
+1.64% on VSS on the placed database (place-4). Sign-off's figure on the routed
+block (signoff-4) is in the README; the block's own share of the 3% limit is
+that figure, and the rest is the top's for its bumps and package.
 
 Hand-off views
 --------------

@@ -364,6 +364,13 @@ sign-off read -5.1 ps and -2.1 ps on the extracted layout, gaps of 7.7 and
 routed database still misses is repaired by the ECO stage (``make eco``) on
 extracted parasitics.
 
+In the third pass (route-3) the flow's last estimate, at global route, was
+-9.8 ps of setup and +15.0 ps of hold, and the extraction of the routed
+database read -22.1 ps and -2.2 ps at the start of the ECO stage: gaps of
+12.3 and 17.2 ps. The setup margin covers its gap; the hold gap is 2.2 ps
+larger than the hold margin, and the ECO stage repairs hold on the
+extraction with the same 15 ps margin (run record eco-3).
+
 Design repair keeps a 25% margin on slew: in the third sign-off run, 85 pins
 that repair had passed on estimates broke the 320 ps limit at SS on the
 extracted layout, the worst by 25% (399 ps).

@@ -7,31 +7,40 @@ uncertainty. Placement runs use ideal clocks, and later runs propagated
 clocks. Flow figures before the final report rest on placement or global-route
 parasitics.
 
-===================  ==========  =======  ========  ========  ========  =======  =======  ====================
-run                  stage       WNS, ps  TNS, ps   hold, ps  overflow  DRC      cells    cell area, um2
-===================  ==========  =======  ========  ========  ========  =======  =======  ====================
-sizing, N = 2, 3, 4  synthesis                                                   48,628   10,196 (banks incl.)
-place-1              placement   -123.6   -56,820                                53,712   7,710
-place-2              placement   -16.7    -127                                   54,769   7,905
-cts-1                clock tree  -91.2    -159,044                               stopped
-cts-2                clock tree  +11.1    0         +15.0                        78,175
-cts-4                clock tree  +2.6     0         +8.0                         72,993
-route-1              route                                    0         0        73,718   9,960
-signoff-1            sign-off    -5.1     -10       -2.1                185,980  73,718   9,960
+===================  ==========  ========  ========  ========  ========  =======  =========  ==========================
+run                  stage       WNS, ps   TNS, ps   hold, ps  overflow  DRC      cells      cell area, um2
+===================  ==========  ========  ========  ========  ========  =======  =========  ==========================
+sizing, N = 2, 3, 4  synthesis                                                    48,628     10,196 (banks incl.)
+place-1              placement   -123.6    -56,820                                53,712     7,710
+place-2              placement   -16.7     -127                                   54,769     7,905
+cts-1                clock tree  -91.2     -159,044                               stopped
+cts-2                clock tree  +11.1     0         +15.0                        78,175
+cts-4                clock tree  +2.6      0         +8.0                         72,993
+route-1              route                                     0         0        73,718     9,960
+signoff-1            sign-off    -5.1      -10       -2.1                185,980  73,718     9,960
 eco-1                ECO         failed
-signoff-2            sign-off    -5.1     -10       -2.1      0         1,262    73,718   9,960
-grid-1 (trials)      placement                                          (drop 1.42 to 1.83% quick)
-place-3              placement                                                   67,002   9,257 (taps, spares)
-cts-5 stock          clock tree  +18.7              +15.0                        (1,649 hold buffers)
-cts-5 designed       clock tree  +11.9              +15.0                        (4,453 hold buffers)
-cts-6                clock tree  -5.4               +15.0                        (4,942 hold buffers)
-route-2              route       -67.4 GR                     0         0        74,915
-signoff-3            sign-off    -53.8    -17,510   passes              506
-===================  ==========  =======  ========  ========  ========  =======  =======  ====================
+signoff-2            sign-off    -5.1      -10       -2.1      0         1,262    73,718     9,960
+grid-1 (trials)      placement                                                               drop 1.42 to 1.83% (quick)
+place-3              placement                                                    67,002     9,257 (taps, spares)
+cts-5 stock          clock tree  +18.7               +15.0                        (1,649 ho  ld buffers)
+cts-5 designed       clock tree  +11.9               +15.0                        (4,453 ho  ld buffers)
+cts-6                clock tree  -5.4                +15.0                        (4,942 ho  ld buffers)
+route-2              route       -67.4 GR                      0         0        74,915
+signoff-3            sign-off    -53.8     -17,510   passes              506
+eco-2 (trials)       ECO         -1.0 *                                                      (route-2 input)
+place-4              placement                                                    66,946     9,255 (taps, spares)
+cts-7                clock tree  +19.5               +15.0                                   (2,721 hold buffers)
+route-3              route       -9.8 GR                       0         0
+signoff-4            sign-off    -22.1     -1,639    -16.1               0
+eco-3                ECO         +20.3 *             +15.0 *                                 DRT-1231, again
+===================  ==========  ========  ========  ========  ========  =======  =========  ==========================
 
 Records: sizing.rst, place-1.rst, place-2.rst, cts-1.rst, cts-2.rst (cts-2 to
 cts-4), route-1.rst, signoff-1.rst, eco-1.rst, signoff-2.rst, grid-1.rst,
-place-3.rst, cts-5.rst (cts-5 and cts-6), route-2.rst, signoff-3.rst. The
+place-3.rst, cts-5.rst (cts-5 and cts-6), route-2.rst, signoff-3.rst,
+eco-2.rst, place-4.rst, route-3.rst (cts-7 and route-3), signoff-4.rst,
+eco-3.rst. Figures marked * are the ECO session's own, on the input's
+extraction before rerouting. The
 route-2 WNS is the global-route estimate (GR). Placement and
 clock-tree figures are the flow's own; sign-off figures are ``signoff``'s,
 setup at SS and hold at FF, in either mode.

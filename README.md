@@ -8,7 +8,7 @@ credits, collects the replies in any order in a buffer of sixteen
 `fakeregfile_64x64` banks, and drains each vector to the load unit in element
 order, eight elements per cycle. It is a flat ASAP7 block, `rmp`, at 1.125 GHz.
 
-![routed layout](runs/route-2.png)
+![routed layout](runs/route-3.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers
 in [doc/interface.rst](doc/interface.rst), the review of the plan in
@@ -18,72 +18,77 @@ in [doc/interface.rst](doc/interface.rst), the review of the plan in
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit f432db6, and the
-flow takes the outline fixed at that freeze: a die of 126.360 x 202.176 um
-(core 122.040 x 197.640 um) from 51.9% starting utilization. In this pass the
-power grid was drawn again from the bumps down, the clock tree is designed
-from the floorplan, the scan outputs get their port buffers in the flow, the
-repair margins follow the gap measured in the first pass, and the flow has a
-scripted ECO stage on the routed database. The last full flow run (place-3,
-cts-6, route-2, on commits 577dfd8 to a101860) was signed off without the ECO
-stage (signoff-3): **SIGNOFF FAIL**. Its netlist named the clock trunk's nets
-like their buffers, so the checks that read the final netlist could not run;
-that is fixed in the flow (commit 77943e9), and the database has to be built
-again from the clock tree. Every miss stands in `signoff/pending` with its
-figure.
+The design is **not signed off**, and release 1.0 has not been made. The RTL
+is frozen at commit f432db6, and the flow takes the outline fixed at that
+freeze: a die of 126.360 x 202.176 um (core 122.040 x 197.640 um) from 51.9%
+starting utilization.
+
+The last full flow run was built in a clean clone with an empty build folder
+(commits 30bf7c0 to caeff4f: place-4, cts-7, route-3). Its routed database,
+signed off without the ECO stage (signoff-4, `signoff run` on the base
+variant), fails only on slack: setup misses by 22.1 ps at SS and hold by
+16.1 ps at FF. Every other check passes, DRC, LVS, equivalence, crossings,
+the final netlist's simulation, power and IR drop included. The ECO stage,
+which closes the timing on the extraction (+20.3 ps setup, +15.0 ps hold
+before rerouting), stopped in its reroute with DRT-1231 in the first attempt
+(eco-3) and was running again at this commit; `make signoff` therefore did
+not reach the sign-off of the ECO database or the respin. Every figure below
+names its run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| cells | about 48,000 (N from 2 to 6) | 62,043 at synthesis at N = 2, 67,002 placed, 77,023 routed (utilization 58.6%) | place-3, signoff-3 |
+| cells | about 48,000 (N from 2 to 6) | 62,043 at synthesis at N = 2 (56,634 without buffers and ties), 66,946 placed | signoff-4, place-4 |
 | drain cycles per vector, 56-cycle memory round trip | at most 32 | 32.00 | bench, test=workload |
 | drain cycles per vector, 127-cycle round trip | reported | 67.64 | bench, test=rt127 |
 | return pin to drain pin | at most 8 cycles | 5 | bench (goal) |
 | credit grant and count update | one cycle (2 cycles from reply pin to request pin) | 2 | bench (goal), every node |
-| setup at SS, func | 0 ps or better | -53.8 ps, 1,349 of 22,007 endpoints (AGU mask enables) | signoff-3, pending |
-| hold at FF, func and shift | 0 ps or better | passes | signoff-3 |
-| clock skew at the port registers | within 44 ps of their mean | 19.9 ps, every port register inside the window (80 ps in the first pass); register skew 32.3 ps, clock slew 21 ps | signoff-3 |
-| clock skew and insertion, registers (own report) | 40 ps at SS, 30 at TT, 25 at FF; insertion 360, 270, 220 ps (goals) | 30.6, 22.7 and 19.0 ps; insertion 333.5, 252.3 and 206.8 ps, on placement estimates | cts-6 (in cts-5) |
-| static IR drop | at most 3% per rail | 0.62% on VDD, 0.55% on VSS (estimates; on a copy with the clock nets renamed) | signoff-3 |
-| power, workload at 888.888 ps, TT | reported | 76.8 mW: 45.1 mW banks with their 1.5 mW each, 14.3 mW clock, 2.2 mW leakage (estimates) | signoff-3 |
-| slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at each port | 85 pins over 320 ps at SS (worst 399 ps); every port buffered | signoff-3, pending |
-| outline | fixed at freeze, north-south 1.6 x east-west | 126.360 x 202.176 um, 1.6000 | `make check-placed`, place-3 |
-| utilization | 52% at the start, with spares | 51.9% at the start, 53.9% placed | place-3 |
-| SLVT share | at most 25% of cells | 7.0% placed | place-3 |
-| spares | at least 2% of cell area, one cluster within 15 um | 96 clusters, 3.18%, worst distance 13.4 um | place-3 |
-| pins | M4 and M6 east and west, M5 north | all 2,395 on their edges and layers | place-3 |
-| routing | M1 to M7, no overflow, no violation | M2 to M7, overflow 0 (28.6%), 0 router violations; one M3 corner spacing in sign-off's own check | route-2, signoff-3, pending |
-| DRC, LVS | no class of error beyond a stock block's | 505 markers of M6.W.2 in the grid's M5-to-M8 stacks and one M3.S.6, in the 55 windows checked; the V8 rules are clean; LVS passes | signoff-3, pending |
-| coverage | 90% of lines and branches | 100% and 99.05% | signoff-3 |
-| mutants | 26 of 30, 14 of 20 in control logic | pass | signoff-3 |
-| scan | 8 chains by location, each in one clock domain | 7 x 1,479-1,480 on clk, 54 on pclk, each scan output on a port buffer | place-3 |
-| CI | about 20 minutes | 40 minutes in the first pass; global placement since cut from 676 to 558 s | place-3 |
+| setup at SS, func | 0 ps or better | -22.1 ps, 252 of 22,008 endpoints, on the routed database without the ECO; +20.3 ps on its extraction after the ECO's edits, before rerouting (estimate of the stage, not signed off) | signoff-4, eco-3 |
+| hold at FF, func and shift | 0 ps or better | -16.1 ps, 12 endpoints (ret_data inputs), without the ECO; +15.0 ps after the ECO's hold repair, before rerouting | signoff-4, eco-3 |
+| clock skew and insertion, registers (own report, extracted) | 40 ps at SS, 30 at TT, 25 at FF; insertion 360, 270, 220 ps (goals) | spread 66.1, 59.4 and 55.5 ps (goals missed); mean insertion 332.7, 252.3 and 207.0 ps | `scripts/clock_report.sh` on route-3 |
+| static IR drop | at most 3% per rail | 0.62% on VDD, 0.74% on VSS, with the node top's bumps as sources (estimates) | signoff-4 |
+| power, workload at 888.888 ps, TT | reported | 76.79 mW: 45.1 mW banks with their 1.5 mW each, 14.4 mW clock, 2.2 mW leakage (estimates) | signoff-4 |
+| clock skew at the port registers | within 44 ps of their mean | 34.2 ps at SS, 31.3 at TT, 29.3 at FF | signoff-4 |
+| slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at each port | every pin within its limits at every corner; every port buffered | signoff-4 |
+| outline | fixed at freeze, north-south 1.6 x east-west | 126.360 x 202.176 um, 1.6000 | `make check-placed`, place-4 |
+| utilization | 52% at the start, with spares | 51.9% at the start, 53.9% placed | place-4 |
+| SLVT share | at most 25% of cells | 7.0% placed; 10.0% after the ECO's sweep | place-4, eco-3 |
+| spares | at least 2% of cell area, one cluster within 15 um | 97 clusters, 3.21%, worst distance 13.6 um | place-4 |
+| pins | M4 and M6 east and west, M5 north | all 2,395 on their edges and layers | place-4 |
+| routing | M1 to M7, no overflow, no violation | M2 to M7, overflow 0 (26.3%), 0 router violations, sign-off's router check clean | route-3, signoff-4 |
+| DRC, LVS | no class of error beyond a stock block's | DRC passes (the M6.W.2 stacks of signoff-3 are gone), LVS passes | signoff-4 |
+| coverage | 90% of lines and branches | 100% and 99.05% | signoff-4 |
+| mutants | 26 of 30, 14 of 20 in control logic | pass | signoff-4 |
+| scan | 8 chains by location, each in one clock domain | 7 x 1,479-1,480 on clk, 54 on pclk, each scan output on a port buffer | place-4 |
+| CI | about 20 minutes | 30.6 minutes (1,833 s) at the last landing | CI |
 
 Respin (metal-only, both changes on the signed-off base):
 
 | target | specification | measured | run |
 |---|---|---|---|
 | patched bench | passes, with directed tests of both changes | passes on both changes and on each alone; coverage 100% of lines and 99.07% of branches; mutants 30 of 30 | `make respin-bench` and the respin's coverage and mutants |
-| gates per change | at most 30, spare cells only | hash 16 XOR2; stray flag 16 gates and one spare flop, on a copy of the clock-tree database (not routed) | `scripts/respin_gates.py` |
-| equivalence to the patched RTL | proved by sign-off | not run (an own Yosys check of the edited clock-tree database only) | not run |
-| layers below M1 | XOR empty | not run: the respin's ECO steps have not run on a routed base | not run |
+| gates per change | at most 30, spare cells only | hash 16 XOR2; stray flag 16 gates and one spare flop; both steps rewired and globally routed on route-2's database (stopped before the detailed route) | `scripts/respin_gates.py` (clock-tree copy), eco-2 |
+| equivalence to the patched RTL | proved by sign-off | not run | not run |
+| layers below M1 | XOR empty | not run: the respin's ECO steps have not run to the end on a routed base | not run |
 
 Open items:
 
-- Setup misses by 53.8 ps on the extracted layout, though placement estimates
-  showed -5.4 ps after the tree; the worst paths are the enables of the AGU's
-  mask flops. The ECO stage (`make eco`, repair by sizing and Vt, no
-  buffering) has not finished on rmp; it had reached -38.3 ps before
-  rerouting.
-- 85 pins break the 320 ps slew limit on extracted parasitics; the ECO stage
-  does not yet run repair_design.
-- The grid's M5-to-M8 stacks break the maximum M6 width (M6.W.2), which needs
-  a new floorplan stage and a full flow run.
-- The rebuilt clock tree, route and `make signoff` from a clean checkout and an
-  empty build folder have not run; nor have the respin's ECO steps, its
-  sign-off, the XOR and the hand-off views on rmp (each was tested on a small
-  design or a copy of the clock-tree database).
-- Detailed routing took 115 minutes and 27 GB (route-2), against 68 in the
-  first pass.
+- The ECO stage has not yet finished on route-3. Its first attempt stopped in
+  the detailed router with DRT-1231 on a pin next to the placed edits; the
+  stage now destroys that cell's wires and routes again (eco-3). Until it
+  finishes, setup (-22.1 ps) and hold (-16.1 ps) miss on the routed database.
+- The ECO session reads hold at FF 14 ps more optimistically than sign-off on
+  the input ports (-2.2 against -16.1 ps), since it loads both corners and
+  the port budgets follow a mean clock arrival chosen across them; its 15 ps
+  hold margin about covers that.
+- The register clock spread on the extraction (66 ps at SS) misses the
+  tree's goal of 40 ps, though sign-off's clocks check of the port registers
+  passes; the balance works on placement estimates.
+- Before the ECO's reroute about 5,000 nets had lost their wires, 3,600 of
+  them unchanged; the cause was not found (eco-3).
+- `make signoff` from a clean checkout and empty build folder has not run to
+  its end: the respin's ECO steps, its sign-off, the XOR, the hand-off views
+  on the new database and release 1.0 are still to come.
+- CI takes about 30 minutes against the 20-minute aim.
 
 ## Use
 
@@ -102,7 +107,7 @@ beside the flow to placement.
 | `make place`, `make cts`, `make route`, `make finish` | the flow in build/flow, from synthesis to the GDS |
 | `make ir-quick` | the static drop on the placed database at the workload's power, an estimate for judging the grid before routing |
 | `make eco` | the ECO stage on the routed database: extraction, setup and hold repair, incremental routing, fill and a new GDS in the `eco` variant |
-| `make signoff` | the flow and the ECO stage, then `signoff run signoff/rmp.toml --record` beside the project's own checks (`make own-checks`, logged in build/own_checks.log) |
+| `make signoff` | both revisions: the flow and the ECO stage, `signoff run signoff/rmp.toml --record` beside the project's own checks (`make own-checks`, logged in build/own_checks.log); beside it the respin's synthesis and two ECO steps, then `signoff run signoff/rmp_respin.toml --record` beside the respin's checks (gate count, XOR below M1 and their planted faults, logged in build/respin_checks.log) |
 | `make own-checks` | final-design check, clock report, four-state reset simulation and scan flush on the final database, each with its planted failure |
 | `make views` | hand-off views of a variant (`VIEWS_VARIANT`, default the signed-off `eco`), each read back, in build/views |
 | `make respin`, `make respin-bench` | the patched sources of the respin in build/respin and their bench |
@@ -115,6 +120,7 @@ Make build/ a link to a folder outside the checkout before a long run. Each
 flow stage is kept while the content of its inputs is unchanged
 (`flow/stamps.py`), and so is an ECO round, so a new checkout with the same
 build folder starts from the first changed stage. The GDS layer file names the
-LEFs relative to the results folder, so it is written again before every
-stream; a build folder copied to another path had streamed a GDS that lost
-the cells' vias (run record signoff-1).
+LEFs relative to the results folder, so it is written again, and the GDS
+streamed again, whenever one of its paths does not resolve from there
+(`flow/lyt_paths.py`); a build folder copied to another path had streamed a
+GDS that lost the cells' vias (run record signoff-1).
