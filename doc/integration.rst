@@ -117,7 +117,10 @@ written in a session with one corner loaded and without a driving cell, the
 netlist, a SPEF per corner (one extraction, since the kit has one rule set)
 and a stand-alone SDC for each mode and corner with the port budgets and the
 clock insertion written as numbers. On the route-2 database 42 of 48
-read-backs passed. The six SPEF failures come from the clock trunk's nets,
-which had their buffers' names in that database, so those views must not be
-handed off; they are built again after the next route. The Liberty views have
+read-backs passed; the six SPEF failures came from the clock trunk's nets,
+which had their buffers' names there. On the route-3 database (base variant,
+before the ECO stage, ``make views VIEWS_VARIANT=base``) all 48 read-backs
+passed. Neither database is signed off, so neither set of views is for
+hand-off; the views of both revisions are built again from their signed-off
+databases. The Liberty views have
 no ``pg_pin`` groups and the LEF has no antenna values.

@@ -51,4 +51,19 @@ Second attempt
 --------------
 
 Commit caeff4f, ``make eco FLOW_THREADS=12`` in the same clone, beside the
-sign-off of route-3 without the ECO (signoff-4).
+sign-off of route-3 without the ECO (signoff-4). The edits gave the same
+figures as the first attempt, and so did the router's first two iterations
+(8,227 and 631 violations). The router stopped again with DRT-1231 on the same
+pin at the start of its third iteration, 47 minutes into the route; the new
+handling destroyed the five wires of that flop and started the route again:
+
+::
+
+   [ERROR DRT-1231] Pin lane\[3\].u_lane_queue.head_addr\[5\]$_DFFE_PP_/SI does not have access point
+   eco: DRT-1231 at lane\[3\].u_lane_queue.head_addr\[5\]$_DFFE_PP_/SI, 5 wires of
+        lane\[3\].u_lane_queue.head_addr\[5\]$_DFFE_PP_ destroyed, routing again
+
+That second route was still running when this record was written, and it was
+stopped with the session, so whether the cure holds on rmp is not known. The
+stop came from the same pin in both attempts (at 8 and at 12 threads), so it
+depends on the edits' placement and not on the thread count.

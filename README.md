@@ -30,9 +30,8 @@ variant), fails only on slack: setup misses by 22.1 ps at SS and hold by
 16.1 ps at FF. Every other check passes, DRC, LVS, equivalence, crossings,
 the final netlist's simulation, power and IR drop included. The ECO stage,
 which closes the timing on the extraction (+20.3 ps setup, +15.0 ps hold
-before rerouting), stopped in its reroute with DRT-1231 in the first attempt
-(eco-3) and was running again at this commit; `make signoff` therefore did
-not reach the sign-off of the ECO database or the respin. Every figure below
+before rerouting), stopped in its reroute with DRT-1231 (eco-3), so `make
+signoff` did not reach the sign-off of the ECO database or the respin. Every figure below
 names its run.
 
 | target | specification | measured | run |
@@ -72,10 +71,15 @@ Respin (metal-only, both changes on the signed-off base):
 
 Open items:
 
-- The ECO stage has not yet finished on route-3. Its first attempt stopped in
-  the detailed router with DRT-1231 on a pin next to the placed edits; the
-  stage now destroys that cell's wires and routes again (eco-3). Until it
-  finishes, setup (-22.1 ps) and hold (-16.1 ps) miss on the routed database.
+- The ECO stage has not yet finished on route-3. Both attempts stopped in the
+  detailed router with DRT-1231 on the same flop's SI pin, a cell the edits
+  did not touch; the stage now destroys that cell's wires and routes again,
+  and the second route had not finished when the session stopped (eco-3).
+  Until it finishes, setup (-22.1 ps) and hold (-16.1 ps) miss on the routed
+  database.
+- Hand-off views: `make views` read all 48 views back on the route-3
+  database (base variant, not signed off); the views of the signed-off
+  revisions have not been built.
 - The ECO session reads hold at FF 14 ps more optimistically than sign-off on
   the input ports (-2.2 against -16.1 ps), since it loads both corners and
   the port budgets follow a mean clock arrival chosen across them; its 15 ps
