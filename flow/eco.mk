@@ -4,7 +4,10 @@ ECO_VARIANT ?= eco
 ECO_RESULTS = $(dir $(FLOW_RESULTS))$(ECO_VARIANT)
 ECO_INPUT ?= $(FLOW_RESULTS)/6_final.odb
 ECO_EDITS ?= $(FLOW_SOURCE)/eco_timing.tcl
-ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT=$(ECO_INPUT) ECO_EDITS=$(ECO_EDITS)
+# The timing ECO routes every signal net again from its guides (see eco_route.tcl).
+ECO_REROUTE_ALL ?= 1
+ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT=$(ECO_INPUT) ECO_EDITS=$(ECO_EDITS) \
+	ECO_REROUTE_ALL=$(ECO_REROUTE_ALL)
 
 .PHONY: eco
 
@@ -13,7 +16,7 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT=$(ECO_INPUT) ECO_EDITS=
 eco: finish
 	@test "$(ECO_VARIANT)" != base || { echo "flow: ECO_VARIANT may not be base"; exit 1; }
 	@mkdir -p $(ECO_RESULTS)
-	@stamp=$$(cat $(ECO_INPUT) $(FLOW_SOURCE)/eco*.tcl $(ECO_EDITS) $(FLOW_SOURCE)/config.mk | sha256sum | cut -c1-32); \
+	@stamp=$$( (cat $(ECO_INPUT) $(FLOW_SOURCE)/eco*.tcl $(ECO_EDITS) $(FLOW_SOURCE)/config.mk; echo $(ECO_REROUTE_ALL)) | sha256sum | cut -c1-32); \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/eco.stamp 2>/dev/null)" = "$$stamp" ]; then \
 	  echo "flow: ECO of $(ECO_INPUT) kept in $(ECO_RESULTS)"; exit 0; fi; \
 	echo "flow: ECO of $(ECO_INPUT) with $(ECO_EDITS) into $(ECO_RESULTS)"; \

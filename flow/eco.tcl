@@ -58,6 +58,76 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 # The SPEF comes from its own session (eco_extract.tcl), and no estimate is made here: mixed
 # with read_spef, estimate_parasitics left repair_timing with EST-0104.
 eco_read_spef $spef
+
+# Count port budgets as sign-off does
+# The SDC counts each port budget from one register, chosen nearest the mean clock arrival over
+# both corners of the flow's session. Sign-off loads one corner at a time and takes the register
+# nearest that corner's mean. Where the two differ, this session reads a port's slack too
+# optimistically on one side (route-3: input hold 14 ps at the fast corner), so each budget is
+# tightened by the worst offset of its register from the mean.
+source /opt/signoff/sdc.tcl
+
+proc eco_reference_offsets {pin_name clock} {
+  set means [dict create]
+  foreach corner $::env(CORNERS) {
+    dict set means $corner [mean_clock_arrival $clock $corner]
+  }
+  set pin [get_pins $pin_name]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $arrivals $clock]} {
+    error "eco: no arrival of $clock at $pin_name"
+  }
+  set late 0.0
+  set early 0.0
+  dict for {corner seconds} [dict get $arrivals $clock] {
+    set offset [expr {[sta::time_sta_ui $seconds] - [dict get $means $corner]}]
+    set late [expr {max($late, $offset)}]
+    set early [expr {max($early, -$offset)}]
+  }
+  return [list $late $early]
+}
+
+proc eco_match_port_budgets {sdc} {
+  set handle [open $sdc]
+  set text [read $handle]
+  close $handle
+  set pattern {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] (?:-(min|max) )?-add_delay -reference_pin \[get_pins \{(\S+)\}\] \[get_ports \{(\S+)\}\]$}
+  set offsets [dict create]
+  set count 0
+  foreach line [split $text "\n"] {
+    if {![string match {*-reference_pin*} $line]} {
+      continue
+    }
+    if {![regexp $pattern $line -> direction delay clock side reference port]} {
+      error "eco: cannot read the port budget '$line'"
+    }
+    if {![dict exists $offsets $reference]} {
+      lassign [eco_reference_offsets $reference $clock] late early
+      dict set offsets $reference [list $late $early]
+      puts [format "eco: budget register %s is %.1f ps late, %.1f ps early of the mean" \
+        $reference $late $early]
+    }
+    lassign [dict get $offsets $reference] late early
+    set sides [expr {$side eq "" ? {min max} : $side}]
+    foreach side $sides {
+      switch $direction,$side {
+        input,min { set tightened [expr {$delay - $late}] }
+        input,max { set tightened [expr {$delay + $early}] }
+        output,min { set tightened [expr {$delay - $early}] }
+        output,max { set tightened [expr {$delay + $late}] }
+      }
+      set_${direction}_delay $tightened -clock [get_clocks $clock] -$side -add_delay \
+        -reference_pin [get_pins $reference] [get_ports $port]
+    }
+    incr count
+  }
+  if {$count == 0} {
+    error "eco: no port budget with a reference register found in $sdc"
+  }
+  puts "eco: $count port budgets tightened to sign-off's"
+}
+
+eco_match_port_budgets $sdc
 lassign [eco_slack "before the ECO"] setup_before hold_before
 
 # Open the incremental route

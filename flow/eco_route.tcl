@@ -200,15 +200,15 @@ proc eco_pin_without_access {} {
 
 # Route in detail, again after DRT-1231
 # The router can stop with DRT-1231 (a pin without an access point) on a cell that the edits
-# did not touch, next to one that they placed: on the route-3 database it stopped so in its third
-# iteration. Each time, the wires of every net on that cell are destroyed and the route is run
-# again, at most four times.
+# did not touch: on the route-3 database it stopped so in its third iteration, twice at the same
+# flop. The first time, the wires of every net on that cell are destroyed; the second time, every
+# signal wire, and the route starts again from the guides alone.
 proc eco_detailed_route_retried {} {
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
     if {![catch {eco_detailed_route} result]} {
       return $result
     }
-    if {![string match *DRT-1231* $result]} {
+    if {![string match *DRT-1231* $result] || $attempt == 3} {
       error $result
     }
     set pin [eco_pin_without_access]
@@ -219,18 +219,33 @@ proc eco_detailed_route_retried {} {
     if {$iterm eq "NULL"} {
       error "eco: the router stopped with DRT-1231 at $pin, which the database lacks"
     }
-    set inst [$iterm getInst]
-    set destroyed 0
-    foreach other [$inst getITerms] {
-      set net [$other getNet]
-      if {$net ne "NULL" && [eco_signal_net $net] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
+    if {$attempt == 1} {
+      set inst [$iterm getInst]
+      set destroyed 0
+      foreach other [$inst getITerms] {
+        set net [$other getNet]
+        if {$net ne "NULL" && [eco_signal_net $net] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr destroyed
+        }
       }
+      puts "eco: DRT-1231 at $pin, $destroyed wires of [$inst getName] destroyed, routing again"
+    } else {
+      puts "eco: DRT-1231 at $pin again, [eco_destroy_signal_wires] signal wires destroyed,\
+        routing again"
     }
-    puts "eco: DRT-1231 at $pin, $destroyed wires of [$inst getName] destroyed, routing again"
   }
-  error "eco: the router stopped with DRT-1231 four times"
+}
+
+proc eco_destroy_signal_wires {} {
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[eco_signal_net $net] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  return $destroyed
 }
 
 # Reroute the changed nets
@@ -312,6 +327,12 @@ proc eco_reroute {nets} {
   puts "eco: every changed net has guides to its pins"
 
   # Route in detail
+  # With ECO_REROUTE_ALL, every signal net is routed again from its guides. On rmp that takes
+  # about as long as the incremental route, whose third iteration stopped with DRT-1231 on
+  # route-3, and its result does not depend on that fault.
+  if {[env_var_equals ECO_REROUTE_ALL 1]} {
+    puts "eco: [eco_destroy_signal_wires] signal wires destroyed, guides kept"
+  }
   set violations [eco_detailed_route_retried]
   puts "eco: detailed route left $violations violations"
 

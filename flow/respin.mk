@@ -27,10 +27,10 @@ respin-eco: eco respin-synth
 	@test -f $(RESPIN_BASE_ODB) || { echo "flow: no routed base at $(RESPIN_BASE_ODB)"; exit 1; }
 	@echo "flow: respin hash step"
 	$(MAKE) --no-print-directory eco ECO_VARIANT=respin_hash ECO_INPUT=$(RESPIN_BASE_ODB) \
-		ECO_EDITS=$(FLOW_SOURCE)/respin_hash.tcl ECO_SLACK_TOLERANCE=5
+		ECO_EDITS=$(FLOW_SOURCE)/respin_hash.tcl ECO_SLACK_TOLERANCE=5 ECO_REROUTE_ALL=0
 	@echo "flow: respin stray flag step"
 	$(MAKE) --no-print-directory eco ECO_VARIANT=respin ECO_INPUT=$(RESPIN_HASH_RESULTS)/6_final.odb \
-		ECO_EDITS=$(FLOW_SOURCE)/respin_stray.tcl ECO_SLACK_TOLERANCE=5
+		ECO_EDITS=$(FLOW_SOURCE)/respin_stray.tcl ECO_SLACK_TOLERANCE=5 ECO_REROUTE_ALL=0
 	$(MAKE) --no-print-directory respin-gates BASE_ODB=$(RESPIN_BASE_ODB) \
 		HASH_ODB=$(RESPIN_HASH_RESULTS)/6_final.odb STRAY_ODB=$(RESPIN_FINAL_RESULTS)/6_final.odb
 	mkdir -p $(RESPIN_SIGNOFF_RESULTS)
