@@ -109,14 +109,17 @@ own-checks: check-final check-final-bad clock-report clock-report-bad reset-x re
 # Rebuild everything and sign off both revisions
 # The base is signed off beside the respin's two ECO steps, which start from the base's result.
 # Each revision's sign-off runs beside its own checks, logged in build/own_checks.log and
-# build/respin_checks.log. The target fails when any of them fails.
+# build/respin_checks.log. The target fails when any of them fails. A release adds the release
+# bars to both runs: make signoff SIGNOFF_FLAGS="--record --release".
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_JOBS ?= 6
 signoff:
 	@$(MAKE) --no-print-directory -j 2 signoff-base signoff-respin
 
 signoff-base: eco
 	@echo "make: sign-off of the base, own checks in build/own_checks.log"
 	@$(MAKE) --no-print-directory -k own-checks > build/own_checks.log 2>&1 & own_pid=$$!; \
-	$(SIGNOFF) run $(CONFIG) --record -j 6; status=$$?; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS); status=$$?; \
 	wait $$own_pid; own=$$?; \
 	grep -E "^(make|check_placed|clock_report|RESET|scan_flush|reset_x)" build/own_checks.log | grep -E "PASS|FAIL|passed|failed|Error" | tail -40; \
 	echo "make: base own checks exit $$own, sign-off exit $$status"; \
@@ -134,7 +137,7 @@ respin-checks:
 signoff-respin: respin-eco
 	@echo "make: sign-off of the respin, its checks in build/respin_checks.log"
 	@$(MAKE) --no-print-directory respin-checks > build/respin_checks.log 2>&1 & own_pid=$$!; \
-	$(SIGNOFF) run $(RESPIN_CONFIG) --record -j 6; status=$$?; \
+	$(SIGNOFF) run $(RESPIN_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS); status=$$?; \
 	wait $$own_pid; own=$$?; \
 	grep -E "^(make|gds_xor|respin_gates)|PASS|FAIL" build/respin_checks.log | tail -40; \
 	echo "make: respin checks exit $$own, sign-off exit $$status"; \
@@ -148,5 +151,8 @@ ci:
 ci-rtl:
 	@$(MAKE) -j1 --no-print-directory bench coverage mutants
 
+# The checks of the placed database only read it, so they run side by side, each one's output
+# kept together.
 ci-flow:
-	@$(MAKE) -j1 --no-print-directory place early check-placed check-placed-bad clock-report-bad
+	@$(MAKE) -j1 --no-print-directory place
+	@$(MAKE) -j4 -O --no-print-directory early check-placed check-placed-bad clock-report-bad

@@ -21,6 +21,8 @@ variable                 use                                         default
 ``ECO_EDITS``            Tcl file with the edits                     ``flow/eco_timing.tcl``
 ``ECO_VARIANT``          flow variant that receives the results      ``eco``
 ``ECO_SLACK_TOLERANCE``  loss of worst slack allowed, in ps          0
+``ECO_REROUTE_ALL``      route every signal net again (1) or only    1 (the respin steps set 0)
+                         the changed nets (0)
 =======================  ==========================================  ==========================
 
 For example, a timing round on four threads is run with
@@ -52,10 +54,23 @@ The ECO session then reads the database and the SPEF, once for each corner, so
 that the edits see extracted values. It takes out the fill cells, starts an
 incremental global route and sources the edit file.
 
+Before any slack is read, the session moves its port budgets to where
+sign-off puts them. The written SDC counts every port budget from one
+register, which the flow chose nearest the mean clock arrival over both of its
+corners. Sign-off loads one corner at a time and takes the register nearest
+that corner's mean. On route-3 the flow's register for ``clk`` lies 15.7 ps
+behind the mean at one corner, so the session read input hold 14 ps more
+optimistically than sign-off did. Each budget is tightened by the largest
+offset of its register from the mean on the side where the offset helps it:
+the minimum input and maximum output delays by a late register, the maximum
+input and minimum output delays by an early one. The log gives both offsets of
+each register.
+
 Cells that the edits added or resized are legalized while every other cell is
 locked. Each net whose pins changed or moved loses its wire, the incremental
 global route gives it new guides, and the detailed router routes it among the
-kept wires. The fill cells are placed again and the supplies connected. The
+kept wires. With ``ECO_REROUTE_ALL=1`` every other signal wire is destroyed
+too, and the router routes the whole block again from the guides. The fill cells are placed again and the supplies connected. The
 database is written as ``6_1_fill.odb`` before the result is extracted and
 timed.
 
@@ -71,6 +86,7 @@ The round stops with a non-zero exit in these cases:
 case                                              where it stops
 ================================================  ==========================================
 an input file is missing                          before the database is read
+a port budget of the SDC cannot be read           before the first slack is read
 a changed net has no guide that reaches a pin     before the detailed route
 the detailed router leaves a violation            after the route, fill and connection
 a net is left unrouted                            after the route, fill and connection
@@ -141,6 +157,14 @@ met on the test design.
   inside one.
 - Detailed routing on a routed database keeps the wires it finds and reroutes
   only where its own check finds a violation.
+- On route-3 the incremental detailed route stopped in its third iteration
+  with DRT-1231 (a pin without an access point), twice at the SI pin of the
+  same flop, which the edits had not touched. Pin access had found a point for
+  every pin. Its first two iterations had taken 41 minutes on 12 threads, about
+  as long as a full route, so the timing round now routes every signal net
+  again. When the router stops with DRT-1231 anyway, the round destroys the
+  wires of the named cell's nets and routes again, and after a second stop it
+  destroys every signal wire.
 
 Test on gcd
 -----------

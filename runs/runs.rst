@@ -22,9 +22,9 @@ eco-1                ECO         failed
 signoff-2            sign-off    -5.1      -10       -2.1      0         1,262    73,718     9,960
 grid-1 (trials)      placement                                                               drop 1.42 to 1.83% (quick)
 place-3              placement                                                    67,002     9,257 (taps, spares)
-cts-5 stock          clock tree  +18.7               +15.0                        (1,649 ho  ld buffers)
-cts-5 designed       clock tree  +11.9               +15.0                        (4,453 ho  ld buffers)
-cts-6                clock tree  -5.4                +15.0                        (4,942 ho  ld buffers)
+cts-5 stock          clock tree  +18.7               +15.0                                   (1,649 hold buffers)
+cts-5 designed       clock tree  +11.9               +15.0                                   (4,453 hold buffers)
+cts-6                clock tree  -5.4                +15.0                                   (4,942 hold buffers)
 route-2              route       -67.4 GR                      0         0        74,915
 signoff-3            sign-off    -53.8     -17,510   passes              506
 eco-2 (trials)       ECO         -1.0 *                                                      (route-2 input)
