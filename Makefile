@@ -109,8 +109,9 @@ own-checks: check-final check-final-bad clock-report clock-report-bad reset-x re
 # Rebuild everything and sign off both revisions
 # The base is signed off beside the respin's two ECO steps, which start from the base's result.
 # Each revision's sign-off runs beside its own checks, logged in build/own_checks.log and
-# build/respin_checks.log. The target fails when any of them fails. A release adds the release
-# bars to both runs: make signoff SIGNOFF_FLAGS="--record --release".
+# build/respin_checks.log. The target fails when any of them fails. Sign-off compares a release
+# with the committed record, so a release is a second run once runs/signoff.csv is committed:
+# make signoff SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS ?= 6
 signoff:

@@ -129,9 +129,10 @@ class Design:
 
     def source_port(self, net, through_gates):
         """Port that drives a net through buffers, inverters and (for clocks) clock gates."""
-        seen = 0
-        while net is not None and seen < 64:
-            seen += 1
+        # Follow the chain to its end; the flow's slew repair left scan_en 69 buffers deep.
+        seen = set()
+        while net is not None and net.getName() not in seen:
+            seen.add(net.getName())
             for bterm in net.getBTerms():
                 if bterm.getIoType() == "INPUT":
                     return bterm.getName()

@@ -43,6 +43,16 @@ def break_chain(design):
     return f"scan input of {flop.getName()} opened"
 
 
+def float_enable(design):
+    flops = sorted(i.getName() for i in design.block.getInsts() if i.getMaster().getName().startswith("SDFH"))
+    flop = design.block.findInst(flops[len(flops) // 3])
+    net = odb.dbNet.create(design.block, "planted_enable")
+    pin = flop.findITerm("SE")
+    pin.disconnect()
+    pin.connect(net)
+    return f"scan enable of {flop.getName()} moved to an undriven net"
+
+
 def swap_to_slvt(design):
     cells = [i for i in design.insts if design.standard(i)]
     slvt = sum(1 for i in cells if i.getMaster().getName().endswith("_SL"))
@@ -159,6 +169,7 @@ FAULTS = [
     ("bank", rotate_bank, {"banks.orientation"}, None),
     ("pin", move_pin, {"pins"}, None),
     ("chain", break_chain, {"scan.chains", "scan.coverage", "scan.balance"}, None),
+    ("enable", float_enable, {"scan.enable"}, None),
     ("slvt", swap_to_slvt, {"slvt"}, None),
     ("core", shrink_core, {"utilization.cells"}, None),
     ("die", widen_die, {"outline.die"}, None),
