@@ -3,16 +3,16 @@ rmp,bench_credit_turnaround_cycles,2
 rmp,bench_drain_cycles_per_vector,32
 rmp,bench_drain_cycles_per_vector_rt127,67.64
 rmp,bench_return_to_drain_cycles,5
-rmp,cell_area_um2,9960.31
+rmp,cell_area_um2,10116.2
 rmp,core_area_um2,24120
 rmp,die_area_um2,25547
 rmp,excepted_endpoints,740
 rmp,exceptions,14
-rmp,hold_slack_ns,-0.002108
+rmp,hold_slack_ns,0.011764
 rmp,max_delays_ns,0.888888
 rmp,period_ns,0.888888
-rmp,power_mw,77.046
-rmp,setup_slack_ns,-0.005111
+rmp,power_mw,76.9575
+rmp,setup_slack_ns,0.017822
 rmp,synth_cells,62043
-rmp,timed_endpoints,46088
-rmp,wire_length_um,494951
+rmp,timed_endpoints,46092
+rmp,wire_length_um,506849
