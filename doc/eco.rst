@@ -21,7 +21,7 @@ variable                 use                                         default
 ``ECO_EDITS``            Tcl file with the edits                     ``flow/eco_timing.tcl``
 ``ECO_VARIANT``          flow variant that receives the results      ``eco``
 ``ECO_SLACK_TOLERANCE``  loss of worst slack allowed, in ps          0
-``ECO_REROUTE_ALL``      route every signal net again (1) or only    1 (the respin steps set 0)
+``ECO_REROUTE_ALL``      route every signal net again (1) or only    1
                          the changed nets (0)
 =======================  ==========================================  ==========================
 
@@ -196,4 +196,21 @@ short after two passes, a net stripped of wire and guides, three cells on the
 worst path set to LVT, upsized cells without the pin access refresh, a missing
 input).
 
-The stage has not yet been run on ``rmp``.
+On rmp
+------
+
+The timing round on the route-3 database (run eco-4) took the worst setup
+slack at SS from -22.1 to +17.8 ps and the worst hold slack at FF from -17.9
+to +11.8 ps, with 1,562 cells swapped to SLVT, three registers upsized and
+449 hold buffers. Every signal net was routed again in 61 minutes on 14
+threads (0 violations, 507 mm of wire). Sign-off of the result (run
+signoff-5) gave the same two slacks to 0.01 ps and passed.
+
+The respin's hash step first kept the incremental route. On the ECO
+database the router went through its iterations over the whole block (29
+and 20 minutes for the first two on 8 threads), though only 63 nets had
+changed, and stopped in the third with DRT-1231 on the SI pin of
+``lane[3].u_lane_queue.head_addr[5]`` and the SE pin of
+``u_drain.skid_beat[0][327]``, neither of them touched. The first of these is
+the pin that stopped the timing round twice on route-3. The respin steps now
+route every signal net again as well, which changes only metal and vias.
