@@ -35,13 +35,16 @@ Clocks and resets
 run while either reset is asserted, and each reset must be held for at least
 three cycles of its clock. The port budgets count from the mean arrival of
 ``clk`` at the block's registers (west 355 ps, east 445 ps, APB 4.5 ns), so the
-top balances its own registers to that arrival. On the routed database of the
-third pass (route-3, before the ECO stage, its own extraction) the mean
-arrival of ``clk`` at the registers is 332.7 ps at SS, 252.3 ps at TT and
-207.0 ps at FF from the pin, spread over 66.1, 59.4 and 55.5 ps, and ``pclk``
-arrives at 102.2, 71.3 and 53.9 ps (``scripts/clock_report.sh``). The banks'
-clock pins see 243.1 ps at TT. A top balances by giving the block's ``clk``
-pin its own early branch: the top's registers that talk to the block should
+top balances its own registers to that arrival. On the signed-off database
+(the ECO database of the third pass, its own extraction) the mean arrival of
+``clk`` at the block's registers is 332.5 ps at SS, 252.1 ps at TT and
+206.9 ps at FF from the pin, spread over 65.8, 59.2 and 55.3 ps, and ``pclk``
+arrives at 102.1, 71.3 and 53.9 ps (``scripts/clock_report.sh``). The banks'
+clock pins see 243.3 ps at TT. These are the latest arrivals. Sign-off takes
+each register midway between its early and late arrival, and its mean for
+``clk``, from which the port budgets count, is 310.0, 235.3 and 193.3 ps
+(run signoff-5), with every register on a port path within 34.2 ps of it.
+A top balances by giving the block's ``clk`` pin its own early branch: the top's registers that talk to the block should
 see their clock about the block's mean arrival after the block's pin does.
 The stand-alone SDC of the views (``make views``) writes these latencies as
 numbers for each corner.
@@ -101,26 +104,25 @@ wherever it stands. The sign-off configuration feeds the grid at points 1 um
 apart along those straps under each pad.
 
 At the workload's power (77.0 mW at TT, an estimate because the banks have a
-typical view only) the block's own drop is estimated at 1.75% on VDD and
-1.64% on VSS on the placed database (place-4). Sign-off's figure on the routed
-block (signoff-4) is in the README; the block's own share of the 3% limit is
-that figure, and the rest is the top's for its bumps and package.
+typical view only) the signed-off block drops 0.62% on VDD and 0.74% on VSS
+(run signoff-5). That is the block's own share of the 3% limit; the rest is
+the top's for its bumps and package. A quick analysis of the placed database
+(place-4) gave 1.75% and 1.64%, so it overstates the routed block's drop.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of a flow variant into build/views and reads
 each back with the tool that uses it: the GDS, a LEF abstract (signal pins on
-their edges and layers, M1 to M7 obstructed over the whole outline, VDD and
+their edges and layers, M1 to M8 obstructed over the whole outline, VDD and
 VSS pins on the M9 straps), Liberty at SS, TT and FF in the func mode, each
 written in a session with one corner loaded and without a driving cell, the
 netlist, a SPEF per corner (one extraction, since the kit has one rule set)
 and a stand-alone SDC for each mode and corner with the port budgets and the
-clock insertion written as numbers. On the route-2 database 42 of 48
-read-backs passed; the six SPEF failures came from the clock trunk's nets,
-which had their buffers' names there. On the route-3 database (base variant,
-before the ECO stage, ``make views VIEWS_VARIANT=base``) all 48 read-backs
-passed. Neither database is signed off, so neither set of views is for
-hand-off; the views of both revisions are built again from their signed-off
-databases. The Liberty views have
-no ``pg_pin`` groups and the LEF has no antenna values.
+clock insertion written as numbers. On the signed-off base (``make views``,
+the ``eco`` variant, commit 2c68075) all 48 read-backs passed, and the
+clock-to-output of ``req_valid[0]`` at the smallest load is 619, 475 and
+393 ps in the SS, TT and FF models. The respin's views are built the same way
+with ``make views VIEWS_VARIANT=respin`` once its database is signed off.
+The Liberty views have no ``pg_pin`` groups and the LEF has no antenna
+values.

@@ -67,7 +67,7 @@ setup TNS                   -1,638.8 ps  0
 SLVT share of cells         7.0%         10.02%
 hold buffers added                       449
 cells moved or resized                   1,145
-wire length                 505 mm       509 mm
+wire length                 505 mm       507 mm
 router violations           0            0
 ==========================  ===========  ==========================
 

@@ -8,7 +8,7 @@ credits, collects the replies in any order in a buffer of sixteen
 `fakeregfile_64x64` banks, and drains each vector to the load unit in element
 order, eight elements per cycle. It is a flat ASAP7 block, `rmp`, at 1.125 GHz.
 
-![routed layout](runs/route-3.png)
+![routed layout of the signed-off base](runs/eco-4.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers
 in [doc/interface.rst](doc/interface.rst), the review of the plan in
@@ -18,81 +18,96 @@ in [doc/interface.rst](doc/interface.rst), the review of the plan in
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made. The RTL
-is frozen at commit f432db6, and the flow takes the outline fixed at that
-freeze: a die of 126.360 x 202.176 um (core 122.040 x 197.640 um) from 51.9%
-starting utilization.
+The base revision is **signed off**: `signoff run signoff/rmp.toml --record`
+gave SIGNOFF PASS on the ECO database of the third full flow pass (run
+signoff-5, from commit 8ad144e, record committed as 2c68075), with an empty
+pending list. The RTL is frozen at commit f432db6, and the flow takes the
+outline fixed at that freeze: a die of 126.360 x 202.176 um (core 122.040 x
+197.640 um) from 51.9% starting utilization. The flow stages were built in a
+clean clone whose build folder started empty at commit 30bf7c0 (place-4,
+cts-7, route-3) and were kept by their content stamps through the ECO stage
+(eco-4) and the sign-off.
 
-The last full flow run was built in a clean clone with an empty build folder
-(commits 30bf7c0 to caeff4f: place-4, cts-7, route-3). Its routed database,
-signed off without the ECO stage (signoff-4, `signoff run` on the base
-variant), fails only on slack: setup misses by 22.1 ps at SS and hold by
-16.1 ps at FF. Every other check passes, DRC, LVS, equivalence, crossings,
-the final netlist's simulation, power and IR drop included. The ECO stage,
-which closes the timing on the extraction (+20.3 ps setup, +15.0 ps hold
-before rerouting), stopped in its reroute with DRT-1231 (eco-3), so `make
-signoff` did not reach the sign-off of the ECO database or the respin. Every figure below
-names its run.
+The respin (both changes, metal only) is **not signed off**: its hash step
+ran on the signed-off base, and the stray-flag step, the respin's sign-off,
+the XOR below M1 and its hand-off views have not run (see the open items).
+
+Release 1.0 has not been made. It needs `make signoff` from a clean checkout
+and an empty build folder, passing on both revisions, and `make signoff
+SIGNOFF_FLAGS=--release` once both records are committed.
+
+Base revision, signed off (figures from runs of this closure; the run names
+its record in runs/):
 
 | target | specification | measured | run |
 |---|---|---|---|
-| cells | about 48,000 (N from 2 to 6) | 62,043 at synthesis at N = 2 (56,634 without buffers and ties), 66,946 placed | signoff-4, place-4 |
-| drain cycles per vector, 56-cycle memory round trip | at most 32 | 32.00 | bench, test=workload |
-| drain cycles per vector, 127-cycle round trip | reported | 67.64 | bench, test=rt127 |
-| return pin to drain pin | at most 8 cycles | 5 | bench (goal) |
-| credit grant and count update | one cycle (2 cycles from reply pin to request pin) | 2 | bench (goal), every node |
-| setup at SS, func | 0 ps or better | -22.1 ps, 252 of 22,008 endpoints, on the routed database without the ECO; +20.3 ps on its extraction after the ECO's edits, before rerouting (estimate of the stage, not signed off) | signoff-4, eco-3 |
-| hold at FF, func and shift | 0 ps or better | -16.1 ps, 12 endpoints (ret_data inputs), without the ECO; +15.0 ps after the ECO's hold repair, before rerouting | signoff-4, eco-3 |
-| clock skew and insertion, registers (own report, extracted) | 40 ps at SS, 30 at TT, 25 at FF; insertion 360, 270, 220 ps (goals) | spread 66.1, 59.4 and 55.5 ps (goals missed); mean insertion 332.7, 252.3 and 207.0 ps | `scripts/clock_report.sh` on route-3 |
-| static IR drop | at most 3% per rail | 0.62% on VDD, 0.74% on VSS, with the node top's bumps as sources (estimates) | signoff-4 |
-| power, workload at 888.888 ps, TT | reported | 76.79 mW: 45.1 mW banks with their 1.5 mW each, 14.4 mW clock, 2.2 mW leakage (estimates) | signoff-4 |
-| clock skew at the port registers | within 44 ps of their mean | 34.2 ps at SS, 31.3 at TT, 29.3 at FF | signoff-4 |
-| slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at each port | every pin within its limits at every corner; every port buffered | signoff-4 |
-| outline | fixed at freeze, north-south 1.6 x east-west | 126.360 x 202.176 um, 1.6000 | `make check-placed`, place-4 |
-| utilization | 52% at the start, with spares | 51.9% at the start, 53.9% placed | place-4 |
-| SLVT share | at most 25% of cells | 7.0% placed; 10.0% after the ECO's sweep | place-4, eco-3 |
+| cells | about 48,000 (N from 2 to 6) | 62,043 at synthesis at N = 2 (56,634 without buffers and ties), 76,672 placed after the ECO | signoff-5 |
+| drain cycles per vector, 56-cycle memory round trip | at most 32 | 32.00 | signoff-5 (bench, test=workload) |
+| drain cycles per vector, 127-cycle round trip | reported | 67.64 | signoff-5 (bench, test=rt127) |
+| return pin to drain pin | at most 8 cycles | 5 | signoff-5 (goal) |
+| credit grant and count update | one cycle (2 cycles from reply pin to request pin) | 2 | signoff-5 (goal), every node |
+| setup, func and shift | 0 ps or better at SS, TT and FF | +17.8 ps at SS (func); +126.9 ps at TT, +172.3 ps at FF; shift +188.4 ps at SS | signoff-5 |
+| hold, func and shift | 0 ps or better at SS, TT and FF | +11.8 ps at FF, +16.4 ps at TT, +25.2 ps at SS | signoff-5 |
+| clock skew at the port registers | within 44 ps of their mean | 34.2 ps at SS, 31.3 at TT, 29.3 at FF | signoff-5 |
+| clock skew and insertion, registers (own report, extracted) | 40 ps at SS, 30 at TT, 25 at FF; insertion 360, 270, 220 ps (goals) | spread 65.8, 59.2 and 55.3 ps (goals missed); mean insertion 332.5, 252.1 and 206.9 ps | `make own-checks` in signoff-5 |
+| static IR drop | at most 3% per rail | 0.62% on VDD, 0.74% on VSS, with the node top's bumps as sources (estimates) | signoff-5 |
+| power, workload at 888.888 ps, TT | reported | 76.96 mW: 45.1 mW banks, 14.4 mW clock, 2.2 mW leakage (estimates) | signoff-5 |
+| slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at each port | every pin within its limits at every corner; every port buffered | signoff-5 |
+| outline | fixed at freeze, north-south 1.6 x east-west | 126.360 x 202.176 um, 1.6000 | signoff-5 (goal), `make own-checks` |
+| utilization | 52% at the start, with spares | 51.9% at the start, 53.9% placed, 57.5% after the ECO (cells and spares over the core less the banks) | place-4, `make own-checks` |
+| SLVT share | at most 25% of cells | 7.0% placed, 10.6% after the ECO's sweep | place-4, `make own-checks` |
 | spares | at least 2% of cell area, one cluster within 15 um | 97 clusters, 3.21%, worst distance 13.6 um | place-4 |
-| pins | M4 and M6 east and west, M5 north | all 2,395 on their edges and layers | place-4 |
-| routing | M1 to M7, no overflow, no violation | M2 to M7, overflow 0 (26.3%), 0 router violations, sign-off's router check clean | route-3, signoff-4 |
-| DRC, LVS | no class of error beyond a stock block's | DRC passes (the M6.W.2 stacks of signoff-3 are gone), LVS passes | signoff-4 |
-| coverage | 90% of lines and branches | 100% and 99.05% | signoff-4 |
-| mutants | 26 of 30, 14 of 20 in control logic | pass | signoff-4 |
-| scan | 8 chains by location, each in one clock domain | 7 x 1,479-1,480 on clk, 54 on pclk, each scan output on a port buffer | place-4 |
-| CI | about 20 minutes | 30.6 minutes (1,833 s) at the last landing | CI |
+| pins | M4 and M6 east and west, M5 north | all 2,395 on their edges and layers | `make own-checks` |
+| routing | M1 to M7, no violation | M2 to M7, 0 router violations, sign-off's router check clean; global route overflow 0 (route-3) | eco-4, signoff-5 |
+| DRC, LVS | no class of error beyond a stock block's | both pass | signoff-5 |
+| equivalence | final netlist equal to the synthesized one | 10,440 registers and 1,078 outputs proved equal | signoff-5 |
+| coverage | 90% of lines and branches | 100% and 99.05% | signoff-5 |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 | signoff-5 |
+| scan | 8 chains by location, each in one clock domain | 7 x 1,479-1,480 on clk, 54 on pclk, each scan output on a port buffer; every chain flushes | `make own-checks` |
+| CI | about 20 minutes | 27.0 minutes (1,620 s) at the last landing | CI |
 
 Respin (metal-only, both changes on the signed-off base):
 
 | target | specification | measured | run |
 |---|---|---|---|
 | patched bench | passes, with directed tests of both changes | passes on both changes and on each alone; coverage 100% of lines and 99.07% of branches; mutants 30 of 30 | `make respin-bench` and the respin's coverage and mutants |
-| gates per change | at most 30, spare cells only | hash 16 XOR2; stray flag 16 gates and one spare flop; both steps rewired and globally routed on route-2's database (stopped before the detailed route) | `scripts/respin_gates.py` (clock-tree copy), eco-2 |
+| gates per change | at most 30, spare cells only | hash 16 XOR2 on the signed-off base (farthest 2.9 um from the buffer it replaces); stray flag 16 gates and one spare flop on route-2's database (not yet on the signed-off base) | `make respin-eco` (hash step), eco-2 |
 | equivalence to the patched RTL | proved by sign-off | not run | not run |
-| layers below M1 | XOR empty | not run: the respin's ECO steps have not run to the end on a routed base | not run |
+| layers below M1 | XOR empty | not run | not run |
+| sign-off at every base target | SIGNOFF PASS | not run | not run |
 
 Open items:
 
-- The ECO stage has not yet finished on route-3. Both attempts stopped in the
-  detailed router with DRT-1231 on the same flop's SI pin, a cell the edits
-  did not touch; the stage now destroys that cell's wires and routes again,
-  and the second route had not finished when the session stopped (eco-3).
-  Until it finishes, setup (-22.1 ps) and hold (-16.1 ps) miss on the routed
-  database.
-- Hand-off views: `make views` read all 48 views back on the route-3
-  database (base variant, not signed off); the views of the signed-off
-  revisions have not been built.
-- The ECO session reads hold at FF 14 ps more optimistically than sign-off on
-  the input ports (-2.2 against -16.1 ps), since it loads both corners and
-  the port budgets follow a mean clock arrival chosen across them; its 15 ps
-  hold margin about covers that.
-- The register clock spread on the extraction (66 ps at SS) misses the
-  tree's goal of 40 ps, though sign-off's clocks check of the port registers
-  passes; the balance works on placement estimates.
-- Before the ECO's reroute about 5,000 nets had lost their wires, 3,600 of
-  them unchanged; the cause was not found (eco-3).
-- `make signoff` from a clean checkout and empty build folder has not run to
-  its end: the respin's ECO steps, its sign-off, the XOR, the hand-off views
-  on the new database and release 1.0 are still to come.
-- CI takes about 30 minutes against the 20-minute aim.
+- The respin is not finished. On the signed-off base its hash step rewired 16
+  spare XOR2 cells (63 changed nets), and the incremental detailed route
+  stopped after 55 minutes with DRT-1231 on two flops that the step had not
+  touched, one of them the flop that had stopped the timing ECO twice on
+  route-3. The respin steps now route every signal net again from the guides,
+  as the timing ECO does (61 minutes on 14 threads); that route was started in
+  the clean clone. The stray-flag step, the respin's sign-off, the XOR below M1
+  and the respin's views follow it.
+- Release 1.0 needs `make signoff` from an empty build folder. The flow takes
+  about 2.2 hours to the routed base, the ECO stage 1.4 hours and each respin
+  step about 1.2 hours, so with the two sign-off runs the whole build is about
+  6.5 hours.
+- In signoff-5's `make signoff` the final-design check failed on scan
+  enables: the flow's slew repair chains `scan_en` through up to 69 buffers
+  and the check stopped tracing at 64. The check was mended (it now follows a
+  chain to its end) and `make own-checks` passed on the same database, but
+  not inside a `make signoff` run. The 69-buffer chain itself is a weakness:
+  `scan_en` is static in both modes and is not timed.
+- The register clock spread on the extraction (65.8 ps at SS) misses the
+  tree's goal of 40 ps, though sign-off's port-register skew passes; the
+  balance works on placement estimates.
+- The ECO session loads two corners, so the port budgets of the written SDC
+  follow a register chosen across them. The stage now tightens each budget by
+  that register's offset from each corner's mean; its hold read 1.8 ps below
+  sign-off's before the edits and equal after them.
+- CI took 27 minutes at the last landing. Global placement is 9.4 minutes of
+  it, 1,316 of its 1,646 iterations in routability mode at under two cores;
+  changing that changes the placement that the signed-off database rests on,
+  so it waits for the next placement run. The four checks of the placed
+  database now run side by side.
 
 ## Use
 
@@ -111,7 +126,7 @@ beside the flow to placement.
 | `make place`, `make cts`, `make route`, `make finish` | the flow in build/flow, from synthesis to the GDS |
 | `make ir-quick` | the static drop on the placed database at the workload's power, an estimate for judging the grid before routing |
 | `make eco` | the ECO stage on the routed database: extraction, setup and hold repair, incremental routing, fill and a new GDS in the `eco` variant |
-| `make signoff` | both revisions: the flow and the ECO stage, `signoff run signoff/rmp.toml --record` beside the project's own checks (`make own-checks`, logged in build/own_checks.log); beside it the respin's synthesis and two ECO steps, then `signoff run signoff/rmp_respin.toml --record` beside the respin's checks (gate count, XOR below M1 and their planted faults, logged in build/respin_checks.log) |
+| `make signoff` | both revisions: the flow and the ECO stage, `signoff run signoff/rmp.toml --record` beside the project's own checks (`make own-checks`, logged in build/own_checks.log); beside it the respin's synthesis and two ECO steps, then `signoff run signoff/rmp_respin.toml --record` beside the respin's checks (gate count, XOR below M1 and their planted faults, logged in build/respin_checks.log); `SIGNOFF_FLAGS=--release` applies the release bars instead of recording, and `SIGNOFF_JOBS` sets sign-off's cores (6) |
 | `make own-checks` | final-design check, clock report, four-state reset simulation and scan flush on the final database, each with its planted failure |
 | `make views` | hand-off views of a variant (`VIEWS_VARIANT`, default the signed-off `eco`), each read back, in build/views |
 | `make respin`, `make respin-bench` | the patched sources of the respin in build/respin and their bench |
