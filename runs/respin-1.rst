@@ -1,0 +1,50 @@
+Respin hash step on the signed-off base
+=======================================
+
+First attempt: incremental route (failed)
+-----------------------------------------
+
+``make signoff`` in the clean clone (commit 8ad144e, 8 threads) started the
+respin's hash step on the ECO database (eco-4) beside the base's sign-off.
+The step took 16 spare XOR2 cells, one beside each kept node-bit buffer, and
+changed 63 nets, 47 of which had wires to destroy:
+
+::
+
+   respin_hash: 16 keep buffers, 404 free spare XOR2
+   respin_hash: 16 spare gates taken, farthest XOR2 2.891 um from its buffer
+   eco: 0 cells free to move, 76672 locked
+   eco: 63 changed nets, 47 of their wires destroyed
+   eco: every changed net has guides to its pins
+   [INFO DRT-0199]   Number of violations = 419.     (iteration 0, 29 min)
+   [INFO DRT-0199]   Number of violations = 233.     (iteration 1, 20 min)
+   [ERROR DRT-1231] Pin u_drain.skid_beat\[0\]\[327\]$_DFFE_PP_/SE does not have access point
+   [ERROR DRT-1231] Pin lane\[3\].u_lane_queue.head_addr\[5\]$_DFFE_PP_/SI does not have access point
+   eco: DRT-1231 at lane\[3\].u_lane_queue.head_addr\[5\]$_DFFE_PP_/SI, 5 wires of
+        lane\[3\].u_lane_queue.head_addr\[5\]$_DFFE_PP_ destroyed, routing again
+
+The session read +17.82 ps of setup and +10.75 ps of hold on the base before
+the edits (sign-off: +17.82 and +11.76 ps; the session's budgets are the
+tighter ones). The router went over the whole block in each iteration,
+though only 63 nets had changed, and stopped in the third iteration on two
+flops that the step had not touched. The SI pin of
+``lane[3].u_lane_queue.head_addr[5]`` is the pin that stopped the timing ECO
+twice on route-3 in the same iteration, so the stop depends on the
+placement and the incremental mode, not on the edits. The retry that the
+stage makes (destroy that cell's wires, route again) would have taken
+another 50 minutes with the second pin still in place.
+
+The route-3 ECO that routed every signal net from its guides met no such stop
+(eco-4, 61 minutes on 14 threads). The respin steps were therefore set to do
+the same (commit ec6cad3). That changes only metal and vias, which a
+metal-only respin may change, and the [frozen] table of the respin's sign-off
+holds placement, the clock tree and the layers below M1.
+
+Second attempt: full reroute
+----------------------------
+
+``make respin-eco FLOW_THREADS=14`` in the same clone at commit ec6cad3. The
+base ECO was kept by its stamp, the hash step started again.
+
+Not run at this record: the stray-flag step, the respin's gate count on the
+signed-off base, the XOR below M1 and the respin's sign-off.
