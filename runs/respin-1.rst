@@ -44,7 +44,46 @@ Second attempt: full reroute
 ----------------------------
 
 ``make respin-eco FLOW_THREADS=14`` in the same clone at commit ec6cad3. The
-base ECO was kept by its stamp, the hash step started again.
+base ECO was kept by its stamp, and the hash step ran again with the same
+edits and ended clean:
 
-Not run at this record: the stray-flag step, the respin's gate count on the
-signed-off base, the XOR below M1 and the respin's sign-off.
+::
+
+   eco: 75784 signal wires destroyed, guides kept
+   [INFO DRT-0199]   Number of violations = 20973.   (iteration 0)
+   [INFO DRT-0199]   Number of violations = 2182.    (iteration 1, 27 min)
+   [INFO DRT-0199]   Number of violations = 1161.
+   [INFO DRT-0199]   Number of violations = 24.
+   [INFO DRT-0199]   Number of violations = 0.
+   Took 4283 seconds: detailed_route
+   [INFO ANT-0002] Found 0 net violations.
+   eco: route clean, 0 violations, every net routed
+   eco: after the ECO            worst setup     15.75  worst hold     10.83  setup TNS       0.00
+   eco: setup 17.82 to 15.75, hold 10.75 to 10.83, tolerance 15
+
+The reroute cost 2.1 ps of setup and gained 0.1 ps of hold in the session's
+view, well inside the step's 15 ps. The route took 71 minutes on 14 threads.
+
+The gate count on the signed-off base (``make respin-gates`` with the hash
+step alone):
+
+::
+
+   respin_gates: step hash: 16 gates of 30, 0 spare flops, 27 other cells rewired
+   respin_gates: PASS: hash 16 gates 0 flops, limit 30 gates a step
+
+Each lane's two node bits pass a spare XOR2 beside their kept buffer, with
+address bits 11 and 12 on the second input; the 27 other cells are the loads
+moved from the buffers to the XOR outputs.
+
+The XOR of the layers below M1 between the signed-off base's GDS and the hash
+step's (``make gds-xor``, 32 layers, 42 seconds) is empty:
+
+::
+
+   gds_xor: 18/0 V0: 0 differences (5.4 s)
+   gds_xor: PASS, every layer below M1 is identical
+
+Not run at this record: the stray-flag step on the signed-off base (started
+after the hash step and stopped with the session), the XOR of the delivered
+respin with both changes, the respin's sign-off and its views.

@@ -29,8 +29,9 @@ cts-7, route-3) and were kept by their content stamps through the ECO stage
 (eco-4) and the sign-off.
 
 The respin (both changes, metal only) is **not signed off**: its hash step
-ran on the signed-off base, and the stray-flag step, the respin's sign-off,
-the XOR below M1 and its hand-off views have not run (see the open items).
+routed clean on the signed-off base (run respin-1), and the stray-flag step,
+the respin's sign-off, the XOR below M1 and its hand-off views have not run
+(see the open items).
 
 Release 1.0 has not been made. It needs `make signoff` from a clean checkout
 and an empty build folder, passing on both revisions, and `make signoff
@@ -71,9 +72,9 @@ Respin (metal-only, both changes on the signed-off base):
 | target | specification | measured | run |
 |---|---|---|---|
 | patched bench | passes, with directed tests of both changes | passes on both changes and on each alone; coverage 100% of lines and 99.07% of branches; mutants 30 of 30 | `make respin-bench` and the respin's coverage and mutants |
-| gates per change | at most 30, spare cells only | hash 16 XOR2 on the signed-off base (farthest 2.9 um from the buffer it replaces); stray flag 16 gates and one spare flop on route-2's database (not yet on the signed-off base) | `make respin-eco` (hash step), eco-2 |
+| gates per change | at most 30, spare cells only | hash 16 XOR2 and no flop on the signed-off base, routed clean (session slack +15.8 ps setup, +10.8 ps hold); stray flag 16 gates and one spare flop on route-2's database (not yet on the signed-off base) | respin-1 (`make respin-gates`), eco-2 |
 | equivalence to the patched RTL | proved by sign-off | not run | not run |
-| layers below M1 | XOR empty | not run | not run |
+| layers below M1 | XOR empty | empty for the hash step alone (32 layers); not run for both changes | respin-1 (`make gds-xor`) |
 | sign-off at every base target | SIGNOFF PASS | not run | not run |
 
 Open items:
@@ -83,9 +84,9 @@ Open items:
   stopped after 55 minutes with DRT-1231 on two flops that the step had not
   touched, one of them the flop that had stopped the timing ECO twice on
   route-3. The respin steps now route every signal net again from the guides,
-  as the timing ECO does (61 minutes on 14 threads); that route was started in
-  the clean clone. The stray-flag step, the respin's sign-off, the XOR below M1
-  and the respin's views follow it.
+  as the timing ECO does, and the hash step so routed clean in 71 minutes on
+  14 threads (respin-1). The stray-flag step, the respin's sign-off, the XOR
+  below M1 and the respin's views follow it.
 - Release 1.0 needs `make signoff` from an empty build folder. The flow takes
   about 2.2 hours to the routed base, the ECO stage 1.4 hours and each respin
   step about 1.2 hours, so with the two sign-off runs the whole build is about
