@@ -213,4 +213,6 @@ changed, and stopped in the third with DRT-1231 on the SI pin of
 ``lane[3].u_lane_queue.head_addr[5]`` and the SE pin of
 ``u_drain.skid_beat[0][327]``, neither of them touched. The first of these is
 the pin that stopped the timing round twice on route-3. The respin steps now
-route every signal net again as well, which changes only metal and vias.
+route every signal net again as well, which changes only metal and vias. So
+routed, the hash step ended clean in 71 minutes on 14 threads, 2.1 ps of
+setup below the base in the session's view (run respin-1).
