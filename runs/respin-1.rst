@@ -84,6 +84,10 @@ step's (``make gds-xor``, 32 layers, 42 seconds) is empty:
    gds_xor: 18/0 V0: 0 differences (5.4 s)
    gds_xor: PASS, every layer below M1 is identical
 
-Not run at this record: the stray-flag step on the signed-off base (started
-after the hash step and stopped with the session), the XOR of the delivered
+The stray-flag step then started on the hash step's result and applied its
+edits there (16 spare gates and one spare flop, the flag in
+``spare_status_10.flop_2`` on a ``clk`` leaf; no cell moved). Its route was
+stopped before it ended, so its figures are not recorded.
+
+Not run to the end at this record: the stray-flag step on the signed-off base, the XOR of the delivered
 respin with both changes, the respin's sign-off and its views.
