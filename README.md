@@ -104,7 +104,7 @@ Open items:
   follow a register chosen across them. The stage now tightens each budget by
   that register's offset from each corner's mean; its hold read 1.8 ps below
   sign-off's before the edits and equal after them.
-- CI took 27 minutes at the last landing. Global placement is 9.4 minutes of
+- CI took 27 minutes at the last landing. Global placement took 9.4 minutes of
   it, 1,316 of its 1,646 iterations in routability mode at under two cores;
   changing that changes the placement that the signed-off database rests on,
   so it waits for the next placement run. The four checks of the placed
