@@ -6,6 +6,8 @@ ECO_INPUT ?= $(FLOW_RESULTS)/6_final.odb
 ECO_EDITS ?= $(FLOW_SOURCE)/eco_timing.tcl
 # The timing ECO routes every signal net again from its guides (see eco_route.tcl).
 ECO_REROUTE_ALL ?= 1
+# Further scripts that the edits source, kept in the round's stamp with them
+ECO_STAMP_FILES ?=
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT=$(ECO_INPUT) ECO_EDITS=$(ECO_EDITS) \
 	ECO_REROUTE_ALL=$(ECO_REROUTE_ALL)
 
@@ -16,7 +18,7 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT=$(ECO_INPUT) ECO_EDITS=
 eco: finish
 	@test "$(ECO_VARIANT)" != base || { echo "flow: ECO_VARIANT may not be base"; exit 1; }
 	@mkdir -p $(ECO_RESULTS)
-	@stamp=$$( (cat $(ECO_INPUT) $(FLOW_SOURCE)/eco*.tcl $(ECO_EDITS) $(FLOW_SOURCE)/config.mk; echo $(ECO_REROUTE_ALL)) | sha256sum | cut -c1-32); \
+	@stamp=$$( (cat $(ECO_INPUT) $(FLOW_SOURCE)/eco*.tcl $(ECO_EDITS) $(FLOW_SOURCE)/config.mk $(ECO_STAMP_FILES); echo $(ECO_REROUTE_ALL)) | sha256sum | cut -c1-32); \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/eco.stamp 2>/dev/null)" = "$$stamp" ]; then \
 	  echo "flow: ECO of $(ECO_INPUT) kept in $(ECO_RESULTS)"; exit 0; fi; \
 	echo "flow: ECO of $(ECO_INPUT) with $(ECO_EDITS) into $(ECO_RESULTS)"; \

@@ -23,17 +23,20 @@ respin-synth: $(RESPIN_COPY)
 # Each step is its own ECO variant, so the spares that each one takes can be counted apart.
 # A step may spend up to 15 ps of worst slack, the smaller of the margins (20 ps setup, 15 ps hold)
 # that the timing ECO left on the base, since the hash gates sit on the request address path.
-# Sign-off of the respin judges the result. Each step routes every signal net again from its guides,
-# which changes metal and vias only: on the ECO database the incremental route stopped with
-# DRT-1231 in its third iteration on untouched flops, as the timing ECO's had on route-3.
+# Sign-off of the respin judges the result. Each step routes its changed nets alone, with every
+# other signal wire held as fixed metal (respin_route.tcl, named in the step's stamp), so that no
+# wire changes that the edits do not need. Routing every net again from its guides, as the timing
+# ECO does, took 71 minutes a step and moved wires all over the block.
 respin-eco: eco respin-synth
 	@test -f $(RESPIN_BASE_ODB) || { echo "flow: no routed base at $(RESPIN_BASE_ODB)"; exit 1; }
 	@echo "flow: respin hash step"
 	$(MAKE) --no-print-directory eco ECO_VARIANT=respin_hash ECO_INPUT=$(RESPIN_BASE_ODB) \
-		ECO_EDITS=$(FLOW_SOURCE)/respin_hash.tcl ECO_SLACK_TOLERANCE=15 ECO_REROUTE_ALL=1
+		ECO_EDITS=$(FLOW_SOURCE)/respin_hash.tcl ECO_SLACK_TOLERANCE=15 \
+		ECO_STAMP_FILES=$(FLOW_SOURCE)/respin_route.tcl ECO_REROUTE_ALL=0
 	@echo "flow: respin stray flag step"
 	$(MAKE) --no-print-directory eco ECO_VARIANT=respin ECO_INPUT=$(RESPIN_HASH_RESULTS)/6_final.odb \
-		ECO_EDITS=$(FLOW_SOURCE)/respin_stray.tcl ECO_SLACK_TOLERANCE=15 ECO_REROUTE_ALL=1
+		ECO_EDITS=$(FLOW_SOURCE)/respin_stray.tcl ECO_SLACK_TOLERANCE=15 \
+		ECO_STAMP_FILES=$(FLOW_SOURCE)/respin_route.tcl ECO_REROUTE_ALL=0
 	$(MAKE) --no-print-directory respin-gates BASE_ODB=$(RESPIN_BASE_ODB) \
 		HASH_ODB=$(RESPIN_HASH_RESULTS)/6_final.odb STRAY_ODB=$(RESPIN_FINAL_RESULTS)/6_final.odb
 	mkdir -p $(RESPIN_SIGNOFF_RESULTS)

@@ -1,8 +1,9 @@
 # Respin node hash
 
 # Spare cell helpers
-# An ECO round is kept by the content of its edit script alone, so the helpers are written here
-# and not sourced from a shared file.
+# An ECO round is kept by the content of its edit script and of the files named in its stamp
+# (ECO_STAMP_FILES, respin_route.tcl for the respin), so the helpers are written here and not
+# sourced from a shared file.
 proc respin_um {value} {
   return [format %.3f [expr {double($value) / [[ord::get_db_block] getDefUnits]}]]
 }
@@ -371,3 +372,6 @@ foreach entry $buffers {
 }
 
 puts "respin_hash: [llength $::respin_taken] spare gates taken, farthest XOR2 [respin_um $worst] um from its buffer"
+
+# Route only the changed nets, every other wire held as it is
+source [file join [file dirname [info script]] respin_route.tcl]

@@ -1,8 +1,9 @@
 # Respin stray flag
 
 # Spare cell helpers
-# An ECO round is kept by the content of its edit script alone, so the helpers are written here
-# and not sourced from a shared file.
+# An ECO round is kept by the content of its edit script and of the files named in its stamp
+# (ECO_STAMP_FILES, respin_route.tcl for the respin), so the helpers are written here and not
+# sourced from a shared file.
 proc respin_um {value} {
   return [format %.3f [expr {double($value) / [[ord::get_db_block] getDefUnits]}]]
 }
@@ -356,3 +357,6 @@ set hold_next [respin_gate AO22 $hold_x $hold_y [list A1 $hold_d A2 $read_n] "u_
 respin_connect $hold D $hold_next
 
 puts "respin_stray: [expr {[llength $::respin_taken] - 1}] spare gates and 1 spare flop taken"
+
+# Route only the changed nets, every other wire held as it is
+source [file join [file dirname [info script]] respin_route.tcl]
