@@ -8,6 +8,8 @@ RESPIN_HASH_RESULTS = $(dir $(FLOW_RESULTS))respin_hash
 RESPIN_FINAL_RESULTS = $(dir $(FLOW_RESULTS))respin
 # The respin's sign-off configuration reads its netlist, database and GDS here.
 RESPIN_SIGNOFF_RESULTS := build/respin/flow/results/asap7/rmp/respin
+# The respin steps' own route, sourced by their edit scripts and kept in their stamps
+RESPIN_ROUTE_FILES = $(FLOW_SOURCE)/respin_route.tcl $(FLOW_SOURCE)/respin_route_scratch.tcl
 
 .PHONY: respin-synth respin-eco
 
@@ -32,11 +34,11 @@ respin-eco: eco respin-synth
 	@echo "flow: respin hash step"
 	$(MAKE) --no-print-directory eco ECO_VARIANT=respin_hash ECO_INPUT=$(RESPIN_BASE_ODB) \
 		ECO_EDITS=$(FLOW_SOURCE)/respin_hash.tcl ECO_SLACK_TOLERANCE=15 \
-		ECO_STAMP_FILES=$(FLOW_SOURCE)/respin_route.tcl ECO_REROUTE_ALL=0
+		ECO_STAMP_FILES='$(RESPIN_ROUTE_FILES)' ECO_REROUTE_ALL=0
 	@echo "flow: respin stray flag step"
 	$(MAKE) --no-print-directory eco ECO_VARIANT=respin ECO_INPUT=$(RESPIN_HASH_RESULTS)/6_final.odb \
 		ECO_EDITS=$(FLOW_SOURCE)/respin_stray.tcl ECO_SLACK_TOLERANCE=15 \
-		ECO_STAMP_FILES=$(FLOW_SOURCE)/respin_route.tcl ECO_REROUTE_ALL=0
+		ECO_STAMP_FILES='$(RESPIN_ROUTE_FILES)' ECO_REROUTE_ALL=0
 	$(MAKE) --no-print-directory respin-gates BASE_ODB=$(RESPIN_BASE_ODB) \
 		HASH_ODB=$(RESPIN_HASH_RESULTS)/6_final.odb STRAY_ODB=$(RESPIN_FINAL_RESULTS)/6_final.odb
 	mkdir -p $(RESPIN_SIGNOFF_RESULTS)

@@ -3,13 +3,18 @@
 # Sourced at the end of each respin step's edit script, after the timing ECO's eco_route.tcl,
 # whose eco_reroute it replaces for that step. The timing ECO routes every signal net again from
 # its guides; a metal-only respin should change no wire that its edits do not need. Here every
-# kept net is made special for the detailed route, and its shapes near the changed nets are
-# copied into a special wire, so that the router sees them as fixed metal and routes the changed
-# nets alone; afterwards the special wires are removed and the kept wires attached again, as
-# they were.
+# kept net is made special, and its shapes near the changed nets are copied into a special wire,
+# so that the router sees them as fixed metal and routes the changed nets alone. The detailed
+# route runs in a scratch session read from a DEF of that state (respin_route_scratch.tcl): run
+# in the ECO session itself, on the database, the router routed the changed nets clean and then
+# crashed while writing its pin access points back (signal 11 in dbITerm::setAccessPoint). The
+# changed nets' wires are read back from the scratch session's DEF; the kept nets get their own
+# wires and guides back, as they were.
 #
 # Wire shapes come from the database's path iterator (segments and vias) and, for the patches
 # that the router writes as RECT, from the wire's opcodes, which the iterator leaves out.
+
+set ::respin_route_dir [file dirname [file normalize [info script]]]
 
 # The tech layer of each layer number, for the opcodes' layer field
 proc respin_layers_by_number {} {
@@ -228,6 +233,162 @@ proc respin_release_wires {held} {
   puts "respin: [expr {[llength $held] / 4}] held nets given back their wires and guides"
 }
 
+# Route the changed nets in a scratch session
+# The held state is written as a DEF with the changed nets' guides, and the kept nets get their
+# wires back at once. The scratch session routes the DEF (respin_route_scratch.tcl) and writes
+# it again; each changed net's wire is then built from its routing there. Returns the router's
+# violation count.
+proc respin_scratch_route {nets changed} {
+  set results $::env(RESULTS_DIR)
+  set def_in $results/6_0_respin_route_in.def
+  set guides $results/6_0_respin_route_in.guide
+  set def_out $results/6_0_respin_route_out.def
+  file delete -force $def_in $guides $def_out
+
+  set held [respin_hold_wires $changed [respin_route_bins $nets]]
+  set status [catch {
+    log_cmd write_def $def_in
+    log_cmd write_guides $guides
+  } message]
+  respin_release_wires $held
+  if {$status} {
+    error "respin: the held state was not written: $message"
+  }
+
+  set log $::env(LOG_DIR)/6_0_respin_route.log
+  set ::env(RESPIN_ROUTE_DEF_IN) $def_in
+  set ::env(RESPIN_ROUTE_GUIDES) $guides
+  set ::env(RESPIN_ROUTE_DEF_OUT) $def_out
+  set openroad openroad
+  if {[env_var_exists_and_non_empty OPENROAD_EXE]} {
+    set openroad $::env(OPENROAD_EXE)
+  }
+  puts "respin: routing [llength $nets] changed nets in a scratch session, log $log"
+  if {[catch {exec $openroad -exit -no_init -threads [thread_count] \
+      $::respin_route_dir/respin_route_scratch.tcl >& $log} message]} {
+    error "respin: the scratch route failed ($message), see $log"
+  }
+  set handle [open $log]
+  set text [read $handle]
+  close $handle
+  if {![regexp {respin_route_scratch: (\d+) violations} $text -> violations]} {
+    error "respin: the scratch route's log $log has no violation count"
+  }
+  respin_read_wires $def_out $nets
+  return $violations
+}
+
+# Build the changed nets' wires from the NETS section of a DEF
+# The grammar is what the database writes for a routed net: paths of points, each starting with
+# ROUTED or NEW and a layer, points with or without their own extension, vias by name and
+# patches as RECT. Anything else (a mask, a virtual wire, a shape type) is an error, so that no
+# wire is read wrongly unseen.
+proc respin_read_wires {def nets} {
+  set handle [open $def]
+  set text [read $handle]
+  close $handle
+  set start [string first "\nNETS " $text]
+  set end [string first "\nEND NETS" $text]
+  if {$start < 0 || $end < 0} {
+    error "respin: $def has no NETS section"
+  }
+  set section [string range $text $start $end]
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set wanted [dict create]
+  foreach net $nets {
+    dict set wanted [$net getName] $net
+  }
+  set found 0
+  foreach entry [lrange [split $section ";"] 1 end] {
+    set tokens [regexp -all -inline {\S+} $entry]
+    if {[lindex $tokens 0] ne "-" || ![dict exists $wanted [lindex $tokens 1]]} {
+      continue
+    }
+    set net [dict get $wanted [lindex $tokens 1]]
+    incr found
+    set at [lsearch -exact $tokens ROUTED]
+    if {$at < 0} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      error "respin: [$net getName] has a wire already"
+    }
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      error "respin: [$net getName] has a non-default rule, whose wires are not read here"
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    set x ""
+    set y ""
+    set count [llength $tokens]
+    set index [expr {$at + 1}]
+    set layer_name [lindex $tokens $index]
+    while {1} {
+      set layer [$tech findLayer $layer_name]
+      if {$layer eq "NULL"} {
+        error "respin: [$net getName] has a path on an unknown layer $layer_name"
+      }
+      $encoder newPath $layer ROUTED
+      incr index
+      while {$index < $count} {
+        set token [lindex $tokens $index]
+        if {$token eq "NEW" || $token eq "+"} {
+          break
+        }
+        if {$token eq "("} {
+          set close [lsearch -exact -start $index $tokens ")"]
+          set point [lrange $tokens [expr {$index + 1}] [expr {$close - 1}]]
+          if {[llength $point] ni {2 3}} {
+            error "respin: [$net getName] has a point of another form: $point"
+          }
+          if {[lindex $point 0] ne "*"} {
+            set x [lindex $point 0]
+          }
+          if {[lindex $point 1] ne "*"} {
+            set y [lindex $point 1]
+          }
+          if {[llength $point] == 3} {
+            # a point with its own extension (Tcl reaches the overload with an int extension)
+            $encoder addPoint $x $y [lindex $point 2]
+          } else {
+            $encoder addPoint $x $y
+          }
+          set index [expr {$close + 1}]
+        } elseif {$token eq "RECT"} {
+          set box [lrange $tokens [expr {$index + 1}] [expr {$index + 6}]]
+          if {[lindex $box 0] ne "(" || [lindex $box 5] ne ")"} {
+            error "respin: [$net getName] has a patch of another form: $box"
+          }
+          $encoder addRect {*}[lrange $box 1 4]
+          incr index 7
+        } else {
+          set via [$tech findVia $token]
+          if {$via ne "NULL"} {
+            $encoder addTechVia $via
+          } else {
+            set via [$block findVia $token]
+            if {$via eq "NULL"} {
+              error "respin: [$net getName] has an unknown token $token in its routing"
+            }
+            $encoder addVia $via
+          }
+          incr index
+        }
+      }
+      if {$index >= $count || [lindex $tokens $index] eq "+"} {
+        break
+      }
+      set layer_name [lindex $tokens [incr index]]
+    }
+    $encoder end
+  }
+  if {$found != [llength $nets]} {
+    error "respin: $def names [expr {$found}] of the [llength $nets] changed nets"
+  }
+  puts "respin: wires of [llength $nets] changed nets read from $def"
+}
+
 # Reroute the changed nets
 # As the timing ECO's eco_reroute, up to the detailed route: the changed wires destroyed, an
 # incremental global route with the kept wires detached, and every changed net's pins checked
@@ -286,13 +447,8 @@ proc eco_reroute {nets} {
   }
   puts "eco: every changed net has guides to its pins"
 
-  # Route the changed nets in detail among the held wires
-  set held [respin_hold_wires $changed [respin_route_bins $nets]]
-  set status [catch {eco_detailed_route} violations]
-  respin_release_wires $held
-  if {$status} {
-    error $violations
-  }
+  # Route the changed nets in detail among the held wires, in a scratch session
+  set violations [respin_scratch_route $nets $changed]
   puts "eco: detailed route left $violations violations"
   check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 
