@@ -136,7 +136,9 @@ routed database does not have in full.
 
 For a metal-only respin, the edit file connects the spare cells and leaves
 every cell in place. The stage then moves no cell and places the same fill
-cells again, so only the metal and via layers change.
+cells again, so only the metal and via layers change. The respin's edit
+files also replace the route (see Respin route below), so that only the
+changed nets get new wires.
 
 Tool behaviour
 --------------
@@ -165,6 +167,51 @@ met on the test design.
   again. When the router stops with DRT-1231 anyway, the round destroys the
   wires of the named cell's nets and routes again, and after a second stop it
   destroys every signal wire.
+
+Respin route
+------------
+
+The timing round routes every signal net again from its guides, which moves
+wires all over the block. A metal-only respin should change no wire that its
+edits do not need, and it should not take a full route's time, so the
+respin's edit files end by sourcing ``flow/respin_route.tcl``, which
+replaces the round's reroute for them:
+
+1. the changed nets' wires are destroyed and the incremental global route
+   gives them guides, with the kept wires detached across it, as in the
+   timing round; every changed net's pins must lie in its guides;
+2. every kept signal net is made special and loses its guides; its shapes
+   that lie within 10 um of a changed net's guides or pins (in bins of
+   2 um) are copied into a special wire, segments and vias from the
+   database's path iterator and the router's RECT patches from the wire's
+   opcodes;
+3. that state is written as a DEF with the changed nets' guides, and the
+   kept nets get their own wires and guides back at once;
+4. a scratch session (``flow/respin_route_scratch.tcl``) reads the DEF and
+   the guides and runs the detailed router, which sees the copied shapes as
+   fixed metal and routes the changed nets alone;
+5. each changed net's wire is built from the scratch session's DEF, and the
+   round checks that every kept wire is the same, opcode for opcode, as
+   before the edits.
+
+Both files are in the respin steps' stamps (``ECO_STAMP_FILES``). Three
+traps of the router shaped this:
+
+- The router reads the guides of special nets too: with the kept nets'
+  guides in place it went through track assignment and its first pass as
+  in a full route.
+- It checks each part of the block against the shapes in it. With every
+  kept shape copied (1.48 million on rmp) its first pass went no faster
+  than a full route's; the shapes far from the changed nets are left out.
+- Run in the ECO session on the database, it routed the hash step's nets
+  clean and then crashed writing its pin access points back (signal 11 in
+  ``dbITerm::setAccessPoint``); from a DEF in a session of its own it does
+  not write them into the ECO's database at all.
+
+The DEF reader of step 5 accepts the paths that the database writes (points
+with or without an extension, vias by name, RECT patches) and stops on
+anything else, and on a changed net with a non-default rule. Read back on 499
+nets of the signed-off base, every wire equalled the database's.
 
 Test on gcd
 -----------
@@ -212,7 +259,14 @@ and 20 minutes for the first two on 8 threads), though only 63 nets had
 changed, and stopped in the third with DRT-1231 on the SI pin of
 ``lane[3].u_lane_queue.head_addr[5]`` and the SE pin of
 ``u_drain.skid_beat[0][327]``, neither of them touched. The first of these is
-the pin that stopped the timing round twice on route-3. The respin steps now
-route every signal net again as well, which changes only metal and vias. So
-routed, the hash step ended clean in 71 minutes on 14 threads, 2.1 ps of
-setup below the base in the session's view (run respin-1).
+the pin that stopped the timing round twice on route-3. Routing every signal
+net again as well, the hash step ended clean in 71 minutes of detailed route
+on 14 threads, 2.1 ps of setup below the base in the session's view (run
+respin-1), with wires moved all over the block.
+
+With the respin route (above), the hash step held 75,784 nets, copied
+299,776 of their shapes in 1,354 bins around its 63 changed nets, and the
+scratch session routed those nets clean in 5 minutes; the stray-flag step
+held 75,822 nets and routed its 41 in 4.5 minutes. In both every kept wire
+stayed as it was, and the session's setup slack moved from 17.82 to 17.79 ps
+(run respin-2). Both steps took 46 minutes together.
