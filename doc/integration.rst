@@ -77,6 +77,12 @@ node of a request          ``addr[6:3]``                       ``addr[6:3] XOR {
                                                                spare gates and one spare flop
 =========================  ==================================  ==================================
 
+Each step routes only the nets that its edits changed (63 for the hash, 41
+for the flag); every other wire, the placement and the clock tree are the
+base's (run respin-2). The flag's flop is a spare that the base already
+clocks from a ``clk`` leaf, so the clock nets are the base's too, and a top
+balanced to the base is balanced to the respin.
+
 The hash follows the memory nodes' next stepping: a top that keeps the present
 nodes keeps the base. The stray flag waits for the customer's firmware
 approval; firmware that does not use it may ignore bit 1, which reads 0 until

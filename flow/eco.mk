@@ -8,8 +8,11 @@ ECO_EDITS ?= $(FLOW_SOURCE)/eco_timing.tcl
 ECO_REROUTE_ALL ?= 1
 # Further scripts that the edits source, kept in the round's stamp with them
 ECO_STAMP_FILES ?=
+# Threads of the ECO rounds, pinned apart from the flow's so that a rebuild repeats the recorded
+# rounds (eco-4 and the respin steps ran on 14, the flow on 8)
+ECO_THREADS ?= 14
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT=$(ECO_INPUT) ECO_EDITS=$(ECO_EDITS) \
-	ECO_REROUTE_ALL=$(ECO_REROUTE_ALL)
+	ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) NUM_CORES=$(ECO_THREADS)
 
 .PHONY: eco
 

@@ -92,5 +92,19 @@ The stray step's one other cell is the status read-hold register, whose D
 input now comes from a spare AO22 that adds the flag to bit 1 of the read
 data.
 
+Picture
+-------
+
+.. image:: respin-2.png
+
+The delivered respin against the signed-off base: units as in the base's
+picture (grey other logic, banks blue), and in black the wire segments of the
+104 nets whose wires differ from the base's, each widened to 0.5 um to show
+(``scripts/layout_boxes.py`` with the base database as its third argument,
+then ``scripts/layout_picture.py``). The hash step's nets run from the
+address queues to the spare XOR2s beside the lane node bits (east of the
+banks, in the south and middle); the flag's nets gather the return-idle bits
+north of the banks and reach the status register in the north-east.
+
 Not in this record: the XOR below M1 and the respin's sign-off, which are in
 the record of the respin's sign-off.

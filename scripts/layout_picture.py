@@ -27,6 +27,7 @@ colours = {
     "spare": 0xff40ff,
     "other": 0xc0c0c0,
     "pins": 0xff2020,
+    "changed": 0x000000,
 }
 layers = {}
 for number, name in enumerate(colours):
@@ -45,6 +46,8 @@ for unit, unit_boxes in boxes["cells"].items():
         add(unit if unit in layers else "other", box)
 for box in boxes["pins"]:
     add("pins", box)
+for box in boxes.get("changed", []):
+    add("changed", box)
 
 # Render
 view = lay.LayoutView()
