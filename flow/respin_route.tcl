@@ -91,15 +91,20 @@ proc respin_copy_wire {net wire layers bins} {
 # The area that the changed nets may be routed in: each net's guides and pins, widened by a
 # margin, as marked bins of a grid. The router keeps a net's wires to its guides, widened by a
 # few global-route cells (about 1 um each here) when it repairs; 10 um is several times that.
+# Nets with a wire within 1 um of the changed nets' guides stay ordinary nets, routed wires and
+# guides and all, so that the router holds the new wires to every rule against them: against
+# special wires it left corner spacing on M2 and M3 and end-of-line keep-outs on M2 unchecked
+# (19 of them found by sign-off's router check on the first respin built so).
 set ::respin_route_margin_um 10.0
-set ::respin_bin_um 2.0
+set ::respin_near_um 1.0
+set ::respin_bin_um 1.0
 
 proc respin_bin_size {} {
   return [expr {round($::respin_bin_um * [[ord::get_db_block] getDefUnits])}]
 }
 
-proc respin_route_bins {nets} {
-  set margin [expr {round($::respin_route_margin_um * [[ord::get_db_block] getDefUnits])}]
+proc respin_route_bins {nets margin_um} {
+  set margin [expr {round($margin_um * [[ord::get_db_block] getDefUnits])}]
   set size [respin_bin_size]
   set bins [dict create]
   foreach net $nets {
@@ -119,7 +124,7 @@ proc respin_route_bins {nets} {
       }
     }
   }
-  puts "respin: the changed nets may be routed in [dict size $bins] bins of $::respin_bin_um um"
+  puts "respin: [dict size $bins] bins of $::respin_bin_um um within $margin_um um of the changed nets"
   return $bins
 }
 
@@ -133,6 +138,38 @@ proc respin_in_bins {bins x0 y0 x1 y1} {
     }
   }
   return 0
+}
+
+# Whether a wire has a segment or via in the marked bins
+proc respin_wire_touches {wire bins} {
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[respin_in_bins $bins [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# The nets with a wire near the changed nets, which stay ordinary nets in the scratch route
+proc respin_near_nets {changed bins} {
+  set near [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || ![eco_signal_net $net] || [dict exists $changed [$net getName]]} {
+      continue
+    }
+    if {[respin_in_bins $bins {*}[respin_wire_box $wire]] && [respin_wire_touches $wire $bins]} {
+      dict set near [$net getName] $net
+    }
+  }
+  return $near
 }
 
 # The box of a wire's path points, from its X and Y opcodes (dbWire getBBox does not reach Tcl),
@@ -155,20 +192,21 @@ proc respin_wire_box {wire} {
     [expr {[tcl::mathfunc::max {*}$xs] + $end}] [expr {[tcl::mathfunc::max {*}$ys] + $end}]]
 }
 
-# Hold every routed signal net that is not in the list as a special net
+# Hold every routed signal net that is neither changed nor ordinary as a special net
 # The shapes of a held net that lie in the changed nets' bins are copied into a special wire, so
 # that the router routes around them; the rest are left out, since no new wire comes near them.
 # The router checks each part of the block against the shapes in it: with every held shape
 # copied, its first pass on rmp (63 changed nets) went as slowly as a full route's.
 # Returns the held nets with their detached wires and special wires (or NULL).
-proc respin_hold_wires {changed bins} {
+proc respin_hold_wires {changed ordinary bins} {
   set layers [respin_layers_by_number]
   set held {}
   set shapes 0
   set near 0
   foreach net [[ord::get_db_block] getNets] {
     set wire [$net getWire]
-    if {$wire eq "NULL" || ![eco_signal_net $net] || [dict exists $changed [$net getName]]} {
+    if {$wire eq "NULL" || ![eco_signal_net $net] || [dict exists $changed [$net getName]]
+        || [dict exists $ordinary [$net getName]]} {
       continue
     }
     set swire NULL
@@ -234,10 +272,10 @@ proc respin_release_wires {held} {
 }
 
 # Route the changed nets in a scratch session
-# The held state is written as a DEF with the changed nets' guides, and the kept nets get their
-# wires back at once. The scratch session routes the DEF (respin_route_scratch.tcl) and writes
-# it again; each changed net's wire is then built from its routing there. Returns the router's
-# violation count.
+# The held state is written as a DEF with the guides of the changed and the near nets, and the
+# held nets get their wires back at once. The scratch session routes the DEF
+# (respin_route_scratch.tcl) and writes it again; the wires of the changed and the near nets are
+# then built from their routing there. Returns the router's violation count and the near nets.
 proc respin_scratch_route {nets changed} {
   set results $::env(RESULTS_DIR)
   set def_in $results/6_0_respin_route_in.def
@@ -245,7 +283,9 @@ proc respin_scratch_route {nets changed} {
   set def_out $results/6_0_respin_route_out.def
   file delete -force $def_in $guides $def_out
 
-  set held [respin_hold_wires $changed [respin_route_bins $nets]]
+  set near [respin_near_nets $changed [respin_route_bins $nets $::respin_near_um]]
+  puts "respin: [dict size $near] nets with wires near the changed nets stay ordinary nets"
+  set held [respin_hold_wires $changed $near [respin_route_bins $nets $::respin_route_margin_um]]
   set status [catch {
     log_cmd write_def $def_in
     log_cmd write_guides $guides
@@ -274,15 +314,19 @@ proc respin_scratch_route {nets changed} {
   if {![regexp {respin_route_scratch: (\d+) violations} $text -> violations]} {
     error "respin: the scratch route's log $log has no violation count"
   }
-  respin_read_wires $def_out $nets
-  return $violations
+  dict for {name net} $near {
+    odb::dbWire_destroy [$net getWire]
+  }
+  respin_read_wires $def_out [concat $nets [dict values $near]]
+  return [list $violations $near]
 }
 
 # Build the changed nets' wires from the NETS section of a DEF
 # The grammar is what the database writes for a routed net: paths of points, each starting with
-# ROUTED or NEW and a layer, points with or without their own extension, vias by name and
-# patches as RECT. Anything else (a mask, a virtual wire, a shape type) is an error, so that no
-# wire is read wrongly unseen.
+# ROUTED or NEW and a layer (TAPER after it for the default width on a net with a non-default
+# rule), points with or without their own extension, vias by name and patches as RECT. Anything
+# else (a mask, a virtual wire, a shape type, a taper rule) is an error, so that no wire is read
+# wrongly unseen.
 proc respin_read_wires {def nets} {
   set handle [open $def]
   set text [read $handle]
@@ -314,9 +358,7 @@ proc respin_read_wires {def nets} {
     if {[$net getWire] ne "NULL"} {
       error "respin: [$net getName] has a wire already"
     }
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      error "respin: [$net getName] has a non-default rule, whose wires are not read here"
-    }
+    set rule [$net getNonDefaultRule]
     set encoder [odb::dbWireEncoder]
     $encoder begin [odb::dbWire_create $net]
     set x ""
@@ -329,8 +371,20 @@ proc respin_read_wires {def nets} {
       if {$layer eq "NULL"} {
         error "respin: [$net getName] has a path on an unknown layer $layer_name"
       }
-      $encoder newPath $layer ROUTED
       incr index
+      # A path of a net with a non-default rule takes the rule's width unless it is tapered
+      if {[lindex $tokens $index] eq "TAPER"} {
+        $encoder newPath $layer ROUTED
+        incr index
+      } elseif {$rule ne "NULL"} {
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule eq "NULL"} {
+          error "respin: the rule of [$net getName] has no width on $layer_name"
+        }
+        $encoder newPath $layer ROUTED $layer_rule
+      } else {
+        $encoder newPath $layer ROUTED
+      }
       while {$index < $count} {
         set token [lindex $tokens $index]
         if {$token eq "NEW" || $token eq "+"} {
@@ -384,9 +438,9 @@ proc respin_read_wires {def nets} {
     $encoder end
   }
   if {$found != [llength $nets]} {
-    error "respin: $def names [expr {$found}] of the [llength $nets] changed nets"
+    error "respin: $def names [expr {$found}] of the [llength $nets] nets to read"
   }
-  puts "respin: wires of [llength $nets] changed nets read from $def"
+  puts "respin: wires of [llength $nets] nets read from $def"
 }
 
 # Reroute the changed nets
@@ -448,22 +502,29 @@ proc eco_reroute {nets} {
   puts "eco: every changed net has guides to its pins"
 
   # Route the changed nets in detail among the held wires, in a scratch session
-  set violations [respin_scratch_route $nets $changed]
+  lassign [respin_scratch_route $nets $changed] violations near
   puts "eco: detailed route left $violations violations"
   check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 
-  # Every kept wire is as it was
+  # Every held wire is as it was; near nets may have been rerouted
   set rerouted 0
+  set moved 0
   dict for {name signature} $kept {
     if {$signature ne [eco_wire_signature [$block findNet $name]]} {
-      puts "eco: kept net changed: $name"
-      incr rerouted
+      if {[dict exists $near $name]} {
+        puts "eco: near net rerouted: $name"
+        incr rerouted
+      } else {
+        puts "eco: held net changed: $name"
+        incr moved
+      }
     }
   }
-  if {$rerouted > 0} {
-    error "eco: $rerouted kept nets changed in the route"
+  if {$moved > 0} {
+    error "eco: $moved held nets changed in the route"
   }
-  puts "eco: router routed [llength $nets] changed nets; [dict size $kept] kept nets unchanged"
+  puts "eco: router routed [llength $nets] changed nets and rerouted $rerouted of [dict size $near]\
+    near nets; the other [expr {[dict size $kept] - [dict size $near]}] kept nets are unchanged"
 
   log_cmd filler_placement $::env(FILL_CELLS)
   check_placement -verbose
