@@ -180,19 +180,21 @@ replaces the round's reroute for them:
 1. the changed nets' wires are destroyed and the incremental global route
    gives them guides, with the kept wires detached across it, as in the
    timing round; every changed net's pins must lie in its guides;
-2. every kept signal net is made special and loses its guides; its shapes
-   that lie within 10 um of a changed net's guides or pins (in bins of
-   2 um) are copied into a special wire, segments and vias from the
-   database's path iterator and the router's RECT patches from the wire's
-   opcodes;
+2. the kept nets with a wire within 1 um of a changed net's guides or pins
+   stay ordinary nets, with their wires and guides; every other kept signal
+   net is made special and loses its guides, and its shapes that lie within
+   10 um of a changed net's guides or pins (in bins of 1 um) are copied into
+   a special wire, segments and vias from the database's path iterator and
+   the router's RECT patches from the wire's opcodes;
 3. that state is written as a DEF with the changed nets' guides, and the
    kept nets get their own wires and guides back at once;
 4. a scratch session (``flow/respin_route_scratch.tcl``) reads the DEF and
    the guides and runs the detailed router, which sees the copied shapes as
    fixed metal and routes the changed nets alone;
-5. each changed net's wire is built from the scratch session's DEF, and the
-   round checks that every kept wire is the same, opcode for opcode, as
-   before the edits.
+5. the wires of the changed and the near nets are built from the scratch
+   session's DEF, and the round checks that every other kept wire is the
+   same, opcode for opcode, as before the edits, and counts the near nets
+   that the router moved.
 
 Both files are in the respin steps' stamps (``ECO_STAMP_FILES``). Three
 traps of the router shaped this:
@@ -203,15 +205,21 @@ traps of the router shaped this:
 - It checks each part of the block against the shapes in it. With every
   kept shape copied (1.48 million on rmp) its first pass went no faster
   than a full route's; the shapes far from the changed nets are left out.
+- It does not hold its new wires to the corner-spacing and end-of-line
+  keep-out rules against special wires: the first respin built with only
+  special neighbours routed with 0 violations in the router's view, and
+  sign-off's router check found 19 such markers and the deck 4 (run
+  signoff-6). Hence the ordinary near nets of step 2.
 - Run in the ECO session on the database, it routed the hash step's nets
   clean and then crashed writing its pin access points back (signal 11 in
   ``dbITerm::setAccessPoint``); from a DEF in a session of its own it does
   not write them into the ECO's database at all.
 
 The DEF reader of step 5 accepts the paths that the database writes (points
-with or without an extension, vias by name, RECT patches) and stops on
-anything else, and on a changed net with a non-default rule. Read back on 499
-nets of the signed-off base, every wire equalled the database's.
+with or without an extension, vias by name, RECT patches, the default width
+under a net's non-default rule by TAPER) and stops on anything else. Read
+back on 499 nets of the signed-off base and on all 62 of its routed nets with
+a non-default rule, every wire equalled the database's.
 
 Test on gcd
 -----------

@@ -28,14 +28,23 @@ clean clone whose build folder started empty at commit 30bf7c0 (place-4,
 cts-7, route-3) and were kept by their content stamps through the ECO stage
 (eco-4) and the sign-off.
 
-The respin (both changes, metal only) is **not signed off**: its hash step
-routed clean on the signed-off base (run respin-1), and the stray-flag step,
-the respin's sign-off, the XOR below M1 and its hand-off views have not run
-(see the open items).
+The respin (both changes, metal only) is **not signed off**. Both its spare-cell
+steps now route only the nets that they change, in a scratch session with
+every other wire held (46 minutes for both, run respin-2), and its first
+sign-off (run signoff-6, commit f38f469) passed 26 checks, the [frozen] table
+(placement, clock tree and every layer below M1 the base's), equivalence to
+the patched RTL, and timing equal to the base's, but failed `routing` (19
+corner-spacing and end-of-line markers) and `drc` (4 M3.S.6 markers), each
+between a rerouted net and a held one. The route was changed to keep the
+nets near the changed ones ordinary (commit 3bc11cc); that build has not been
+signed off yet. Its views (`make views VIEWS_VARIANT=respin`, on the
+signoff-6 database) read back 48 of 48.
 
 Release 1.0 has not been made. It needs `make signoff` from a clean checkout
-and an empty build folder, passing on both revisions, and `make signoff
-SIGNOFF_FLAGS=--release` once both records are committed.
+and an empty build folder, passing on both revisions, with `--release`. A
+rebuild of the base from an empty build folder (commit 3cbefde, flow to the
+final report on 8 threads) gave the same netlist, the same router figures and
+the same GDS as the signed-off build, apart from the GDS's dates.
 
 Base revision, signed off (figures from runs of this closure; the run names
 its record in runs/):
@@ -65,32 +74,42 @@ its record in runs/):
 | coverage | 90% of lines and branches | 100% and 99.05% | signoff-5 |
 | mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 | signoff-5 |
 | scan | 8 chains by location, each in one clock domain | 7 x 1,479-1,480 on clk, 54 on pclk, each scan output on a port buffer; every chain flushes | `make own-checks` |
-| CI | about 20 minutes | 27.0 minutes (1,620 s) at the last landing | CI |
+| CI | about 20 minutes | 29.8 minutes (1,788 s) at the last landing | CI |
 
-Respin (metal-only, both changes on the signed-off base):
+Respin (metal-only, both changes on the signed-off base; figures from the
+build of commit 4605e3c, which the route of commit 3bc11cc replaces):
 
 | target | specification | measured | run |
 |---|---|---|---|
-| patched bench | passes, with directed tests of both changes | passes on both changes and on each alone; coverage 100% of lines and 99.07% of branches; mutants 30 of 30 | `make respin-bench` and the respin's coverage and mutants |
-| gates per change | at most 30, spare cells only | hash 16 XOR2 and no flop on the signed-off base, routed clean (session slack +15.8 ps setup, +10.8 ps hold); stray flag 16 gates and one spare flop on route-2's database (not yet on the signed-off base) | respin-1 (`make respin-gates`), eco-2 |
-| equivalence to the patched RTL | proved by sign-off | not run | not run |
-| layers below M1 | XOR empty | empty for the hash step alone (32 layers); not run for both changes | respin-1 (`make gds-xor`) |
-| sign-off at every base target | SIGNOFF PASS | not run | not run |
+| patched bench | passes, with directed tests of both changes | passes on both changes and on each alone; coverage 100% of lines and 99.07% of branches; mutants 30 of 30, 19 of 20 in control logic (one survivor in the credit-limit write, see the open items) | signoff-6 (bench, coverage, mutants) |
+| gates per change | at most 30, spare cells only | hash 16 XOR2, no flop; stray flag 16 gates and one spare flop; no cell added, moved or resized | respin-2 (`make respin-gates`), signoff-6 |
+| wires changed | metal and vias only | 104 nets rerouted (63 and 41); every other wire, the placement and the clock nets the base's | respin-2, signoff-6 (frozen) |
+| equivalence to the patched RTL | proved by sign-off | 10,440 registers proved equal to the patched netlist; the patched netlist matches the patched RTL, 98 of 34,934 compare points on 20,000 random cycles rather than a proof | signoff-6 (equiv, rtl) |
+| layers below M1 | XOR empty | empty, all 32 layers, base against the delivered respin | signoff-6 (`make gds-xor` in the respin's checks) |
+| timing | as the base | setup +17.8 ps at SS, hold +11.8 ps at FF, port skew 34.1 ps | signoff-6 |
+| routing and DRC | as the base | 19 router-check markers and 4 M3.S.6 markers between rerouted and held nets (failed) | signoff-6 |
+| sign-off at every base target | SIGNOFF PASS | SIGNOFF FAIL: routing and drc | signoff-6 |
+| views | built and read back | 48 of 48 read back | `make views VIEWS_VARIANT=respin` on the signoff-6 database |
 
 Open items:
 
-- The respin is not finished. On the signed-off base its hash step rewired 16
-  spare XOR2 cells (63 changed nets), and the incremental detailed route
-  stopped after 55 minutes with DRT-1231 on two flops that the step had not
-  touched, one of them the flop that had stopped the timing ECO twice on
-  route-3. The respin steps now route every signal net again from the guides,
-  as the timing ECO does, and the hash step so routed clean in 71 minutes on
-  14 threads (respin-1). The stray-flag step, the respin's sign-off, the XOR
-  below M1 and the respin's views follow it.
-- Release 1.0 needs `make signoff` from an empty build folder. The flow takes
-  about 2.2 hours to the routed base, the ECO stage 1.4 hours and each respin
-  step about 1.2 hours, so with the two sign-off runs the whole build is about
-  6.5 hours.
+- The respin is not signed off. Its first sign-off (signoff-6) failed on
+  routing and DRC at the corners and line ends between rerouted nets and the
+  nets that the scratch route held as special wires, whose corner-spacing and
+  end-of-line rules the router does not apply. The route now keeps the nets
+  within 1 um of the changed nets ordinary (commit 3bc11cc); that build needs
+  its sign-off, and the respin's record in runs/signoff.csv waits for a
+  passing run.
+- Release 1.0 needs one `make signoff SIGNOFF_FLAGS=--release` from a clean
+  checkout and an empty build folder. On this machine that is about 2.7 hours
+  of flow (8 threads), 1.4 hours of ECO (14), 0.8 hours of respin steps and
+  1 to 1.2 hours of sign-off, about six hours in all, the base's sign-off
+  running beside the respin steps.
+- One control mutant of the respin's run survived: inverting the node
+  compare of the credit-limit write (each write then sets the other nodes'
+  limits). The bench needs a test that writes a different limit to each node
+  and checks each; the register block is the base's, so the weakness is the
+  base bench's as well.
 - In signoff-5's `make signoff` the final-design check failed on scan
   enables: the flow's slew repair chains `scan_en` through up to 69 buffers
   and the check stopped tracing at 64. The check was mended (it now follows a
@@ -104,11 +123,13 @@ Open items:
   follow a register chosen across them. The stage now tightens each budget by
   that register's offset from each corner's mean; its hold read 1.8 ps below
   sign-off's before the edits and equal after them.
-- CI took 27 minutes at the last landing. Global placement took 9.4 minutes of
-  it, 1,316 of its 1,646 iterations in routability mode at under two cores;
-  changing that changes the placement that the signed-off database rests on,
-  so it waits for the next placement run. The four checks of the placed
-  database now run side by side.
+- CI took 29.8 minutes at the last landing. Global placement takes about 10
+  minutes of it, 1,316 of its 1,646 iterations in routability mode at under
+  two cores; in a local run beside a route, the early sign-off on the placed
+  database took 11 minutes more (its sdc, constrained and exceptions checks).
+  Changing the placement changes the
+  database that the base's sign-off rests on, so it waits for the next
+  placement run.
 
 ## Use
 
@@ -127,11 +148,11 @@ beside the flow to placement.
 | `make place`, `make cts`, `make route`, `make finish` | the flow in build/flow, from synthesis to the GDS |
 | `make ir-quick` | the static drop on the placed database at the workload's power, an estimate for judging the grid before routing |
 | `make eco` | the ECO stage on the routed database: extraction, setup and hold repair, incremental routing, fill and a new GDS in the `eco` variant |
-| `make signoff` | both revisions: the flow and the ECO stage, `signoff run signoff/rmp.toml --record` beside the project's own checks (`make own-checks`, logged in build/own_checks.log); beside it the respin's synthesis and two ECO steps, then `signoff run signoff/rmp_respin.toml --record` beside the respin's checks (gate count, XOR below M1 and their planted faults, logged in build/respin_checks.log); `SIGNOFF_FLAGS=--release` applies the release bars instead of recording, and `SIGNOFF_JOBS` sets sign-off's cores (6) |
+| `make signoff` | both revisions: the flow and the ECO stage, `signoff run signoff/rmp.toml --record` beside the project's own checks (`make own-checks`, logged in build/own_checks.log); beside it the respin's synthesis and two ECO steps, then `signoff run signoff/rmp_respin.toml --record` beside the respin's checks (gate count, XOR below M1 and their planted faults, logged in build/respin_checks.log); `SIGNOFF_FLAGS=--release` applies the release bars instead of recording, and `SIGNOFF_JOBS` sets sign-off's cores (6); the flow runs on 8 threads (`FLOW_THREADS`) and the ECO rounds on 14 (`ECO_THREADS`), as the recorded runs did |
 | `make own-checks` | final-design check, clock report, four-state reset simulation and scan flush on the final database, each with its planted failure |
 | `make views` | hand-off views of a variant (`VIEWS_VARIANT`, default the signed-off `eco`), each read back, in build/views |
 | `make respin`, `make respin-bench` | the patched sources of the respin in build/respin and their bench |
-| `make respin-synth`, `make respin-eco` | synthesis of the patched RTL, and the two spare-cell ECO steps on the signed-off base |
+| `make respin-synth`, `make respin-eco` | synthesis of the patched RTL, and the two spare-cell ECO steps on the signed-off base, each routing only its changed nets (and nets within 1 um of them) in a scratch session |
 | `make respin-gates`, `make gds-xor` | gates and spares each respin step takes, and the XOR of the layers below M1 (with `-bad` targets that plant faults) |
 | `make model` | the two Murphi models (outside CI) |
 | `make cases` | regenerates tests/cases from the Python reference model |
