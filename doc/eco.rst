@@ -277,4 +277,8 @@ With the respin route (above), the hash step held 75,784 nets, copied
 scratch session routed those nets clean in 5 minutes; the stray-flag step
 held 75,822 nets and routed its 41 in 4.5 minutes. In both every kept wire
 stayed as it was, and the session's setup slack moved from 17.82 to 17.79 ps
-(run respin-2). Both steps took 46 minutes together.
+(run respin-2). Both steps took 46 minutes together. Sign-off of that
+respin then found 19 router-check and 4 deck markers between rerouted and
+held nets (run signoff-6). With the near nets ordinary, the steps routed
+clean in the router's view in 17 and 26 minutes of detailed route, moving
+153 and 284 near nets (run respin-3); that build has not been signed off.

@@ -77,11 +77,16 @@ node of a request          ``addr[6:3]``                       ``addr[6:3] XOR {
                                                                spare gates and one spare flop
 =========================  ==================================  ==================================
 
-Each step routes only the nets that its edits changed (63 for the hash, 41
-for the flag); every other wire, the placement and the clock tree are the
-base's (run respin-2). The flag's flop is a spare that the base already
-clocks from a ``clk`` leaf, so the clock nets are the base's too, and a top
-balanced to the base is balanced to the respin.
+Each step routes the nets that its edits changed (63 for the hash, 41 for
+the flag). Built so with every other wire held (run respin-2), the respin
+kept every other wire, the placement and the clock tree of the base, and its
+clock nets equalled the base's; that build failed sign-off's router check and
+deck at the held wires (run signoff-6). The present route also lets the
+router move nets within 1 um of the changed ones (run respin-3: 153 and 284
+of them, clock nets among those it may move), and has not been signed off.
+The flag's flop is a spare that the base already clocks from a ``clk`` leaf,
+so the tree's structure is the base's, and a top balanced to the base is
+balanced to the respin to within what sign-off of the respin will show.
 
 The hash follows the memory nodes' next stepping: a top that keeps the present
 nodes keeps the base. The stray flag waits for the customer's firmware

@@ -39,15 +39,17 @@ respin-1 (hash)      ECO         +15.8 *   0         +10.8 *             0      
 respin-2 (hash)      ECO         +17.8 *   0         +10.8 *             0                   16 spare XOR2, 63 nets routed alone
 respin-2 (stray)     ECO         +17.8 *   0         +10.8 *             0                   16 spare gates, 1 spare flop, 41 nets
 signoff-6 (respin)   sign-off    +17.8     0         +11.8               23       76,672     10,116 (FAIL: routing, drc)
+respin-3 (hash)      ECO         +17.8 *   0         +10.8 *             0                   near nets ordinary, 153 moved
+respin-3 (stray)     ECO         +16.7 *   0         +10.8 *             0                   near nets ordinary, 284 moved
 ===================  ==========  ========  ========  ========  ========  =======  =========  ==========================
 
 Records: sizing.rst, place-1.rst, place-2.rst, cts-1.rst, cts-2.rst (cts-2 to
 cts-4), route-1.rst, signoff-1.rst, eco-1.rst, signoff-2.rst, grid-1.rst,
 place-3.rst, cts-5.rst (cts-5 and cts-6), route-2.rst, signoff-3.rst,
 eco-2.rst, place-4.rst, route-3.rst (cts-7 and route-3), signoff-4.rst,
-eco-3.rst, eco-4.rst, signoff-5.rst, respin-1.rst, respin-2.rst, signoff-6.rst. Figures
+eco-3.rst, eco-4.rst, signoff-5.rst, respin-1.rst, respin-2.rst, signoff-6.rst, respin-3.rst. Figures
 marked * are the ECO session's own, on the input's extraction before
-rerouting (respin-1 and respin-2: on the result's extraction). The
+rerouting (respin-1 to respin-3: on the result's extraction). The
 route-2 WNS is the global-route estimate (GR). Placement and
 clock-tree figures are the flow's own; sign-off figures are ``signoff``'s,
 setup at SS and hold at FF, in either mode.

@@ -36,9 +36,10 @@ sign-off (run signoff-6, commit f38f469) passed 26 checks, the [frozen] table
 the patched RTL, and timing equal to the base's, but failed `routing` (19
 corner-spacing and end-of-line markers) and `drc` (4 M3.S.6 markers), each
 between a rerouted net and a held one. The route was changed to keep the
-nets near the changed ones ordinary (commit 3bc11cc); that build has not been
-signed off yet. Its views (`make views VIEWS_VARIANT=respin`, on the
-signoff-6 database) read back 48 of 48.
+nets near the changed ones ordinary (commit 3bc11cc): both steps then routed
+clean in the router's view, moving 153 and 284 of those near nets (run
+respin-3), but that build has not been signed off. The views of the signoff-6
+database (`make views VIEWS_VARIANT=respin`) read back 48 of 48.
 
 Release 1.0 has not been made. It needs `make signoff` from a clean checkout
 and an empty build folder, passing on both revisions, with `--release`. A
@@ -97,9 +98,15 @@ Open items:
   routing and DRC at the corners and line ends between rerouted nets and the
   nets that the scratch route held as special wires, whose corner-spacing and
   end-of-line rules the router does not apply. The route now keeps the nets
-  within 1 um of the changed nets ordinary (commit 3bc11cc); that build needs
-  its sign-off, and the respin's record in runs/signoff.csv waits for a
-  passing run.
+  within 1 um of the changed nets ordinary (commit 3bc11cc); so built
+  (respin-3), both steps routed clean in the router's view but moved 153 and
+  284 near nets and took 17 and 26 minutes of detailed route. That build needs
+  its sign-off. A weakness found by reasoning: a held wire is copied only
+  where it lies within 10 um of the changed nets, so its cut ends can make
+  false line ends against the near nets, and a near net that the router moves
+  can pass held wires that it does not see; copying touched wires whole and
+  widening the held area around moved near nets are the next fixes. The
+  respin's record in runs/signoff.csv waits for a passing run.
 - Release 1.0 needs one `make signoff SIGNOFF_FLAGS=--release` from a clean
   checkout and an empty build folder. On this machine that is about 2.7 hours
   of flow (8 threads), 1.4 hours of ECO (14), 0.8 hours of respin steps and
