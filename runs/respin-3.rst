@@ -41,8 +41,24 @@ check and the deck judge the result; copying each touched held wire whole,
 and widening the held area around every near net that the router moves, are
 the fixes to try next.
 
-Not run at this record: the gate count, the XOR below M1 and the sign-off of
-this build. ``signoff run signoff/rmp_respin.toml --only routing,drc`` on the
-hash step's result alone (copied to the respin's file names in a third
-checkout) was started; its result is in the README's open items if it came
-before this record was committed.
+Sign-off of the hash step alone
+-------------------------------
+
+``signoff run signoff/rmp_respin.toml --only routing,drc -j 8`` on the hash
+step's result, copied to the respin's file names in a third checkout (the
+patched RTL of both changes beside it, which these two checks do not read):
+
+::
+
+   FAIL  drc          3 of 5 items passed, 1170 s
+         fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (119.65, 44.69) in rmp
+         fail rule/M3.S.6: 3 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (114.04, 95.52) in rmp,
+              (111.30, 98.69) in rmp, (122.64, 43.94) in rmp
+
+The four markers lie in the east, where the hash step's nets and the near
+nets that it moved run, so keeping the near nets ordinary did not clear the
+corner markers. The routing check had not ended when this record was
+written; its tile reports so far list shorts among other markers, which
+signoff-6's did not, consistent with near nets moved past held wires that the
+router did not see (the weakness above). Not run: the stray step's result,
+the gate count, the XOR below M1 and a whole sign-off of this build.
