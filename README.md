@@ -46,7 +46,10 @@ Release 1.0 has not been made. It needs `make signoff` from a clean checkout
 and an empty build folder, passing on both revisions, with `--release`. A
 rebuild of the base from an empty build folder (commit 3cbefde, flow to the
 final report on 8 threads) gave the same netlist, the same router figures and
-the same GDS as the signed-off build, apart from the GDS's dates.
+the same GDS as the signed-off build, apart from the GDS's dates, and
+`signoff run signoff/rmp.toml --release` on the signed-off base database
+gave SIGNOFF PASS with 28 checks, the record among them (commit f38f469, in a
+clone with no lock beside it, so the lock was not compared there).
 
 Base revision, signed off (figures from runs of this closure; the run names
 its record in runs/):
