@@ -281,8 +281,8 @@ stayed as it was, and the session's setup slack moved from 17.82 to 17.79 ps
 respin then found 19 router-check and 4 deck markers between rerouted and
 held nets (run signoff-6). With the near nets ordinary, the steps routed
 clean in the router's view in 17 and 26 minutes of detailed route, moving
-153 and 284 near nets (run respin-3), and the deck still found 4 corner
-markers on the hash step's result alone. The route of the respin is
-therefore not finished: held wires are copied only within 10 um of the
-changed nets, and a near net that the router moves can pass held wires whose
-shapes it does not see.
+153 and 284 near nets (run respin-3), and on the hash step's result alone
+sign-off found 12 shorts and 27 corner markers along the moved near nets:
+held wires are copied only within 10 um of the changed nets, and a near net
+that the router moves follows its own guides past held wires whose shapes it
+does not see. The route of the respin is therefore not finished.

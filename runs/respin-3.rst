@@ -55,10 +55,24 @@ patched RTL of both changes beside it, which these two checks do not read):
          fail rule/M3.S.6: 3 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (114.04, 95.52) in rmp,
               (111.30, 98.69) in rmp, (122.64, 43.94) in rmp
 
-The four markers lie in the east, where the hash step's nets and the near
-nets that it moved run, so keeping the near nets ordinary did not clear the
-corner markers. The routing check had not ended when this record was
-written; its tile reports so far list shorts among other markers, which
-signoff-6's did not, consistent with near nets moved past held wires that the
-router did not see (the weakness above). Not run: the stray step's result,
-the gate count, the XOR below M1 and a whole sign-off of this build.
+   FAIL  routing      3 of 10 items passed, 1519 s
+         fail rules/Corner_Spacing/M2: 1 ... _043175_ and net10919 at 119.653 44.685 um
+         fail rules/Corner_Spacing/M3: 26 ... _001748_ and _048987_ at 86.643 37.465 um, ... and 23 more
+         fail rules/Short/M3: 3, rules/Short/M4: 4, rules/Short/M5: 5, rules/Short/M6: 2
+         fail shorts: 12 shorts: clknet_0_clock_tap_4_2_0_out to lane[3].u_return_lane.low_data[51]
+              on M3 at 93.789 128.727 um, ..., net12847 to net13419 on M4 at 39.477 109.404 um, ...
+
+The markers lie far beyond the changed nets (west at x = 39 um, north at
+y = 128 um), along the near nets that the router moved: a moved near net
+follows its own guides, which reach where the held nets have no shapes, and
+it was routed over wires that the router did not see. This confirms the
+weakness above, and makes the second attempt worse than the first (12 shorts
+and 27 corner markers against 19 markers and no short). Not run: the stray
+step's result, the gate count, the XOR below M1 and a whole sign-off of this
+build.
+
+Next attempt: keep the near nets' wires fixed (held, with every shape of a
+touched wire copied whole) and let the router move only the changed nets,
+then repair what its corner and end-of-line checks miss against special
+wires, or route the changed nets with every wire that their area touches as
+an ordinary net whose guides end at that area.

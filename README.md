@@ -38,8 +38,9 @@ corner-spacing and end-of-line markers) and `drc` (4 M3.S.6 markers), each
 between a rerouted net and a held one. The route was changed to keep the
 nets near the changed ones ordinary (commit 3bc11cc): both steps then routed
 clean in the router's view, moving 153 and 284 of those near nets (run
-respin-3), but the deck still found 4 corner markers on the hash step's
-result, so the respin's routing and DRC stay open. The views of the signoff-6
+respin-3), but on the hash step's result sign-off then found 12 shorts and
+27 corner markers where those moved nets ran over held wires that the router
+did not see, so the respin's routing and DRC stay open. The views of the signoff-6
 database (`make views VIEWS_VARIANT=respin`) read back 48 of 48.
 
 Release 1.0 has not been made. It needs `make signoff` from a clean checkout
@@ -104,9 +105,11 @@ Open items:
   end-of-line rules the router does not apply. The route now keeps the nets
   within 1 um of the changed nets ordinary (commit 3bc11cc); so built
   (respin-3), both steps routed clean in the router's view but moved 153 and
-  284 near nets and took 17 and 26 minutes of detailed route, and the deck
-  still found 4 corner-to-corner markers (M2.S.6, M3.S.6) on the hash step's
-  result alone, so this second attempt has not cleared the miss. A weakness
+  284 near nets and took 17 and 26 minutes of detailed route; on the hash
+  step's result alone sign-off's router check found 12 shorts and 27 corner
+  markers and the deck 4, far from the changed nets along the moved near
+  nets, so this second attempt is worse than the first. The flow at this
+  commit builds the second form. A weakness
   found by reasoning: a held wire is copied only
   where it lies within 10 um of the changed nets, so its cut ends can make
   false line ends against the near nets, and a near net that the router moves
