@@ -77,7 +77,7 @@
       "+test=masks +case=tests/cases/masks",
       "+test=onenode +case=tests/cases/onenode",
       "+test=random +case=tests/cases/mixed +seed=7",
-      "+test=credits +case=tests/cases/mixed",
+      "+test=node_limits +case=tests/cases/mixed",
       "+test=reset_clk +case=tests/cases/mixed",
       "+test=reset_apb +case=tests/cases/mixed",
       "+test=stray +case=tests/cases/mixed",

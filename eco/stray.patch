@@ -1,4 +1,4 @@
-From 205fae12ce8bf98cd7f7e8a19eb0662924f62eda Mon Sep 17 00:00:00 2001
+From ca4cb3fef9f0debc57be4550f87c6117b793416c Mon Sep 17 00:00:00 2001
 From: Eresma-RMP maintainers <maintainers@users.noreply.eresma-rmp.example>
 Date: Sun, 20 Dec 2026 11:03:58 +0000
 Subject: [PATCH] Add the sticky stray flag as STATUS bit 1
@@ -39,13 +39,13 @@ twelve runs. The interface document gives the flag's rule and timing.
  6 files changed, 384 insertions(+), 41 deletions(-)
 
 diff --git a/design.json b/design.json
-index 3ab0571..6990ef4 100644
+index 6dd8234..5269ab3 100644
 --- a/design.json
 +++ b/design.json
 @@ -78,9 +78,9 @@
        "+test=onenode +case=tests/cases/onenode",
        "+test=random +case=tests/cases/mixed +seed=7",
-       "+test=credits +case=tests/cases/mixed",
+       "+test=node_limits +case=tests/cases/mixed",
 -      "+test=reset_clk +case=tests/cases/mixed",
 -      "+test=reset_apb +case=tests/cases/mixed",
 -      "+test=stray +case=tests/cases/mixed",
@@ -115,10 +115,10 @@ index 0093fb6..a200108 100644
  ``clk`` reset. A read returns their value at one ``clk`` edge during the access.
  
 diff --git a/doc/spec.rst b/doc/spec.rst
-index 68734aa..a61c95e 100644
+index b5cadc4..f822b86 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -305,7 +305,17 @@ with placement, the clock tree and the layers below M1 unchanged:
+@@ -402,7 +402,17 @@ with placement, the clock tree and the layers below M1 unchanged:
    as bit 1 of ``STATUS`` and cleared by writing one, like ``misaligned``. It
    ORs the eight idle-context bits that R1 registers in the base. The read-path
    flops of bit 1 (``clk``-side holding register and ``pclk`` read data) are in
@@ -207,10 +207,10 @@ index df6bfa6..bace054 100644
  
    always_ff @(posedge clk) begin
 diff --git a/tb/rmp_tb.sv b/tb/rmp_tb.sv
-index c0e2976..0ed6c50 100644
+index b3cb8e2..ee43aa1 100644
 --- a/tb/rmp_tb.sv
 +++ b/tb/rmp_tb.sv
-@@ -561,7 +561,12 @@ module rmp_tb;
+@@ -580,7 +580,12 @@ module rmp_tb;
    int held_count = 0;
    logic [10:0] stray_tag [64];
    logic [3:0] stray_node [64];
@@ -223,7 +223,7 @@ index c0e2976..0ed6c50 100644
    int generation = 0;
    int longest_round_trip = 0;
    int most_replies_one_node = 0;
-@@ -573,6 +578,7 @@ module rmp_tb;
+@@ -592,6 +597,7 @@ module rmp_tb;
    int reply_vector [LANES];
    int reply_generation [LANES];
    bit reply_stray [LANES];
@@ -231,7 +231,7 @@ index c0e2976..0ed6c50 100644
  
    // credit model
    int model_count [NODES];
-@@ -607,6 +613,8 @@ module rmp_tb;
+@@ -626,6 +632,8 @@ module rmp_tb;
    int drained_since_reset = 0;
    int expected_drops = 0;
    bit misaligned_expected = 1'b0;
@@ -240,7 +240,7 @@ index c0e2976..0ed6c50 100644
    int return_to_drain_max = 0;
    int return_to_drain_events = 0;
    int last_progress = 0;
-@@ -1006,17 +1014,23 @@ module rmp_tb;
+@@ -1025,17 +1033,23 @@ module rmp_tb;
          continue;
        node = reply_node[k];
        per_node[node]++;
@@ -267,7 +267,7 @@ index c0e2976..0ed6c50 100644
            fatal("memory model: a reply from before the clk reset arrived after the quiet window");
        end else if (reply_vector[k] >= flight_head && reply_vector[k] < flight_tail) begin
          r = reply_vector[k] % TRACK;
-@@ -1123,6 +1137,7 @@ module rmp_tb;
+@@ -1142,6 +1156,7 @@ module rmp_tb;
      drained_since_reset = 0;
      expected_drops = 0;
      misaligned_expected = 1'b0;
@@ -275,7 +275,7 @@ index c0e2976..0ed6c50 100644
      drain_waiting = 1'b0;
    endfunction
  
-@@ -1244,6 +1259,7 @@ module rmp_tb;
+@@ -1263,6 +1278,7 @@ module rmp_tb;
      for (int k = 0; k < lane_total; k++) begin
        reply_valid[k] = 1'b0;
        reply_stray[k] = 1'b0;
@@ -283,7 +283,7 @@ index c0e2976..0ed6c50 100644
        if (wheel_valid[k][t % WHEEL]) begin
          reply_valid[k] = 1'b1;
          reply_tag[k] = wheel_tag[k][t % WHEEL];
-@@ -1260,15 +1276,19 @@ module rmp_tb;
+@@ -1279,15 +1295,19 @@ module rmp_tb;
      if (stray_count > 0 && !reply_valid[stray_tag[0][2:0]]) begin
        reply_valid[stray_tag[0][2:0]] = 1'b1;
        reply_stray[stray_tag[0][2:0]] = 1'b1;
@@ -303,7 +303,7 @@ index c0e2976..0ed6c50 100644
      for (int k = 0; k < lane_total; k++) begin
        ret_valid[k] = reply_valid[k];
        ret_tag[11*k +: 11] = reply_valid[k] ? reply_tag[k] : 11'h0;
-@@ -1486,7 +1506,9 @@ module rmp_tb;
+@@ -1505,7 +1525,9 @@ module rmp_tb;
      end
      if (int'(data[18:16]) > N + 1 || int'(data[18:16]) > high)
        fail($sformatf("STATUS.vectors %0d, expected at most %0d and at most %0d", data[18:16], N + 1, high));
@@ -314,7 +314,7 @@ index c0e2976..0ed6c50 100644
        fail($sformatf("STATUS 0x%08h has quiet, reserved or unused bits set", data));
    endtask
  
-@@ -1553,7 +1575,7 @@ module rmp_tb;
+@@ -1572,7 +1594,7 @@ module rmp_tb;
    endtask
  
    task automatic wait_memory_idle();
@@ -323,7 +323,7 @@ index c0e2976..0ed6c50 100644
        @(posedge clk);
      wait_cycles(8);
    endtask
-@@ -1576,21 +1598,70 @@ module rmp_tb;
+@@ -1595,21 +1617,70 @@ module rmp_tb;
      check_reg(DESC_COUNT, 32'(accepted_since_reset), "DESC_COUNT");
      check_reg(DRAIN_COUNT, 32'(drained_since_reset), "DRAIN_COUNT");
      check_reg(DROP_COUNT, 32'(expected_drops), "DROP_COUNT");
@@ -396,7 +396,7 @@ index c0e2976..0ed6c50 100644
    // find the busiest node
    function automatic int busiest_node();
      int best;
-@@ -1815,12 +1886,21 @@ module rmp_tb;
+@@ -1926,12 +1997,21 @@ module rmp_tb;
    task automatic run_reset_clk();
      bit slverr;
      bit done;
@@ -419,7 +419,7 @@ index c0e2976..0ed6c50 100644
      wait_cycles(8);
      apb_access(1'b1, 8'h08, 32'h37, 1'b0, data, slverr, done);
      if (!done || !slverr)
-@@ -1829,6 +1909,13 @@ module rmp_tb;
+@@ -1940,6 +2020,13 @@ module rmp_tb;
      if (!done || !slverr)
        fail($sformatf("read during the clk reset: done %0d, apb_slverr %0d", done, slverr));
      release_clk_reset();
@@ -433,7 +433,7 @@ index c0e2976..0ed6c50 100644
  
      progress("quiet window with stale replies arriving");
      check_reg(STATUS, 32'h4, "STATUS in the quiet window");
-@@ -1838,7 +1925,7 @@ module rmp_tb;
+@@ -1949,7 +2036,7 @@ module rmp_tb;
        @(posedge clk);
      for (int n = 0; n < node_total; n += 5)
        check_reg(OUTSTANDING + 8'(4 * n), 32'h0, $sformatf("OUTSTANDING[%0d] in the quiet window", n));
@@ -442,7 +442,7 @@ index c0e2976..0ed6c50 100644
      while (cycle < window_end + 200)
        @(posedge clk);
      progress($sformatf("%0d stale replies arrived after rst_n rose", stale_after_release));
-@@ -1846,6 +1933,12 @@ module rmp_tb;
+@@ -1957,6 +2044,12 @@ module rmp_tb;
        fail("no stale reply arrived after the clk reset ended");
      if (!desc_offered_at_window_end || accepted_since_reset < 1)
        fail("no descriptor offered and accepted in the first cycle after the quiet window");
@@ -455,7 +455,7 @@ index c0e2976..0ed6c50 100644
  
      progress("credit limits written after the window");
      write_limits(127);
-@@ -1933,6 +2026,8 @@ module rmp_tb;
+@@ -2044,6 +2137,8 @@ module rmp_tb;
      for (int n = 0; n < node_total; n++)
        check_reg(8'(4 * n), 32'(limit_value[n]), $sformatf("CREDIT_LIMIT[%0d] after the pclk resets", n));
      wait_drained();
@@ -464,7 +464,7 @@ index c0e2976..0ed6c50 100644
    endtask
  
    task automatic run_stray();
-@@ -1949,9 +2044,11 @@ module rmp_tb;
+@@ -2060,9 +2155,11 @@ module rmp_tb;
        wait_cycles(37);
        node = busiest_node();
        if (model_count[node] >= 4)
@@ -477,7 +477,7 @@ index c0e2976..0ed6c50 100644
  
      progress("strays to idle contexts while one vector waits at held nodes");
      for (int n = 0; n < node_total; n++)
-@@ -1966,12 +2063,17 @@ module rmp_tb;
+@@ -2077,12 +2174,17 @@ module rmp_tb;
      node = busiest_node();
      if (model_count[node] < 3)
        fatal("the held vector left too few requests at one node");
@@ -501,7 +501,7 @@ index c0e2976..0ed6c50 100644
      while (stray_count > 0)
        @(posedge clk);
      wait_cycles(10);
-@@ -1981,6 +2083,7 @@ module rmp_tb;
+@@ -2092,6 +2194,7 @@ module rmp_tb;
        node_hold[n] = 1'b0;
      wait_drained();
      wait_memory_idle();
@@ -509,7 +509,7 @@ index c0e2976..0ed6c50 100644
  
      progress("traffic resumes");
      desc_stop = NEVER;
-@@ -1988,9 +2091,213 @@ module rmp_tb;
+@@ -2099,9 +2202,213 @@ module rmp_tb;
        wait_cycles(53);
        node = busiest_node();
        if (model_count[node] >= 4)
@@ -725,7 +725,7 @@ index c0e2976..0ed6c50 100644
    endtask
  
    task automatic run_misaligned();
-@@ -2090,7 +2397,7 @@ module rmp_tb;
+@@ -2201,7 +2508,7 @@ module rmp_tb;
          delay_position[1] = send_length - 1;
          delay_stream[1] = send_index_first[send_length - 1] + 1;
        end
@@ -734,7 +734,7 @@ index c0e2976..0ed6c50 100644
          latency_min = 20;
          latency_max = 200;
          latency_bunch = 1'b1;
-@@ -2105,12 +2412,12 @@ module rmp_tb;
+@@ -2216,12 +2523,12 @@ module rmp_tb;
          latency_max = 60;
          append_set(40);
        end
@@ -749,7 +749,7 @@ index c0e2976..0ed6c50 100644
          append_set(24);
        end
        "misaligned": begin
-@@ -2135,6 +2442,7 @@ module rmp_tb;
+@@ -2246,6 +2553,7 @@ module rmp_tb;
      endcase
      if (latency_min == latency_max && $value$plusargs("latency=%d", latency_min))
        latency_max = latency_min;
@@ -757,10 +757,10 @@ index c0e2976..0ed6c50 100644
      if (test_name == "onenode") begin
        round_robin_check = 1'b1;
        turnaround_measure = 1'b1;
-@@ -2151,9 +2459,10 @@ module rmp_tb;
-       "onenode": run_onenode();
+@@ -2263,9 +2571,10 @@ module rmp_tb;
        "random": run_random();
        "credits": run_credits();
+       "node_limits": run_node_limits();
 -      "reset_clk": run_reset_clk();
 -      "reset_apb": run_reset_apb();
 +      "reset_clk", "stray_reset_clk": run_reset_clk();

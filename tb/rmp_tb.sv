@@ -461,6 +461,25 @@ module rmp_tb;
     return -1;
   endfunction
 
+  // Move a strided vector's base within its 128-byte block. Every address moves by the same amount and
+  // bits 12 and above stay, so a stride-0 vector moves to another node.
+  function automatic int derive_moved_base(int v, logic [3:0] word);
+    int n;
+    int b;
+    logic [47:0] offset;
+    n = derive_vector(v);
+    descriptor_lines[n][262:259] = word;
+    offset = case_base(n) - case_base(v);
+    copy_exp(n);
+    for (int g = 0; g < case_groups[n]; g++) begin
+      b = case_expected_first[n] + g;
+      for (int k = 0; k < lane_total; k++)
+        if (expected_we(b)[k])
+          expected_lines[b][48*k +: 48] = expected_address(b, k) + offset;
+    end
+    return n;
+  endfunction
+
   // send order
   int send_order [MAX_SEND];
   int send_length = 0;
@@ -1799,6 +1818,98 @@ module rmp_tb;
     wait_drained();
   endtask
 
+  task automatic check_limits(input string when);
+    for (int n = 0; n < node_total; n++)
+      check_reg(8'(4 * n), 32'(limit_value[n]), $sformatf("CREDIT_LIMIT[%0d] %s", n, when));
+  endtask
+
+  // Give every node a limit of its own after the credits test. The limits are written once upwards and once
+  // downwards, so that a write that also lands on a later or on an earlier node leaves a value there that
+  // the read-back tells apart.
+  task automatic run_node_limits();
+    int source;
+    int enabled;
+    int node;
+    int raised;
+    int pressure_before;
+    int peak [NODES];
+    bit visited [NODES];
+    string note;
+    run_credits();
+
+    progress("limits 0, 9, ... 126 and 127 written from node 0 up");
+    for (int n = 0; n < node_total; n++)
+      write_limit(n, (n == node_total - 1) ? 127 : 9 * n);
+    check_limits("after the writes from node 0 up");
+
+    progress("limits 1 to 16 written from node 15 down");
+    for (int n = node_total - 1; n >= 0; n--)
+      write_limit(n, (5 * n + 3) % 16 + 1);
+    check_limits("after the writes from node 15 down");
+
+    // Find an aligned stride-0 vector with 32 to 64 enabled elements
+    source = -1;
+    for (int v = 0; v < descriptor_total && source < 0; v++) begin
+      enabled = 0;
+      for (int e = 0; e < element_total; e++)
+        if (element_enabled(v, e))
+          enabled++;
+      if (!case_indexed(v) && case_stride(v) == 0 && case_base(v)[2:0] == 0 && enabled >= 32 && enabled <= 64)
+        source = v;
+    end
+    if (source < 0)
+      fatal($sformatf("case %s lacks an aligned stride-0 vector with 32 to 64 enabled elements", case_prefix));
+
+    // Send a copy of it to every node in turn, watching that node alone
+    progress($sformatf("vector id 0x%02h sent to each node in turn at limits 1 to 16", case_id(source)));
+    for (int n = 0; n < node_total; n++) begin
+      peak[n] = 0;
+      visited[n] = 1'b0;
+    end
+    raised = -1;
+    for (int word = 0; word < node_total; word++) begin
+      append(derive_moved_base(source, 4'(word)));
+      while (model_count[busiest_node()] == 0)
+        @(posedge clk);
+      node = busiest_node();
+      if (visited[node])
+        fail($sformatf("copy %0d of vector id 0x%02h went to node %0d again", word, case_id(source), node));
+      visited[node] = 1'b1;
+      starve_node = node;
+      starve_run = 0;
+      pressure_before = pressure_cycles;
+      while (traffic_pending()) begin
+        @(posedge clk);
+        if (model_count[node] > peak[node])
+          peak[node] = model_count[node];
+
+        // Raise limit 1 to 24 once it has held, and read every limit back in traffic
+        if (raised < 0 && limit_value[node] == 1 && pressure_cycles > pressure_before + 100) begin
+          raised = node;
+          progress($sformatf("node %0d at limit 1 with %0d outstanding, limit set to 24", node, model_count[node]));
+          write_limit(node, 24);
+          while (traffic_pending() && model_count[node] < 24)
+            @(posedge clk);
+          peak[node] = model_count[node];
+          check_limits($sformatf("after CREDIT_LIMIT[%0d] was written in traffic", node));
+        end
+      end
+      starve_node = -1;
+      note = (pressure_cycles > pressure_before) ? ", waiting lanes held back" : "";
+      progress($sformatf("node %0d: limit %0d, at most %0d outstanding%s", node, limit_value[node], peak[node], note));
+    end
+    if (raised < 0)
+      fail("no node was seen at limit 1 long enough to raise its limit in traffic");
+
+    // Check that every node reached its own limit
+    for (int n = 0; n < node_total; n++) begin
+      if (!visited[n])
+        fail($sformatf("no copy of vector id 0x%02h went to node %0d", case_id(source), n));
+      else if (peak[n] != limit_value[n])
+        fail($sformatf("node %0d reached at most %0d outstanding at limit %0d", n, peak[n], limit_value[n]));
+    end
+  endtask
+
   task automatic run_random();
     start_port(127);
     while (traffic_pending()) begin
@@ -2100,7 +2211,7 @@ module rmp_tb;
         index_gap_percent = 10;
         append_set(test_name == "random" ? 60 : 40);
       end
-      "credits": begin
+      "credits", "node_limits": begin
         latency_min = 60;
         latency_max = 60;
         append_set(40);
@@ -2151,6 +2262,7 @@ module rmp_tb;
       "onenode": run_onenode();
       "random": run_random();
       "credits": run_credits();
+      "node_limits": run_node_limits();
       "reset_clk": run_reset_clk();
       "reset_apb": run_reset_apb();
       "stray": run_stray();
