@@ -180,23 +180,26 @@ replaces the round's reroute for them:
 1. the changed nets' wires are destroyed and the incremental global route
    gives them guides, with the kept wires detached across it, as in the
    timing round; every changed net's pins must lie in its guides;
-2. the kept nets with a wire within 1 um of a changed net's guides or pins
-   stay ordinary nets, with their wires and guides; every other kept signal
-   net is made special and loses its guides, and its shapes that lie within
-   10 um of a changed net's guides or pins (in bins of 1 um) are copied into
-   a special wire, segments and vias from the database's path iterator and
-   the router's RECT patches from the wire's opcodes;
-3. that state is written as a DEF with the changed nets' guides, and the
+2. every kept signal net is made special and loses its guides, and its shapes
+   that lie within 10 um of a rerouted net's guides or pins (in bins of 2 um)
+   are copied into a special wire, segments and vias from the database's path
+   iterator and the router's RECT patches from the wire's opcodes;
+3. that state is written as a DEF with the rerouted nets' guides, and the
    kept nets get their own wires and guides back at once;
 4. a scratch session (``flow/respin_route_scratch.tcl``) reads the DEF and
    the guides and runs the detailed router, which sees the copied shapes as
-   fixed metal and routes the changed nets alone;
-5. the wires of the changed and the near nets are built from the scratch
-   session's DEF, and the round checks that every other kept wire is the
-   same, opcode for opcode, as before the edits, and counts the near nets
-   that the router moved.
+   fixed metal and routes the rerouted nets alone, and their wires are built
+   from the scratch session's DEF;
+5. the router's own checker (``drt::check_drc``) runs over the rerouted
+   wires' boxes, widened by 2 um, with every net ordinary, in a session of
+   its own on a database written for it (``flow/respin_route_check.tcl``);
+6. a kept net found in a marker with a rerouted net loses its wire and joins
+   the rerouted nets, and steps 2 to 5 run again, for at most six rounds;
+7. the step stops unless the last round's check finds no marker between a
+   rerouted net and any other, and it checks that every kept wire that was
+   not rerouted is the same, opcode for opcode, as before the edits.
 
-Both files are in the respin steps' stamps (``ECO_STAMP_FILES``). Three
+The three files are in the respin steps' stamps (``ECO_STAMP_FILES``). These
 traps of the router shaped this:
 
 - The router reads the guides of special nets too: with the kept nets'
@@ -209,13 +212,20 @@ traps of the router shaped this:
   keep-out rules against special wires: the first respin built with only
   special neighbours routed with 0 violations in the router's view, and
   sign-off's router check found 19 such markers and the deck 4 (run
-  signoff-6). Hence the ordinary near nets of step 2.
-- Run in the ECO session on the database, it routed the hash step's nets
-  clean and then crashed writing its pin access points back (signal 11 in
-  ``dbITerm::setAccessPoint``); from a DEF in a session of its own it does
+  signoff-6). Keeping the nearby nets ordinary instead (run respin-3) let the
+  router move them over held wires that it did not see, beyond the held area.
+  Hence the check of step 5 with every net ordinary, which is how sign-off's
+  router check sees the block, and the held area that grows with every net
+  that a round reroutes.
+- The checker keeps the design that it read first. Called a second time in
+  one session, it judged the wires of the first round again, so each check
+  runs in a fresh session.
+- Run in the ECO session on the database, the router routed the hash step's
+  nets clean and then crashed writing its pin access points back (signal 11
+  in ``dbITerm::setAccessPoint``); from a DEF in a session of its own it does
   not write them into the ECO's database at all.
 
-The DEF reader of step 5 accepts the paths that the database writes (points
+The DEF reader of step 4 accepts the paths that the database writes (points
 with or without an extension, vias by name, RECT patches, the default width
 under a net's non-default rule by TAPER) and stops on anything else. Read
 back on 499 nets of the signed-off base and on all 62 of its routed nets with
@@ -286,3 +296,13 @@ sign-off found 12 shorts and 27 corner markers along the moved near nets:
 held wires are copied only within 10 um of the changed nets, and a near net
 that the router moves follows its own guides past held wires whose shapes it
 does not see. The route of the respin is therefore not finished.
+
+The present route, with the checked rounds, replaced the near nets after
+respin-3. Run for the hash step on the flow's routed database before its ECO
+stage (run respin-4), it destroyed the wires of 63 changed nets and held
+74,698 kept nets, 17,463 of them with shapes in its 1,352 bins. Its first
+round routed clean in the router's view, and the check found 6 held nets in
+corner-spacing markers on M2 and M3 with rerouted nets; the next two rounds
+found one new held net each, and the fourth was clean: 63 changed nets and 8
+held nets rerouted, the other 74,690 kept wires unchanged. Sign-off has not
+judged that result.

@@ -9,7 +9,8 @@ RESPIN_FINAL_RESULTS = $(dir $(FLOW_RESULTS))respin
 # The respin's sign-off configuration reads its netlist, database and GDS here.
 RESPIN_SIGNOFF_RESULTS := build/respin/flow/results/asap7/rmp/respin
 # The respin steps' own route, sourced by their edit scripts and kept in their stamps
-RESPIN_ROUTE_FILES = $(FLOW_SOURCE)/respin_route.tcl $(FLOW_SOURCE)/respin_route_scratch.tcl
+RESPIN_ROUTE_FILES = $(FLOW_SOURCE)/respin_route.tcl $(FLOW_SOURCE)/respin_route_scratch.tcl \
+	$(FLOW_SOURCE)/respin_route_check.tcl
 
 .PHONY: respin-synth respin-eco
 

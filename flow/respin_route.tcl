@@ -11,6 +11,14 @@
 # changed nets' wires are read back from the scratch session's DEF; the kept nets get their own
 # wires and guides back, as they were.
 #
+# Against special wires the router leaves corner spacing and end-of-line keep-outs unchecked
+# (19 such markers between a rerouted and a held net were found by sign-off's router check on
+# the first respin built so). After each scratch route the router's own checker therefore runs
+# around the rerouted nets, on a copy of the database in which every net is an ordinary one
+# again (respin_route_check.tcl). A held net that it finds in a marker with a rerouted net loses
+# its wire and joins the rerouted nets, and the scratch route runs again, for at most
+# respin_route_rounds rounds.
+#
 # Wire shapes come from the database's path iterator (segments and vias) and, for the patches
 # that the router writes as RECT, from the wire's opcodes, which the iterator leaves out.
 
@@ -88,16 +96,16 @@ proc respin_copy_wire {net wire layers bins} {
   return [list $swire $count]
 }
 
-# The area that the changed nets may be routed in: each net's guides and pins, widened by a
+# The area that the rerouted nets may be routed in: each net's guides and pins, widened by a
 # margin, as marked bins of a grid. The router keeps a net's wires to its guides, widened by a
 # few global-route cells (about 1 um each here) when it repairs; 10 um is several times that.
-# Nets with a wire within 1 um of the changed nets' guides stay ordinary nets, routed wires and
-# guides and all, so that the router holds the new wires to every rule against them: against
-# special wires it left corner spacing on M2 and M3 and end-of-line keep-outs on M2 unchecked
-# (19 of them found by sign-off's router check on the first respin built so).
 set ::respin_route_margin_um 10.0
-set ::respin_near_um 1.0
-set ::respin_bin_um 1.0
+set ::respin_bin_um 2.0
+
+# A rerouted held net can meet another held net in turn. On the flow's routed base the hash
+# step met 6 held nets, then one new one in each of the next two rounds, and was clean in the
+# fourth, so six rounds leave room.
+set ::respin_route_rounds 6
 
 proc respin_bin_size {} {
   return [expr {round($::respin_bin_um * [[ord::get_db_block] getDefUnits])}]
@@ -140,38 +148,6 @@ proc respin_in_bins {bins x0 y0 x1 y1} {
   return 0
 }
 
-# Whether a wire has a segment or via in the marked bins
-proc respin_wire_touches {wire bins} {
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[respin_in_bins $bins [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
-# The nets with a wire near the changed nets, which stay ordinary nets in the scratch route
-proc respin_near_nets {changed bins} {
-  set near [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || ![eco_signal_net $net] || [dict exists $changed [$net getName]]} {
-      continue
-    }
-    if {[respin_in_bins $bins {*}[respin_wire_box $wire]] && [respin_wire_touches $wire $bins]} {
-      dict set near [$net getName] $net
-    }
-  }
-  return $near
-}
-
 # The box of a wire's path points, from its X and Y opcodes (dbWire getBBox does not reach Tcl),
 # widened by a micron for the wires' ends and patches
 proc respin_wire_box {wire} {
@@ -192,21 +168,20 @@ proc respin_wire_box {wire} {
     [expr {[tcl::mathfunc::max {*}$xs] + $end}] [expr {[tcl::mathfunc::max {*}$ys] + $end}]]
 }
 
-# Hold every routed signal net that is neither changed nor ordinary as a special net
-# The shapes of a held net that lie in the changed nets' bins are copied into a special wire, so
+# Hold every routed signal net that is not rerouted as a special net
+# The shapes of a held net that lie in the rerouted nets' bins are copied into a special wire, so
 # that the router routes around them; the rest are left out, since no new wire comes near them.
 # The router checks each part of the block against the shapes in it: with every held shape
 # copied, its first pass on rmp (63 changed nets) went as slowly as a full route's.
 # Returns the held nets with their detached wires and special wires (or NULL).
-proc respin_hold_wires {changed ordinary bins} {
+proc respin_hold_wires {rerouted bins} {
   set layers [respin_layers_by_number]
   set held {}
   set shapes 0
   set near 0
   foreach net [[ord::get_db_block] getNets] {
     set wire [$net getWire]
-    if {$wire eq "NULL" || ![eco_signal_net $net] || [dict exists $changed [$net getName]]
-        || [dict exists $ordinary [$net getName]]} {
+    if {$wire eq "NULL" || ![eco_signal_net $net] || [dict exists $rerouted [$net getName]]} {
       continue
     }
     set swire NULL
@@ -223,7 +198,7 @@ proc respin_hold_wires {changed ordinary bins} {
     lappend held $net $wire $swire $guides
   }
   puts "respin: [expr {[llength $held] / 4}] nets held as special nets, $near of them with\
-    $shapes shapes in the changed nets' bins"
+    $shapes shapes in the rerouted nets' bins"
   return $held
 }
 
@@ -271,21 +246,24 @@ proc respin_release_wires {held} {
   puts "respin: [expr {[llength $held] / 4}] held nets given back their wires and guides"
 }
 
-# Route the changed nets in a scratch session
-# The held state is written as a DEF with the guides of the changed and the near nets, and the
-# held nets get their wires back at once. The scratch session routes the DEF
-# (respin_route_scratch.tcl) and writes it again; the wires of the changed and the near nets are
-# then built from their routing there. Returns the router's violation count and the near nets.
-proc respin_scratch_route {nets changed} {
+# Route the rerouted nets in a scratch session
+# The held state is written as a DEF with the rerouted nets' guides, and the held nets get their
+# wires back at once. A rerouted net keeps the wire of an earlier round, as an ordinary wire that
+# the router may rip up. The scratch session routes the DEF (respin_route_scratch.tcl) and writes
+# it again; the rerouted nets' wires are then built from their routing there. Returns the
+# router's violation count.
+proc respin_scratch_route {nets round} {
   set results $::env(RESULTS_DIR)
-  set def_in $results/6_0_respin_route_in.def
-  set guides $results/6_0_respin_route_in.guide
-  set def_out $results/6_0_respin_route_out.def
+  set def_in $results/6_0_respin_route_${round}_in.def
+  set guides $results/6_0_respin_route_${round}_in.guide
+  set def_out $results/6_0_respin_route_${round}_out.def
   file delete -force $def_in $guides $def_out
 
-  set near [respin_near_nets $changed [respin_route_bins $nets $::respin_near_um]]
-  puts "respin: [dict size $near] nets with wires near the changed nets stay ordinary nets"
-  set held [respin_hold_wires $changed $near [respin_route_bins $nets $::respin_route_margin_um]]
+  set rerouted [dict create]
+  foreach net $nets {
+    dict set rerouted [$net getName] 1
+  }
+  set held [respin_hold_wires $rerouted [respin_route_bins $nets $::respin_route_margin_um]]
   set status [catch {
     log_cmd write_def $def_in
     log_cmd write_guides $guides
@@ -295,7 +273,7 @@ proc respin_scratch_route {nets changed} {
     error "respin: the held state was not written: $message"
   }
 
-  set log $::env(LOG_DIR)/6_0_respin_route.log
+  set log $::env(LOG_DIR)/6_0_respin_route_${round}.log
   set ::env(RESPIN_ROUTE_DEF_IN) $def_in
   set ::env(RESPIN_ROUTE_GUIDES) $guides
   set ::env(RESPIN_ROUTE_DEF_OUT) $def_out
@@ -303,7 +281,7 @@ proc respin_scratch_route {nets changed} {
   if {[env_var_exists_and_non_empty OPENROAD_EXE]} {
     set openroad $::env(OPENROAD_EXE)
   }
-  puts "respin: routing [llength $nets] changed nets in a scratch session, log $log"
+  puts "respin: round $round routes [llength $nets] nets in a scratch session, log $log"
   if {[catch {exec $openroad -exit -no_init -threads [thread_count] \
       $::respin_route_dir/respin_route_scratch.tcl >& $log} message]} {
     error "respin: the scratch route failed ($message), see $log"
@@ -314,11 +292,168 @@ proc respin_scratch_route {nets changed} {
   if {![regexp {respin_route_scratch: (\d+) violations} $text -> violations]} {
     error "respin: the scratch route's log $log has no violation count"
   }
-  dict for {name net} $near {
-    odb::dbWire_destroy [$net getWire]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-  respin_read_wires $def_out [concat $nets [dict values $near]]
-  return [list $violations $near]
+  respin_read_wires $def_out $nets
+  return $violations
+}
+
+# Check the rerouted nets' surroundings with the router's checker
+# The boxes of the rerouted nets' wires, widened by 2 um and merged where they overlap, are
+# checked with every net ordinary. A marker between two nets, one of them rerouted, counts. The
+# checker also reports markers of a single net along the edges of its partitions (the base
+# gives them too), so those are listed and left alone. Returns the held signal nets met by the
+# rerouted ones and the count of markers that another round cannot mend by rerouting a held net
+# (a rerouted net against a supply or another rerouted net).
+proc respin_check {nets round} {
+  set block [ord::get_db_block]
+  set units [$block getDefUnits]
+  set margin [expr {2 * $units}]
+  set rerouted [dict create]
+  set boxes {}
+  foreach net $nets {
+    dict set rerouted [$net getName] 1
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    lassign [respin_wire_box $wire] x0 y0 x1 y1
+    lappend boxes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] \
+      [expr {$y1 + $margin}]]
+  }
+
+  # Merge overlapping boxes
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set result {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set index 0
+      set joined 0
+      foreach other $result {
+        lassign $other u0 v0 u1 v1
+        if {$x0 <= $u1 && $u0 <= $x1 && $y0 <= $v1 && $v0 <= $y1} {
+          lset result $index [list [expr {min($x0, $u0)}] [expr {min($y0, $v0)}] \
+            [expr {max($x1, $u1)}] [expr {max($y1, $v1)}]]
+          set joined 1
+          set merged 1
+          break
+        }
+        incr index
+      }
+      if {!$joined} {
+        lappend result $box
+      }
+    }
+    set boxes $result
+  }
+  puts "respin: round $round checks [llength $boxes] boxes around [llength $nets] rerouted nets"
+
+  # Check in a session of its own, on the database as it stands
+  set database $::env(RESULTS_DIR)/6_0_respin_check_$round.odb
+  set prefix $::env(REPORTS_DIR)/6_0_respin_check_$round
+  file delete -force $database {*}[glob -nocomplain ${prefix}_*.rpt]
+  log_cmd write_db $database
+  set log $::env(LOG_DIR)/6_0_respin_check_$round.log
+  set ::env(RESPIN_CHECK_DB) $database
+  set ::env(RESPIN_CHECK_BOXES) $boxes
+  set ::env(RESPIN_CHECK_REPORT) $prefix
+  set openroad openroad
+  if {[env_var_exists_and_non_empty OPENROAD_EXE]} {
+    set openroad $::env(OPENROAD_EXE)
+  }
+  if {[catch {exec $openroad -exit -no_init -threads [thread_count] \
+      $::respin_route_dir/respin_route_check.tcl >& $log} message]} {
+    error "respin: the route check failed ($message), see $log"
+  }
+  set handle [open $log]
+  set text [read $handle]
+  close $handle
+  if {![regexp {respin_route_check: (\d+) boxes checked} $text -> checked]
+      || $checked != [llength $boxes]} {
+    error "respin: the route check's log $log does not show [llength $boxes] boxes checked"
+  }
+  file delete -force $database
+
+  set conflicts [dict create]
+  set unmended 0
+  set single 0
+  set others 0
+  set index 0
+  foreach box $boxes {
+    incr index
+    set report ${prefix}_$index.rpt
+    if {![file exists $report]} {
+      error "respin: the router's checker wrote no report $report"
+    }
+    set handle [open $report]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set count [llength $lines]
+    for {set line 0} {$line < $count} {incr line} {
+      set text [string trim [lindex $lines $line]]
+      if {$text eq ""} {
+        continue
+      }
+      if {![regexp {^violation type: (.+)$} $text -> type]} {
+        error "respin: unread line in $report: $text"
+      }
+      set sources [string trim [lindex $lines [incr line]]]
+      set where [string trim [lindex $lines [incr line]]]
+      if {![regexp {^srcs:(.*)$} $sources -> sources]
+          || ![regexp {^bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)$} \
+            $where -> bx0 by0 bx1 by1 layer]} {
+        error "respin: unread marker in $report: $text / $sources / $where"
+      }
+      set names {}
+      set kinds {}
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          set name [string map {\\ ""} $name]
+          if {[lsearch -exact $names $name] < 0} {
+            lappend names $name
+          }
+        } else {
+          lappend kinds $source
+        }
+      }
+      set ours [lmap name $names {expr {[dict exists $rerouted $name] ? $name : [continue]}}]
+      if {[llength $ours] == 0} {
+        incr others
+        continue
+      }
+      if {[llength $names] == 1 && [llength $kinds] == 0} {
+        incr single
+        puts "respin: single-net marker left alone: $type on $layer of $names at $bx0 $by0"
+        continue
+      }
+      set mendable 0
+      foreach name $names {
+        if {[dict exists $rerouted $name]} {
+          continue
+        }
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [eco_signal_net $net] && [$net getWire] ne "NULL"} {
+          dict set conflicts $name 1
+          set mendable 1
+        }
+      }
+      if {!$mendable} {
+        incr unmended
+        puts "respin: marker not mended by a held net: $type on $layer of $names $kinds at $bx0 $by0"
+      } else {
+        puts "respin: marker $type on $layer of [join $names { and }] at $bx0 $by0"
+      }
+    }
+  }
+  puts "respin: round $round check found [dict size $conflicts] held nets against the rerouted\
+    ones, $unmended markers that no held net mends, $single single-net markers and $others\
+    markers of held nets alone"
+  return [list [dict keys $conflicts] $unmended]
 }
 
 # Build the changed nets' wires from the NETS section of a DEF
@@ -455,10 +590,8 @@ proc respin_read_wires {def nets} {
 proc eco_reroute {nets} {
   set block [ord::get_db_block]
 
-  set changed [dict create]
   set destroyed 0
   foreach net $nets {
-    dict set changed [$net getName] 1
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -501,39 +634,56 @@ proc eco_reroute {nets} {
   }
   puts "eco: every changed net has guides to its pins"
 
-  # Route the changed nets in detail among the held wires, in a scratch session
-  lassign [respin_scratch_route $nets $changed] violations near
-  puts "eco: detailed route left $violations violations"
+  # Route the changed nets among the held wires, and reroute the held nets that they meet
+  set rerouted $nets
+  set routed [dict create]
+  foreach net $nets {
+    dict set routed [$net getName] 1
+  }
+  for {set round 1} {1} {incr round} {
+    set violations [respin_scratch_route $rerouted $round]
+    puts "eco: round $round detailed route left $violations violations"
+    lassign [respin_check $rerouted $round] conflicts unmended
+    if {[llength $conflicts] == 0 || $round == $::respin_route_rounds} {
+      break
+    }
+    foreach name $conflicts {
+      set net [$block findNet $name]
+      puts "eco: held net $name rerouted from round [expr {$round + 1}]"
+      odb::dbWire_destroy [$net getWire]
+      dict set routed $name 1
+      lappend rerouted $net
+    }
+  }
   check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 
-  # Every held wire is as it was; near nets may have been rerouted
-  set rerouted 0
+  # Every held wire is as it was
   set moved 0
   dict for {name signature} $kept {
+    if {[dict exists $routed $name]} {
+      continue
+    }
     if {$signature ne [eco_wire_signature [$block findNet $name]]} {
-      if {[dict exists $near $name]} {
-        puts "eco: near net rerouted: $name"
-        incr rerouted
-      } else {
-        puts "eco: held net changed: $name"
-        incr moved
-      }
+      puts "eco: held net changed: $name"
+      incr moved
     }
   }
   if {$moved > 0} {
     error "eco: $moved held nets changed in the route"
   }
-  puts "eco: router routed [llength $nets] changed nets and rerouted $rerouted of [dict size $near]\
-    near nets; the other [expr {[dict size $kept] - [dict size $near]}] kept nets are unchanged"
+  puts "eco: router routed [llength $nets] changed nets and rerouted [expr {[llength $rerouted] - [llength $nets]}]\
+    held nets in $round rounds; the other [expr {[dict size $kept] - [llength $rerouted] + [llength $nets]}]\
+    kept nets are unchanged"
 
   log_cmd filler_placement $::env(FILL_CELLS)
   check_placement -verbose
   global_connect
 
-  set routed [design_is_routed -verbose]
-  if {$violations > 0 || !$routed} {
-    set state [expr {$routed ? "every net routed" : "unrouted nets left"}]
-    error "eco: route not clean, $violations violations, $state"
+  set complete [design_is_routed -verbose]
+  if {$violations > 0 || !$complete || [llength $conflicts] > 0 || $unmended > 0} {
+    set state [expr {$complete ? "every net routed" : "unrouted nets left"}]
+    error "eco: route not clean, $violations violations, [llength $conflicts] held nets and\
+      $unmended other markers against the rerouted nets, $state"
   }
-  puts "eco: route clean, 0 violations, every net routed"
+  puts "eco: route clean, 0 violations, no marker against the rerouted nets, every net routed"
 }
