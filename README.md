@@ -40,7 +40,13 @@ nets near the changed ones ordinary (commit 3bc11cc): both steps then routed
 clean in the router's view, moving 153 and 284 of those near nets (run
 respin-3), but on the hash step's result sign-off then found 12 shorts and
 27 corner markers where those moved nets ran over held wires that the router
-did not see, so the respin's routing and DRC stay open. The views of the signoff-6
+did not see. The third attempt (commit 6eed235) holds every kept wire again
+and checks each scratch route with the router's own checker, every net
+ordinary, rerouting a held net that a marker names in the next round: on the
+flow's routed database before its ECO stage the hash step was clean in that
+check after four rounds, with 8 held nets rerouted (run respin-4), not yet
+judged by sign-off. The respin's routing and DRC stay open until
+sign-off judges a build of it. The views of the signoff-6
 database (`make views VIEWS_VARIANT=respin`) read back 48 of 48.
 
 Release 1.0 has not been made. It needs `make signoff` from a clean checkout
@@ -80,14 +86,14 @@ its record in runs/):
 | coverage | 90% of lines and branches | 100% and 99.05% | signoff-5 |
 | mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 | signoff-5 |
 | scan | 8 chains by location, each in one clock domain | 7 x 1,479-1,480 on clk, 54 on pclk, each scan output on a port buffer; every chain flushes | `make own-checks` |
-| CI | about 20 minutes | 29.8 minutes (1,788 s) at the last landing | CI |
+| CI | about 20 minutes | 28.2 minutes (1,689 s) at the last landing; `make ci` in a clean clone with an empty build folder 26.4 minutes (1,586 s) beside a detailed route | CI |
 
 Respin (metal-only, both changes on the signed-off base; figures from the
 build of commit 4605e3c, which the route of commit 3bc11cc replaces):
 
 | target | specification | measured | run |
 |---|---|---|---|
-| patched bench | passes, with directed tests of both changes | passes on both changes and on each alone; coverage 100% of lines and 99.07% of branches; mutants 30 of 30, 19 of 20 in control logic (one survivor in the credit-limit write, see the open items) | signoff-6 (bench, coverage, mutants) |
+| patched bench | passes, with directed tests of both changes | passes on both changes and on each alone; coverage 100% of lines and 99.07% of branches; mutants 30 of 30, 19 of 20 in control logic (one survivor in the credit-limit write, since killed by the bench's test=node_limits, commit 929dac2: `make respin-mutants` passed there) | signoff-6 (bench, coverage, mutants) |
 | gates per change | at most 30, spare cells only | hash 16 XOR2, no flop; stray flag 16 gates and one spare flop; no cell added, moved or resized | respin-2 (`make respin-gates`), signoff-6 |
 | wires changed | metal and vias only | 104 nets rerouted (63 and 41); every other wire, the placement and the clock nets the base's | respin-2, signoff-6 (frozen) |
 | equivalence to the patched RTL | proved by sign-off | 10,440 registers proved equal to the patched netlist; the patched netlist matches the patched RTL, 98 of 34,934 compare points on 20,000 random cycles rather than a proof | signoff-6 (equiv, rtl) |
@@ -102,30 +108,31 @@ Open items:
 - The respin is not signed off. Its first sign-off (signoff-6) failed on
   routing and DRC at the corners and line ends between rerouted nets and the
   nets that the scratch route held as special wires, whose corner-spacing and
-  end-of-line rules the router does not apply. The route now keeps the nets
-  within 1 um of the changed nets ordinary (commit 3bc11cc); so built
-  (respin-3), both steps routed clean in the router's view but moved 153 and
-  284 near nets and took 17 and 26 minutes of detailed route; on the hash
-  step's result alone sign-off's router check found 12 shorts and 27 corner
-  markers and the deck 4, far from the changed nets along the moved near
-  nets, so this second attempt is worse than the first. The flow at this
-  commit builds the second form. A weakness
-  found by reasoning: a held wire is copied only
-  where it lies within 10 um of the changed nets, so its cut ends can make
-  false line ends against the near nets, and a near net that the router moves
-  can pass held wires that it does not see; copying touched wires whole and
-  widening the held area around moved near nets are the next fixes. The
-  respin's record in runs/signoff.csv waits for a passing run.
+  end-of-line rules the router does not apply. The second attempt kept the
+  nets within 1 um of the changed nets ordinary (respin-3); the router moved
+  153 and 284 of them over held wires that it did not see, and sign-off's
+  router check found 12 shorts and 27 corner markers on the hash step's
+  result. The third attempt, which the flow at this commit builds, holds every
+  kept wire, checks each scratch route with the router's checker with every
+  net ordinary, and reroutes a held net that a marker names (respin-4: clean
+  in that check after four rounds on the flow's pre-ECO database). Weaknesses
+  found by reasoning: the checker, run over one merged box, also reports
+  markers between held nets alone (114 on that base, where sign-off's router
+  check found none), so a false marker against a rerouted net would reroute a
+  held net needlessly; and a held wire is copied only within 10 um of the
+  rerouted nets. The respin's record in runs/signoff.csv waits for a passing
+  run.
 - Release 1.0 needs one `make signoff SIGNOFF_FLAGS=--release` from a clean
   checkout and an empty build folder. On this machine that is about 2.7 hours
   of flow (8 threads), 1.4 hours of ECO (14), 0.8 hours of respin steps and
   1 to 1.2 hours of sign-off, about six hours in all, the base's sign-off
   running beside the respin steps.
-- One control mutant of the respin's run survived: inverting the node
+- One control mutant of signoff-6's respin run survived: inverting the node
   compare of the credit-limit write (each write then sets the other nodes'
-  limits). The bench needs a test that writes a different limit to each node
-  and checks each; the register block is the base's, so the weakness is the
-  base bench's as well.
+  limits). The bench now has test=node_limits, which writes a different
+  limit to each node and checks each (commit 929dac2); there `make bench`,
+  `make respin-bench` and `make respin-mutants` passed, so the mutant is
+  killed, but no recorded sign-off has run that bench yet.
 - In signoff-5's `make signoff` the final-design check failed on scan
   enables: the flow's slew repair chains `scan_en` through up to 69 buffers
   and the check stopped tracing at 64. The check was mended (it now follows a
@@ -139,7 +146,11 @@ Open items:
   follow a register chosen across them. The stage now tightens each budget by
   that register's offset from each corner's mean; its hold read 1.8 ps below
   sign-off's before the edits and equal after them.
-- CI took 29.8 minutes at the last landing. Global placement takes about 10
+- CI took 28.2 minutes at the last landing (commit 603c7c5), and 26.4
+  minutes locally on a clean clone (commit 929dac2) beside a detailed route:
+  synthesis 3.3 minutes, global placement 10.8 (6.5 alone), then resizing,
+  detailed placement and the early sign-off; the RTL half (bench,
+  coverage, mutants) took under 5. Global placement takes about 10
   minutes of it, 1,316 of its 1,646 iterations in routability mode at under
   two cores; in a local run beside a route, the early sign-off on the placed
   database took 11 minutes more (its sdc, constrained and exceptions checks).
@@ -168,7 +179,7 @@ beside the flow to placement.
 | `make own-checks` | final-design check, clock report, four-state reset simulation and scan flush on the final database, each with its planted failure |
 | `make views` | hand-off views of a variant (`VIEWS_VARIANT`, default the signed-off `eco`), each read back, in build/views |
 | `make respin`, `make respin-bench` | the patched sources of the respin in build/respin and their bench |
-| `make respin-synth`, `make respin-eco` | synthesis of the patched RTL, and the two spare-cell ECO steps on the signed-off base, each routing only its changed nets (and nets within 1 um of them) in a scratch session |
+| `make respin-synth`, `make respin-eco` | synthesis of the patched RTL, and the two spare-cell ECO steps on the signed-off base, each routing its changed nets in a scratch session with every other wire held, checked by the router's checker, and rerouting a held net that a check names, for at most six rounds |
 | `make respin-gates`, `make gds-xor` | gates and spares each respin step takes, and the XOR of the layers below M1 (with `-bad` targets that plant faults) |
 | `make model` | the two Murphi models (outside CI) |
 | `make cases` | regenerates tests/cases from the Python reference model |
