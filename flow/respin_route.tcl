@@ -413,7 +413,12 @@ proc respin_check {nets round} {
       set kinds {}
       foreach source [regexp -all -inline {\S+} $sources] {
         if {[regexp {^net:(.+)$} $source -> name]} {
-          set name [string map {\\ ""} $name]
+          # The checker prints the database's own names, with their escapes (u_regs.x\[11\])
+          set net [$block findNet $name]
+          if {$net eq "NULL"} {
+            error "respin: marker in $report names net $name, which the database does not have"
+          }
+          set name [$net getName]
           if {[lsearch -exact $names $name] < 0} {
             lappend names $name
           }
