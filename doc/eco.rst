@@ -306,3 +306,10 @@ corner-spacing markers on M2 and M3 with rerouted nets; the next two rounds
 found one new held net each, and the fourth was clean: 63 changed nets and 8
 held nets rerouted, the other 74,690 kept wires unchanged. Sign-off has not
 judged that result.
+
+On the signed-off base (run respin-5) the hash step rerouted 19 held nets in
+5 rounds and the stray step 6 in 2, and sign-off's router check and deck
+found nothing on the delivered respin (run signoff-8). A first attempt there
+stopped because the check stripped the escapes from the names that the
+checker prints (``u_regs.read_hold\[11\]``) and could not find the net; each
+name is now looked up as printed.

@@ -18,36 +18,32 @@ in [doc/interface.rst](doc/interface.rst), the review of the plan in
 
 ## Status
 
-The base revision is **signed off**: `signoff run signoff/rmp.toml --record`
-gave SIGNOFF PASS on the ECO database of the third full flow pass (run
-signoff-5, from commit 8ad144e, record committed as 2c68075), with an empty
-pending list. The RTL is frozen at commit f432db6, and the flow takes the
+The base revision is **signed off**: `make signoff` from a clean checkout
+with build/ linked to an empty folder, at commit 6eed235, gave SIGNOFF PASS
+for `rmp` (28 checks passed, the lock compared), the project's own checks
+passing beside it, and wrote runs/signoff.csv equal to the committed record
+(run signoff-7). Every figure equals the first passing run's (signoff-5, from
+commit 8ad144e, record committed as 2c68075), and the pending list holds no
+row of the base. The RTL is frozen at commit f432db6, and the flow takes the
 outline fixed at that freeze: a die of 126.360 x 202.176 um (core 122.040 x
-197.640 um) from 51.9% starting utilization. The flow stages were built in a
-clean clone whose build folder started empty at commit 30bf7c0 (place-4,
-cts-7, route-3) and were kept by their content stamps through the ECO stage
-(eco-4) and the sign-off.
+197.640 um) from 51.9% starting utilization.
 
-The respin (both changes, metal only) is **not signed off**. Both its spare-cell
-steps now route only the nets that they change, in a scratch session with
-every other wire held (46 minutes for both, run respin-2), and its first
-sign-off (run signoff-6, commit f38f469) passed 26 checks, the [frozen] table
-(placement, clock tree and every layer below M1 the base's), equivalence to
-the patched RTL, and timing equal to the base's, but failed `routing` (19
-corner-spacing and end-of-line markers) and `drc` (4 M3.S.6 markers), each
-between a rerouted net and a held one. The route was changed to keep the
-nets near the changed ones ordinary (commit 3bc11cc): both steps then routed
-clean in the router's view, moving 153 and 284 of those near nets (run
-respin-3), but on the hash step's result sign-off then found 12 shorts and
-27 corner markers where those moved nets ran over held wires that the router
-did not see. The third attempt (commit 6eed235) holds every kept wire again
-and checks each scratch route with the router's own checker, every net
-ordinary, rerouting a held net that a marker names in the next round: on the
-flow's routed database before its ECO stage the hash step was clean in that
-check after four rounds, with 8 held nets rerouted (run respin-4), not yet
-judged by sign-off. The respin's routing and DRC stay open until
-sign-off judges a build of it. The views of the signoff-6
-database (`make views VIEWS_VARIANT=respin`) read back 48 of 48.
+The respin (both changes, metal only) is **signed off**, though not yet in
+one `make signoff` run: `make signoff` at commit 66b288d built both spare-cell
+steps on the signed-off base (run respin-5) and its sign-off of the respin
+failed only on the two pending rows of earlier attempts, which had nothing
+left to excuse; on the same build, with those rows removed,
+`signoff run signoff/rmp_respin.toml --record` gave SIGNOFF PASS with 29
+checks, the [frozen] table among them (run signoff-8). Each step routes its
+changed nets in a scratch session with every other wire held, checks the
+result with the router's own checker with every net ordinary, and reroutes a
+held net that a marker names in the next round: the hash step rerouted 63
+changed and 19 held nets in 5 rounds, the stray step 41 and 6 in 2. The XOR
+of the layers below M1 is empty, and each change takes 16 gates. Two earlier
+route forms failed sign-off's routing and DRC checks (signoff-6; respin-3),
+and a third stopped on a name it could not look up (respin-5). The views of
+the signoff-6 respin database (`make views VIEWS_VARIANT=respin`) read back 48
+of 48; those of this build have not been made.
 
 Release 1.0 has not been made. It needs `make signoff` from a clean checkout
 and an empty build folder, passing on both revisions, with `--release`. A
@@ -59,7 +55,8 @@ gave SIGNOFF PASS with 28 checks, the record among them (commit f38f469, in a
 clone with no lock beside it, so the lock was not compared there).
 
 Base revision, signed off (figures from runs of this closure; the run names
-its record in runs/):
+its record in runs/; signoff-7, from commit 6eed235, repeated every
+sign-off figure of signoff-5):
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -89,44 +86,40 @@ its record in runs/):
 | CI | about 20 minutes | 28.2 minutes (1,689 s) at the last landing; `make ci` in a clean clone with an empty build folder 26.4 minutes (1,586 s) beside a detailed route | CI |
 
 Respin (metal-only, both changes on the signed-off base; figures from the
-build of commit 4605e3c, which the route of commit 3bc11cc replaces):
+build of commit 66b288d, runs respin-5 and signoff-8):
 
 | target | specification | measured | run |
 |---|---|---|---|
-| patched bench | passes, with directed tests of both changes | passes on both changes and on each alone; coverage 100% of lines and 99.07% of branches; mutants 30 of 30, 19 of 20 in control logic (one survivor in the credit-limit write, since killed by the bench's test=node_limits, commit 929dac2: `make respin-mutants` passed there) | signoff-6 (bench, coverage, mutants) |
-| gates per change | at most 30, spare cells only | hash 16 XOR2, no flop; stray flag 16 gates and one spare flop; no cell added, moved or resized | respin-2 (`make respin-gates`), signoff-6 |
-| wires changed | metal and vias only | 104 nets rerouted (63 and 41); every other wire, the placement and the clock nets the base's | respin-2, signoff-6 (frozen) |
-| equivalence to the patched RTL | proved by sign-off | 10,440 registers proved equal to the patched netlist; the patched netlist matches the patched RTL, 98 of 34,934 compare points on 20,000 random cycles rather than a proof | signoff-6 (equiv, rtl) |
-| layers below M1 | XOR empty | empty, all 32 layers, base against the delivered respin | signoff-6 (`make gds-xor` in the respin's checks) |
-| timing | as the base | setup +17.8 ps at SS, hold +11.8 ps at FF, port skew 34.1 ps | signoff-6 |
-| routing and DRC | as the base | 19 router-check markers and 4 M3.S.6 markers between rerouted and held nets (failed) | signoff-6 |
-| sign-off at every base target | SIGNOFF PASS | SIGNOFF FAIL: routing and drc | signoff-6 |
-| views | built and read back | 48 of 48 read back | `make views VIEWS_VARIANT=respin` on the signoff-6 database |
+| patched bench | passes, with directed tests of both changes | passes on both changes and on each alone; coverage 100% of lines and 99.07% of branches; mutants 30 of 30, 20 of 20 in control logic | signoff-8 (bench, coverage, mutants) |
+| gates per change | at most 30, spare cells only | hash 16 XOR2, no flop; stray flag 16 gates and one spare flop; no cell added, moved or resized | respin-5 (`make respin-gates`), signoff-8 (frozen) |
+| wires changed | metal and vias only | 129 nets rerouted (hash 63 changed and 19 held, stray 41 and 6, among them two clock leaf nets); every other wire, the placement and the clock tree's cells the base's | respin-5, signoff-8 (frozen) |
+| equivalence to the patched RTL | proved by sign-off | 10,440 registers proved equal to the patched netlist; the patched netlist matches the patched RTL, 98 of 34,934 compare points on 20,000 random cycles rather than a proof | signoff-8 (equiv, rtl) |
+| layers below M1 | XOR empty | empty, all 32 layers, base against the delivered respin | `make gds-xor` in the `make signoff` of respin-5 |
+| timing | as the base | setup +17.8 ps at SS, hold +11.8 ps at FF, port skew 34.1 ps | signoff-8 |
+| routing and DRC | as the base | router check clean (0 of 75,915 nets open, 0 shorts); deck clean beyond the stock classes | signoff-8 |
+| sign-off at every base target | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff-8 |
+| views | built and read back | not built for this build; 48 of 48 read back on the signoff-6 database | `make views VIEWS_VARIANT=respin` |
 
 Open items:
 
-- The respin is not signed off. Its first sign-off (signoff-6) failed on
-  routing and DRC at the corners and line ends between rerouted nets and the
-  nets that the scratch route held as special wires, whose corner-spacing and
-  end-of-line rules the router does not apply. The second attempt kept the
-  nets within 1 um of the changed nets ordinary (respin-3); the router moved
-  153 and 284 of them over held wires that it did not see, and sign-off's
-  router check found 12 shorts and 27 corner markers on the hash step's
-  result. The third attempt, which the flow at this commit builds, holds every
-  kept wire, checks each scratch route with the router's checker with every
-  net ordinary, and reroutes a held net that a marker names (respin-4: clean
-  in that check after four rounds on the flow's pre-ECO database). Weaknesses
-  found by reasoning: the checker, run over one merged box, also reports
-  markers between held nets alone (114 on that base, where sign-off's router
-  check found none), so a false marker against a rerouted net would reroute a
-  held net needlessly; and a held wire is copied only within 10 um of the
-  rerouted nets. The respin's record in runs/signoff.csv waits for a passing
-  run.
-- Release 1.0 needs one `make signoff SIGNOFF_FLAGS=--release` from a clean
-  checkout and an empty build folder. On this machine that is about 2.7 hours
-  of flow (8 threads), 1.4 hours of ECO (14), 0.8 hours of respin steps and
-  1 to 1.2 hours of sign-off, about six hours in all, the base's sign-off
-  running beside the respin steps.
+- The respin's sign-off (signoff-8) ran on a build of commit 66b288d with the
+  pending list emptied afterwards, not inside one `make signoff`. Weaknesses
+  of its route, found by runs and by reasoning: the router's checker, run over
+  one merged box, also reports markers between held nets alone (108 to 261
+  here, where sign-off's router check finds none), so a false marker against
+  a rerouted net would reroute a held net needlessly; a held wire is copied
+  only within 10 um of the rerouted nets; the scratch route on 14 threads does
+  not repeat exactly (11 held nets met in the hash step's first round against
+  9 in an earlier run of the same inputs); and clock leaf nets can be
+  rerouted as held nets, which keeps the tree's cells but changes their
+  wires.
+- Release 1.0 needs one `make signoff` from a clean checkout and an empty
+  build folder passing on both revisions, then `make signoff
+  SIGNOFF_FLAGS=--release`, and the views of both revisions. Measured on this
+  machine (signoff-7, respin-5, signoff-8): flow 1.8 hours on 8 threads, ECO
+  stage 46 minutes on 14, base sign-off 35 minutes beside the respin's two
+  steps (about 30 and 13 minutes), respin sign-off 23 minutes: about 3.5
+  hours in all.
 - One control mutant of signoff-6's respin run survived: inverting the node
   compare of the credit-limit write (each write then sets the other nodes'
   limits). The bench now has test=node_limits, which writes a different
