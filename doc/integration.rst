@@ -78,15 +78,16 @@ node of a request          ``addr[6:3]``                       ``addr[6:3] XOR {
 =========================  ==================================  ==================================
 
 Each step routes the nets that its edits changed (63 for the hash, 41 for
-the flag). Built so with every other wire held (run respin-2), the respin
-kept every other wire, the placement and the clock tree of the base, and its
-clock nets equalled the base's; that build failed sign-off's router check and
-deck at the held wires (run signoff-6). The present route also lets the
-router move nets within 1 um of the changed ones (run respin-3: 153 and 284
-of them, clock nets among those it may move), and has not been signed off.
-The flag's flop is a spare that the base already clocks from a ``clk`` leaf,
-so the tree's structure is the base's, and a top balanced to the base is
-balanced to the respin to within what sign-off of the respin will show.
+the flag) with every other wire held, checks them with the router's checker,
+and reroutes a held net that a marker names: on the signed-off base the steps
+rerouted 19 and 6 held nets (run respin-5), two clock leaf nets among the
+hash step's. The respin so built passed sign-off with the [frozen] table:
+ports, pins, outline, placement, every layer below M1 and the clock tree's
+cells and connections are the base's (run signoff-8). The flag's flop is a
+spare that the base already clocks from a ``clk`` leaf, so the tree's
+structure is the base's; sign-off read the port registers' clock skew as
+34.1 ps at SS on the respin against 34.2 on the base, so a top balanced to
+the base is balanced to the respin within that difference.
 
 The hash follows the memory nodes' next stepping: a top that keeps the present
 nodes keeps the base. The stray flag waits for the customer's firmware
@@ -134,6 +135,8 @@ clock insertion written as numbers. On the signed-off base (``make views``,
 the ``eco`` variant, commit 2c68075) all 48 read-backs passed, and the
 clock-to-output of ``req_valid[0]`` at the smallest load is 619, 475 and
 393 ps in the SS, TT and FF models. The respin's views are built the same way
-with ``make views VIEWS_VARIANT=respin`` once its database is signed off.
+with ``make views VIEWS_VARIANT=respin``; on the signoff-6 respin database all
+48 read-backs passed, and the signed-off respin of signoff-8 has not had its
+views built.
 The Liberty views have no ``pg_pin`` groups and the LEF has no antenna
 values.
