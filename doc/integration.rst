@@ -136,7 +136,7 @@ the ``eco`` variant, commit 2c68075) all 48 read-backs passed, and the
 clock-to-output of ``req_valid[0]`` at the smallest load is 619, 475 and
 393 ps in the SS, TT and FF models. The respin's views are built the same way
 with ``make views VIEWS_VARIANT=respin``; on the signoff-6 respin database all
-48 read-backs passed, and the signed-off respin of signoff-8 has not had its
-views built.
+48 read-backs passed, and so did all 48 on the signed-off respin of
+signoff-8 (commit 5986b93).
 The Liberty views have no ``pg_pin`` groups and the LEF has no antenna
 values.

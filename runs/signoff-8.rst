@@ -61,5 +61,19 @@ in signoff-6: test=node_limits kills it.
 
 The second run took 23 minutes and wrote the respin's 17 figures to
 runs/signoff.csv beside the base's. The two pending rows are removed.
-Not run at this commit: ``signoff run ... --release`` on either revision, and
-a second ``make signoff`` from an empty build folder with the emptied list.
+At commit 5986b93, which holds that record and the emptied list, both
+release runs passed on the same build, each in a checkout of that commit with
+logs in a folder of its own:
+
+::
+
+   signoff run signoff/rmp.toml --release -j 6
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rmp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/rmp_respin.toml --release -j 6
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rmp_respin: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make views VIEWS_VARIANT=respin`` in that checkout built the respin's views
+and read back 48 of 48. Not run: a second ``make signoff`` from an empty
+build folder with the emptied list, which release 1.0 needs.

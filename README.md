@@ -43,16 +43,17 @@ of the layers below M1 is empty, and each change takes 16 gates. Two earlier
 route forms failed sign-off's routing and DRC checks (signoff-6; respin-3),
 and a third stopped on a name it could not look up (respin-5). The views of
 the signoff-6 respin database (`make views VIEWS_VARIANT=respin`) read back 48
-of 48; those of this build have not been made.
+of 48, and so do those of the signed-off respin (commit 5986b93).
 
-Release 1.0 has not been made. It needs `make signoff` from a clean checkout
-and an empty build folder, passing on both revisions, with `--release`. A
-rebuild of the base from an empty build folder (commit 3cbefde, flow to the
-final report on 8 threads) gave the same netlist, the same router figures and
-the same GDS as the signed-off build, apart from the GDS's dates, and
-`signoff run signoff/rmp.toml --release` on the signed-off base database
-gave SIGNOFF PASS with 28 checks, the record among them (commit f38f469, in a
-clone with no lock beside it, so the lock was not compared there).
+Release 1.0 has not been made: it needs one `make signoff` from a clean
+checkout and an empty build folder that passes on both revisions, and that
+run has not happened at one commit (at 66b288d the base passed and the
+respin failed only on its stale pending rows). On the build of signoff-7 and
+signoff-8, at commit 5986b93, `signoff run signoff/rmp.toml --release` and
+`signoff run signoff/rmp_respin.toml --release` both gave SIGNOFF PASS (29
+and 30 checks, the record and the lock compared), and `make views
+VIEWS_VARIANT=respin` built the signed-off respin's views and read back 48
+of 48.
 
 Base revision, signed off (figures from runs of this closure; the run names
 its record in runs/; signoff-7, from commit 6eed235, repeated every
@@ -98,7 +99,7 @@ build of commit 66b288d, runs respin-5 and signoff-8):
 | timing | as the base | setup +17.8 ps at SS, hold +11.8 ps at FF, port skew 34.1 ps | signoff-8 |
 | routing and DRC | as the base | router check clean (0 of 75,915 nets open, 0 shorts); deck clean beyond the stock classes | signoff-8 |
 | sign-off at every base target | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff-8 |
-| views | built and read back | not built for this build; 48 of 48 read back on the signoff-6 database | `make views VIEWS_VARIANT=respin` |
+| views | built and read back | 48 of 48 read back | `make views VIEWS_VARIANT=respin` on the signoff-8 build, commit 5986b93 |
 
 Open items:
 
