@@ -74,6 +74,6 @@ logs in a folder of its own:
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS rmp_respin: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-``make views VIEWS_VARIANT=respin`` in that checkout built the respin's views
-and read back 48 of 48. Not run: a second ``make signoff`` from an empty
+``make views VIEWS_VARIANT=respin`` and ``make views`` in that checkout built
+the views of both revisions, and each read back 48 of 48. Not run: a second ``make signoff`` from an empty
 build folder with the emptied list, which release 1.0 needs.

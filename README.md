@@ -52,8 +52,8 @@ respin failed only on its stale pending rows). On the build of signoff-7 and
 signoff-8, at commit 5986b93, `signoff run signoff/rmp.toml --release` and
 `signoff run signoff/rmp_respin.toml --release` both gave SIGNOFF PASS (29
 and 30 checks, the record and the lock compared), and `make views
-VIEWS_VARIANT=respin` built the signed-off respin's views and read back 48
-of 48.
+VIEWS_VARIANT=respin` and `make views` built the views of both signed-off
+revisions, each read back 48 of 48.
 
 Base revision, signed off (figures from runs of this closure; the run names
 its record in runs/; signoff-7, from commit 6eed235, repeated every
