@@ -5,6 +5,12 @@ These notes are for the node top that places eight copies of ``rmp``, one
 beside each vector core. The behaviour at the ports is in the interface
 document.
 
+Release 1.0 is commit 00d8a6a: at that commit one ``make signoff`` from an
+empty build folder signed off both revisions, the base and the metal-only
+respin (run signoff-9), and the figures below are that release's unless a run
+says otherwise. Bank timing and power rest on the typical-only bank model, so
+figures that include the banks are estimates.
+
 Placement and pins
 ------------------
 
@@ -39,11 +45,12 @@ top balances its own registers to that arrival. On the signed-off database
 (the ECO database of the third pass, its own extraction) the mean arrival of
 ``clk`` at the block's registers is 332.5 ps at SS, 252.1 ps at TT and
 206.9 ps at FF from the pin, spread over 65.8, 59.2 and 55.3 ps, and ``pclk``
-arrives at 102.1, 71.3 and 53.9 ps (``scripts/clock_report.sh``). The banks'
+arrives at 102.1, 71.3 and 53.9 ps (``scripts/clock_report.sh``, run
+signoff-9). The banks'
 clock pins see 243.3 ps at TT. These are the latest arrivals. Sign-off takes
 each register midway between its early and late arrival, and its mean for
 ``clk``, from which the port budgets count, is 310.0, 235.3 and 193.3 ps
-(run signoff-5), with every register on a port path within 34.2 ps of it.
+(runs signoff-5 and signoff-9), with every register on a port path within 34.2 ps of it.
 A top balances by giving the block's ``clk`` pin its own early branch: the top's registers that talk to the block should
 see their clock about the block's mean arrival after the block's pin does.
 The stand-alone SDC of the views (``make views``) writes these latencies as
@@ -80,10 +87,10 @@ node of a request          ``addr[6:3]``                       ``addr[6:3] XOR {
 Each step routes the nets that its edits changed (63 for the hash, 41 for
 the flag) with every other wire held, checks them with the router's checker,
 and reroutes a held net that a marker names: on the signed-off base the steps
-rerouted 19 and 6 held nets (run respin-5), two clock leaf nets among the
+rerouted 19 and 6 held nets (runs respin-5 and signoff-9), two clock leaf nets among the
 hash step's. The respin so built passed sign-off with the [frozen] table:
 ports, pins, outline, placement, every layer below M1 and the clock tree's
-cells and connections are the base's (run signoff-8). The flag's flop is a
+cells and connections are the base's (runs signoff-8 and signoff-9). The flag's flop is a
 spare that the base already clocks from a ``clk`` leaf, so the tree's
 structure is the base's; sign-off read the port registers' clock skew as
 34.1 ps at SS on the respin against 34.2 on the base, so a top balanced to
@@ -117,7 +124,7 @@ apart along those straps under each pad.
 
 At the workload's power (77.0 mW at TT, an estimate because the banks have a
 typical view only) the signed-off block drops 0.62% on VDD and 0.74% on VSS
-(run signoff-5). That is the block's own share of the 3% limit; the rest is
+(runs signoff-5 and signoff-9). That is the block's own share of the 3% limit; the rest is
 the top's for its bumps and package. A quick analysis of the placed database
 (place-4) gave 1.75% and 1.64%, so it overstates the routed block's drop.
 
@@ -131,12 +138,13 @@ VSS pins on the M9 straps), Liberty at SS, TT and FF in the func mode, each
 written in a session with one corner loaded and without a driving cell, the
 netlist, a SPEF per corner (one extraction, since the kit has one rule set)
 and a stand-alone SDC for each mode and corner with the port budgets and the
-clock insertion written as numbers. On the signed-off base (``make views``,
-the ``eco`` variant, commit 2c68075) all 48 read-backs passed, and the
-clock-to-output of ``req_valid[0]`` at the smallest load is 619, 475 and
-393 ps in the SS, TT and FF models. The respin's views are built the same way
-with ``make views VIEWS_VARIANT=respin``; on the signoff-6 respin database all
-48 read-backs passed, and so did all 48 on the signed-off respin of
-signoff-8 (commit 5986b93).
+clock insertion written as numbers. The respin's views are built the same
+way with ``make views VIEWS_VARIANT=respin``. At release 1.0 (commit
+00d8a6a, on the build of run signoff-9) all 48 read-backs passed for each
+revision; the clock-to-output of ``req_valid[0]`` at the smallest load is
+619, 475 and 393 ps in the SS, TT and FF models, and the read-back checks
+that clock-to-output falls from SS to TT to FF, so that no model carries
+another corner's delays. Earlier builds read back 48 of 48 as well (the base
+at commit 2c68075, the respin at commit 5986b93).
 The Liberty views have no ``pg_pin`` groups and the LEF has no antenna
 values.

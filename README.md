@@ -18,139 +18,110 @@ in [doc/interface.rst](doc/interface.rst), the review of the plan in
 
 ## Status
 
-The base revision is **signed off**: `make signoff` from a clean checkout
-with build/ linked to an empty folder, at commit 6eed235, gave SIGNOFF PASS
-for `rmp` (28 checks passed, the lock compared), the project's own checks
-passing beside it, and wrote runs/signoff.csv equal to the committed record
-(run signoff-7). Every figure equals the first passing run's (signoff-5, from
-commit 8ad144e, record committed as 2c68075), and the pending list holds no
-row of the base. The RTL is frozen at commit f432db6, and the flow takes the
-outline fixed at that freeze: a die of 126.360 x 202.176 um (core 122.040 x
-197.640 um) from 51.9% starting utilization.
+**Release 1.0 is commit 00d8a6a.** At that commit, `make signoff` in a clean
+checkout with build/ linked to an empty folder built both revisions to GDS and
+gave SIGNOFF PASS for the base `rmp` (28 checks) and for the metal-only
+respin `rmp_respin` (29 checks, the [frozen] table among them), with the lock
+compared, the project's own checks and the respin's checks passing beside
+them, and runs/signoff.csv written equal, byte for byte, to the committed
+record (run signoff-9, 2 hours 41 minutes). On that build
+`signoff run signoff/rmp.toml --release` and
+`signoff run signoff/rmp_respin.toml --release` gave SIGNOFF PASS (29 and 30
+checks, the record compared), and `make views` and
+`make views VIEWS_VARIANT=respin` built the views of both revisions, each read
+back 48 of 48. Every figure below comes from that commit's runs unless its run
+says otherwise; signoff-9 repeated every sign-off figure of the earlier
+passing runs (signoff-5 and signoff-7 for the base, signoff-8 for the respin).
 
-The respin (both changes, metal only) is **signed off**, though not yet in
-one `make signoff` run: `make signoff` at commit 66b288d built both spare-cell
-steps on the signed-off base (run respin-5) and its sign-off of the respin
-failed only on the two pending rows of earlier attempts, which had nothing
-left to excuse; on the same build, with those rows removed,
-`signoff run signoff/rmp_respin.toml --record` gave SIGNOFF PASS with 29
-checks, the [frozen] table among them (run signoff-8). Each step routes its
-changed nets in a scratch session with every other wire held, checks the
-result with the router's own checker with every net ordinary, and reroutes a
-held net that a marker names in the next round: the hash step rerouted 63
-changed and 19 held nets in 5 rounds, the stray step 41 and 6 in 2. The XOR
-of the layers below M1 is empty, and each change takes 16 gates. Two earlier
-route forms failed sign-off's routing and DRC checks (signoff-6; respin-3),
-and a third stopped on a name it could not look up (respin-5). The views of
-the signoff-6 respin database (`make views VIEWS_VARIANT=respin`) read back 48
-of 48, and so do those of the signed-off respin (commit 5986b93).
+The base's RTL is frozen at commit f432db6, and the flow takes the outline
+fixed at that freeze: a die of 126.360 x 202.176 um (core 122.040 x 197.640
+um) from 51.9% starting utilization.
 
-Release 1.0 has not been made: it needs one `make signoff` from a clean
-checkout and an empty build folder that passes on both revisions, and that
-run has not happened at one commit (at 66b288d the base passed and the
-respin failed only on its stale pending rows). On the build of signoff-7 and
-signoff-8, at commit 5986b93, `signoff run signoff/rmp.toml --release` and
-`signoff run signoff/rmp_respin.toml --release` both gave SIGNOFF PASS (29
-and 30 checks, the record and the lock compared), and `make views
-VIEWS_VARIANT=respin` and `make views` built the views of both signed-off
-revisions, each read back 48 of 48.
+The respin carries both changes on spare cells of the signed-off base, each
+change its own patch and its own ECO step. Each step routes its changed nets
+in a scratch session with every other wire held, checks the result with the
+router's own checker with every net ordinary, and reroutes a held net that a
+marker names in the next round: in signoff-9 the hash step rerouted 63
+changed and 19 held nets in 5 rounds, the stray step 41 and 6 in 2, as in
+respin-5. The XOR of the layers below M1 is empty, and each change takes 16
+gates of the 30 allowed. Two earlier route forms failed sign-off's routing
+and DRC checks (signoff-6, respin-3), and a third stopped on a net name it
+could not look up (respin-5). The picture of the delivered respin over its
+base, rerouted nets drawn in black, is in the record of signoff-9.
 
-Base revision, signed off (figures from runs of this closure; the run names
-its record in runs/; signoff-7, from commit 6eed235, repeated every
-sign-off figure of signoff-5):
+Base revision, signed off (release 1.0, commit 00d8a6a: every sign-off
+figure is signoff-9's, which repeated signoff-5's and signoff-7's; the
+placement figures are place-4's; each run names its record in runs/):
 
 | target | specification | measured | run |
 |---|---|---|---|
-| cells | about 48,000 (N from 2 to 6) | 62,043 at synthesis at N = 2 (56,634 without buffers and ties), 76,672 placed after the ECO | signoff-5 |
-| drain cycles per vector, 56-cycle memory round trip | at most 32 | 32.00 | signoff-5 (bench, test=workload) |
-| drain cycles per vector, 127-cycle round trip | reported | 67.64 | signoff-5 (bench, test=rt127) |
-| return pin to drain pin | at most 8 cycles | 5 | signoff-5 (goal) |
-| credit grant and count update | one cycle (2 cycles from reply pin to request pin) | 2 | signoff-5 (goal), every node |
-| setup, func and shift | 0 ps or better at SS, TT and FF | +17.8 ps at SS (func); +126.9 ps at TT, +172.3 ps at FF; shift +188.4 ps at SS | signoff-5 |
-| hold, func and shift | 0 ps or better at SS, TT and FF | +11.8 ps at FF, +16.4 ps at TT, +25.2 ps at SS | signoff-5 |
-| clock skew at the port registers | within 44 ps of their mean | 34.2 ps at SS, 31.3 at TT, 29.3 at FF | signoff-5 |
-| clock skew and insertion, registers (own report, extracted) | 40 ps at SS, 30 at TT, 25 at FF; insertion 360, 270, 220 ps (goals) | spread 65.8, 59.2 and 55.3 ps (goals missed); mean insertion 332.5, 252.1 and 206.9 ps | `make own-checks` in signoff-5 |
-| static IR drop | at most 3% per rail | 0.62% on VDD, 0.74% on VSS, with the node top's bumps as sources (estimates) | signoff-5 |
-| power, workload at 888.888 ps, TT | reported | 76.96 mW: 45.1 mW banks, 14.4 mW clock, 2.2 mW leakage (estimates) | signoff-5 |
-| slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at each port | every pin within its limits at every corner; every port buffered | signoff-5 |
-| outline | fixed at freeze, north-south 1.6 x east-west | 126.360 x 202.176 um, 1.6000 | signoff-5 (goal), `make own-checks` |
-| utilization | 52% at the start, with spares | 51.9% at the start, 53.9% placed, 57.5% after the ECO (cells and spares over the core less the banks) | place-4, `make own-checks` |
-| SLVT share | at most 25% of cells | 7.0% placed, 10.6% after the ECO's sweep | place-4, `make own-checks` |
+| cells | about 48,000 (N from 2 to 6) | 62,043 at synthesis at N = 2 (56,634 without buffers and ties), 76,672 placed after the ECO | signoff-9 |
+| drain cycles per vector, 56-cycle memory round trip | at most 32 | 32.00 | signoff-9 (bench, test=workload) |
+| drain cycles per vector, 127-cycle round trip | reported | 67.64 | signoff-9 (bench, test=rt127) |
+| return pin to drain pin | at most 8 cycles | 5 | signoff-9 (goal) |
+| credit grant and count update | one cycle (2 cycles from reply pin to request pin) | 2 | signoff-9 (goal), every node |
+| setup, func and shift | 0 ps or better at SS, TT and FF | +17.8 ps at SS (func); +126.9 ps at TT, +172.3 ps at FF; shift +188.4 ps at SS | signoff-9 |
+| hold, func and shift | 0 ps or better at SS, TT and FF | +11.8 ps at FF, +16.4 ps at TT, +25.2 ps at SS | signoff-9 |
+| clock skew at the port registers | within 44 ps of their mean | 34.2 ps at SS, 31.3 at TT, 29.3 at FF | signoff-9 |
+| clock skew and insertion, registers (own report, extracted) | 40 ps at SS, 30 at TT, 25 at FF; insertion 360, 270, 220 ps (goals) | spread 65.8, 59.2 and 55.3 ps (goals missed); mean insertion 332.5, 252.1 and 206.9 ps | `make own-checks` in signoff-9 |
+| static IR drop | at most 3% per rail | 0.62% on VDD, 0.74% on VSS, with the node top's bumps as sources (estimates) | signoff-9 |
+| power, workload at 888.888 ps, TT | reported | 76.96 mW: 45.1 mW banks, 14.4 mW clock, 2.2 mW leakage (estimates) | signoff-9 |
+| slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at each port | every pin within its limits at every corner; every port buffered | signoff-9 |
+| outline | fixed at freeze, north-south 1.6 x east-west | 126.360 x 202.176 um, 1.6000 | signoff-9 (goal, `make own-checks`) |
+| utilization | 52% at the start, with spares | 51.9% at the start, 53.9% placed, 57.5% after the ECO (cells and spares over the core less the banks) | place-4; `make own-checks` in signoff-9 |
+| SLVT share | at most 25% of cells | 7.0% placed, 10.6% after the ECO's sweep | place-4; `make own-checks` in signoff-9 |
 | spares | at least 2% of cell area, one cluster within 15 um | 97 clusters, 3.21%, worst distance 13.6 um | place-4 |
-| pins | M4 and M6 east and west, M5 north | all 2,395 on their edges and layers | `make own-checks` |
-| routing | M1 to M7, no violation | M2 to M7, 0 router violations, sign-off's router check clean; global route overflow 0 (route-3) | eco-4, signoff-5 |
-| DRC, LVS | no class of error beyond a stock block's | both pass | signoff-5 |
-| equivalence | final netlist equal to the synthesized one | 10,440 registers and 1,078 outputs proved equal | signoff-5 |
-| coverage | 90% of lines and branches | 100% and 99.05% | signoff-5 |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 | signoff-5 |
-| scan | 8 chains by location, each in one clock domain | 7 x 1,479-1,480 on clk, 54 on pclk, each scan output on a port buffer; every chain flushes | `make own-checks` |
-| CI | about 20 minutes | 28.2 minutes (1,689 s) at the last landing; `make ci` in a clean clone with an empty build folder 26.4 minutes (1,586 s) beside a detailed route | CI |
+| pins | M4 and M6 east and west, M5 north | all 2,395 on their edges and layers | `make own-checks` in signoff-9 |
+| routing | M1 to M7, no violation | M2 to M7, 0 router violations, sign-off's router check clean; global route overflow 0 (route-3) | eco-4, signoff-9 |
+| DRC, LVS | no class of error beyond a stock block's | both pass | signoff-9 |
+| equivalence | final netlist equal to the synthesized one | 10,440 registers and 1,078 outputs proved equal | signoff-9 |
+| coverage | 90% of lines and branches | 100% and 99.05% | signoff-9 |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 | signoff-9 |
+| scan | 8 chains by location, each in one clock domain | 7 x 1,479-1,480 on clk, 54 on pclk, each scan output on a port buffer; every chain flushes | `make own-checks` in signoff-9 |
+| CI | about 20 minutes | 10.7 minutes (641 s) at the landing of commit 00d8a6a | CI |
 
-Respin (metal-only, both changes on the signed-off base; figures from the
-build of commit 66b288d, runs respin-5 and signoff-8):
+Respin (metal-only, both changes on the signed-off base; release 1.0,
+commit 00d8a6a: figures from signoff-9, which repeated respin-5's and
+signoff-8's):
 
 | target | specification | measured | run |
 |---|---|---|---|
-| patched bench | passes, with directed tests of both changes | passes on both changes and on each alone; coverage 100% of lines and 99.07% of branches; mutants 30 of 30, 20 of 20 in control logic | signoff-8 (bench, coverage, mutants) |
-| gates per change | at most 30, spare cells only | hash 16 XOR2, no flop; stray flag 16 gates and one spare flop; no cell added, moved or resized | respin-5 (`make respin-gates`), signoff-8 (frozen) |
-| wires changed | metal and vias only | 129 nets rerouted (hash 63 changed and 19 held, stray 41 and 6, among them two clock leaf nets); every other wire, the placement and the clock tree's cells the base's | respin-5, signoff-8 (frozen) |
-| equivalence to the patched RTL | proved by sign-off | 10,440 registers proved equal to the patched netlist; the patched netlist matches the patched RTL, 98 of 34,934 compare points on 20,000 random cycles rather than a proof | signoff-8 (equiv, rtl) |
-| layers below M1 | XOR empty | empty, all 32 layers, base against the delivered respin | `make gds-xor` in the `make signoff` of respin-5 |
-| timing | as the base | setup +17.8 ps at SS, hold +11.8 ps at FF, port skew 34.1 ps | signoff-8 |
-| routing and DRC | as the base | router check clean (0 of 75,915 nets open, 0 shorts); deck clean beyond the stock classes | signoff-8 |
-| sign-off at every base target | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff-8 |
-| views | built and read back | 48 of 48 read back | `make views VIEWS_VARIANT=respin` on the signoff-8 build, commit 5986b93 |
+| patched bench | passes, with directed tests of both changes | passes on both changes and on each alone; coverage 100% of lines and 99.07% of branches; mutants 30 of 30, 20 of 20 in control logic | signoff-9 (bench, coverage, mutants); each change alone by `make respin-bench` in signoff-9's clone |
+| gates per change | at most 30, spare cells only | hash 16 XOR2, no flop; stray flag 16 gates and one spare flop; no cell added, moved or resized | signoff-9 (`make respin-gates`, frozen) |
+| wires changed | metal and vias only | 129 nets rerouted (hash 63 changed and 19 held, stray 41 and 6, among them two clock leaf nets); every other wire, the placement and the clock tree's cells the base's | signoff-9 (respin steps, frozen) |
+| equivalence to the patched RTL | proved by sign-off | 10,440 registers proved equal to the patched netlist; the patched netlist matches the patched RTL, 98 of 34,934 compare points on 20,000 random cycles rather than a proof | signoff-9 (equiv, rtl) |
+| layers below M1 | XOR empty | empty, all 32 layers, base against the delivered respin | `make gds-xor` in signoff-9 |
+| timing | as the base | setup +17.8 ps at SS, hold +11.8 ps at FF, port skew 34.1 ps | signoff-9 |
+| routing and DRC | as the base | router check clean (0 of 75,915 nets open, 0 shorts); deck clean beyond the stock classes | signoff-9 |
+| sign-off at every base target | SIGNOFF PASS | SIGNOFF PASS, 29 checks; with `--release`, 30 | signoff-9 |
+| views | built and read back | 48 of 48 read back, and 48 of 48 for the base's views | `make views VIEWS_VARIANT=respin` and `make views` on signoff-9's build |
 
-Open items:
+Open items and known weaknesses. No locked limit is missed; one goal of the
+clock tree (the register spread) is:
 
-- The respin's sign-off (signoff-8) ran on a build of commit 66b288d with the
-  pending list emptied afterwards, not inside one `make signoff`. Weaknesses
-  of its route, found by runs and by reasoning: the router's checker, run over
-  one merged box, also reports markers between held nets alone (108 to 261
-  here, where sign-off's router check finds none), so a false marker against
-  a rerouted net would reroute a held net needlessly; a held wire is copied
-  only within 10 um of the rerouted nets; the scratch route on 14 threads does
-  not repeat exactly (11 held nets met in the hash step's first round against
-  9 in an earlier run of the same inputs); and clock leaf nets can be
-  rerouted as held nets, which keeps the tree's cells but changes their
-  wires.
-- Release 1.0 needs one `make signoff` from a clean checkout and an empty
-  build folder passing on both revisions, then `make signoff
-  SIGNOFF_FLAGS=--release`, and the views of both revisions. Measured on this
-  machine (signoff-7, respin-5, signoff-8): flow 1.8 hours on 8 threads, ECO
-  stage 46 minutes on 14, base sign-off 35 minutes beside the respin's two
-  steps (about 30 and 13 minutes), respin sign-off 23 minutes: about 3.5
-  hours in all.
-- One control mutant of signoff-6's respin run survived: inverting the node
-  compare of the credit-limit write (each write then sets the other nodes'
-  limits). The bench now has test=node_limits, which writes a different
-  limit to each node and checks each (commit 929dac2); there `make bench`,
-  `make respin-bench` and `make respin-mutants` passed, so the mutant is
-  killed, but no recorded sign-off has run that bench yet.
-- In signoff-5's `make signoff` the final-design check failed on scan
-  enables: the flow's slew repair chains `scan_en` through up to 69 buffers
-  and the check stopped tracing at 64. The check was mended (it now follows a
-  chain to its end) and `make own-checks` passed on the same database, but
-  not inside a `make signoff` run. The 69-buffer chain itself is a weakness:
-  `scan_en` is static in both modes and is not timed.
+- The respin's route, found by runs and by reasoning: the router's checker,
+  run over one merged box, also reports markers between held nets alone (235
+  and 261 in signoff-9's two steps, where sign-off's router check finds
+  none), so a false marker against a rerouted net would reroute a held net
+  needlessly; a held wire is copied only within 10 um of the rerouted nets;
+  the scratch route on 14 threads did not repeat exactly once (9 held nets
+  met in the hash step's first round of an earlier run, against 11 in
+  respin-5 and in signoff-9); and clock leaf nets can be rerouted as held
+  nets (two in the hash step), which keeps the tree's cells but changes
+  their wires.
 - The register clock spread on the extraction (65.8 ps at SS) misses the
   tree's goal of 40 ps, though sign-off's port-register skew passes; the
   balance works on placement estimates.
+- The flow's slew repair chains `scan_en` through up to 69 buffers. The
+  final-design check follows such a chain to its end and passed in signoff-7
+  and signoff-9, but `scan_en` is static in both modes and is not timed.
 - The ECO session loads two corners, so the port budgets of the written SDC
-  follow a register chosen across them. The stage now tightens each budget by
+  follow a register chosen across them. The stage tightens each budget by
   that register's offset from each corner's mean; its hold read 1.8 ps below
   sign-off's before the edits and equal after them.
-- CI took 28.2 minutes at the last landing (commit 603c7c5), and 26.4
-  minutes locally on a clean clone (commit 929dac2) beside a detailed route:
-  synthesis 3.3 minutes, global placement 10.8 (6.5 alone), then resizing,
-  detailed placement and the early sign-off; the RTL half (bench,
-  coverage, mutants) took under 5. Global placement takes about 10
-  minutes of it, 1,316 of its 1,646 iterations in routability mode at under
-  two cores; in a local run beside a route, the early sign-off on the placed
-  database took 11 minutes more (its sdc, constrained and exceptions checks).
-  Changing the placement changes the
-  database that the base's sign-off rests on, so it waits for the next
-  placement run.
+- The planted-fault cases of the respin's checks are written to
+  /var/cache/rmp-respin-checks (`RESPIN_CHECKS_WORK`), outside the build
+  folder, so two checkouts on one machine share that folder.
 
 ## Use
 
