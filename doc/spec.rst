@@ -141,13 +141,23 @@ scoreboard flops                              3 x 8 x N·32 = 1,536
 lane queue entries                            8 x 4
 vector records                                N + 1 = 3
 credit limit and count width                  7 bits
-planned standard cells                        about 48,000
+standard cells at synthesis                   62,043 (N = 2)
 ============================================  =================================
 
 N is the sizing parameter. It was set from the first synthesis to come nearest
-the planned cell count: 48,628 cells at N = 2, 54,459 at N = 3 and 59,907 at
-N = 4 (run record "Sizing synthesis"). N = 5 or 6 would need
+the plan's size of about 48,000 cells: 48,628 cells at N = 2, 54,459 at N = 3
+and 59,907 at N = 4 (run record "Sizing synthesis"). N = 5 or 6 would need
 ``fakeregfile_128x64`` banks. At N = 2 each bank uses 32 of its 64 words.
+
+The frozen netlist has 62,043 cells at N = 2, the bottom of N's range, so the
+block is about 29% larger than planned. The cause is the clock gating. The
+first clock tree (run record cts-1) put the 79 inferred clock gates on trees
+of their own, clocked ahead of their registers, and the gates of the lane-queue
+entries take their enables from the grant loop. Synthesis therefore infers no
+clock gates, and each register with an enable gets a multiplexer in front of
+it instead, about 11,500 cells (62,043 against 50,547 with the gates). The
+size is carried as it is: the floorplan and the power figures are taken from
+the netlist, and no cell was added or cut to meet the plan's count.
 
 Clocking
 --------
@@ -357,19 +367,35 @@ APB crossing                                one clock  ``set_max_delay`` of
 ==========================================  =========  =====================
 
 The flow repairs setup with a margin of 20 ps and hold with 15 ps, at the slow
-and fast corners with placement estimates. In the first full pass the flow's
-last estimate after the tree was +2.6 ps of setup and +8.0 ps of hold, and
-sign-off read -5.1 ps and -2.1 ps on the extracted layout, gaps of 7.7 and
-10.1 ps. The margins cover those gaps with about 5 ps to spare. Whatever the
-routed database still misses is repaired by the ECO stage (``make eco``) on
-extracted parasitics.
+and fast corners with placement and global-route estimates. The margins were
+set from the first full pass, in which the flow's last estimate after the tree
+was +2.6 ps of setup and +8.0 ps of hold against -5.1 ps and -2.1 ps signed
+off, gaps of 7.7 and 10.1 ps.
 
-In the third pass (route-3) the flow's last estimate, at global route, was
--9.8 ps of setup and +15.0 ps of hold, and the extraction of the routed
-database read -22.1 ps and -2.2 ps at the start of the ECO stage: gaps of
-12.3 and 17.2 ps. The setup margin covers its gap; the hold gap is 2.2 ps
-larger than the hold margin, and the ECO stage repairs hold on the
-extraction with the same 15 ps margin (run record eco-3).
+The third pass gives the gaps of the design as it now stands. The flow's last
+estimate, at global route of route-3, was -9.8 ps of setup and +15.0 ps of
+hold. Sign-off of that routed database read -22.1 ps of setup at SS and
+-16.1 ps of hold at FF (run record signoff-4), and the ECO stage, with its
+port budgets matched to sign-off's, read -22.1 ps and -17.9 ps (run record
+eco-4). The ECO session's first reading of hold, -2.2 ps (run record eco-3),
+came from the wrong budget register and was 14 ps optimistic, so it is not
+used here.
+
+==========  ===============  ==============  ==========  ======
+check       flow, route-3    signed off      gap         margin
+==========  ===============  ==============  ==========  ======
+setup, SS   -9.8 ps          -22.1 ps        12.3 ps     20 ps
+hold, FF    +15.0 ps         -16.1 ps        31.1 ps     15 ps
+                             (-17.9 ps ECO)  (32.9 ps)
+==========  ===============  ==============  ==========  ======
+
+The setup margin covers its gap. The hold gap is about twice the hold margin,
+so the flow alone does not close hold. The ECO stage is the planned hold
+closure: it repairs hold on the extracted parasitics with the same 15 ps
+margin, and took FF hold from -17.9 ps to +11.8 ps with 449 buffers
+(eco-4, signed off in signoff-5). The margins stay as they are for the
+signed-off base. A hold margin that covers the measured gap would be tried in
+the next base build, since any change to it rebuilds the layout.
 
 Design repair keeps a 25% margin on slew: in the third sign-off run, 85 pins
 that repair had passed on estimates broke the 320 ps limit at SS on the

@@ -85,9 +85,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL ?= $(FLOW_DIR)/post_cts.tcl
 
 # Repair margins
-# Margins are in ps, set from the gap between the flow's last estimate and sign-off in the first
-# full pass: setup +2.6 ps after the tree against -5.1 ps signed off, hold +8.0 ps against
-# -2.1 ps (see the specification, Timing plan).
+# Margins are in ps. In route-3 the flow's last estimate, at global route, was -9.8 ps setup and
+# +15.0 ps hold, and sign-off of the routed database read -22.1 and -16.1 ps: gaps of 12.3 and
+# 31.1 ps. The hold gap is twice the margin, and the ECO stage closes hold on the extraction
+# (see the specification, Timing plan).
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
 # On the extracted layout of the third sign-off run, 85 pins broke the 320 ps slew limit at SS by

@@ -12,8 +12,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # M5 straps
-# Narrow straps gather the rails every 2.16 um per net, so no rail carries its current further
-# than about 1 um. They take 9% of the M5 tracks.
+# Narrow straps gather the rails every 4.32 um per net, the VDD and VSS straps 2.16 um apart, so
+# no rail carries its current further than about 2.2 um. They take 9% of the M5 tracks.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset 1.5
 
 # M8 and M9 mesh
