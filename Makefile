@@ -13,6 +13,7 @@ include eco/eco.mk
 # The signed-off database is the ECO stage's result
 FINAL_RESULTS = $(dir $(FLOW_RESULTS))eco
 include flow/views.mk
+include scripts/clock_analysis.mk
 
 .PHONY: all ci bench coverage mutants early check-placed check-placed-bad scan-flush scan-flush-bad \
 	reset-x reset-x-bad check-final check-final-bad clock-report clock-report-bad power-sources ir-quick \
