@@ -14,21 +14,8 @@ foreach file [list $database $spef $sdc] {
 }
 
 # Read the corner's libraries
-set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set process [dict get {ss SS tt TT ff FF} $corner]
-# Take the releases that the platform configuration lists, because SIMPLE RVT FF also comes in a later one.
-set releases {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
-foreach flavour {LVT RVT SLVT} {
-  foreach {group release} $releases {
-    set found [glob -nocomplain $library_dir/asap7sc7p5t_${group}_${flavour}_${process}_nldm_${release}.lib*]
-    if {[llength $found] != 1} {
-      puts "port_latency: FAIL [llength $found] libraries for $group $flavour $process"
-      exit 1
-    }
-    read_liberty [lindex $found 0]
-  }
-}
-read_liberty $library_dir/fakeregfile_64x64.lib
+source [file dirname [info script]]/clock_session.tcl
+read_corner_libraries $corner port_latency
 puts "port_latency: $corner corner, reading $database"
 read_db $database
 
@@ -41,32 +28,8 @@ puts "port_latency: SPEF [file tail $spef], $sdc, propagated clocks"
 
 # Check the annotation of the clock nets
 # A SPEF of another database leaves nets without parasitics, which would be timed as ideal wires.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-set clock_drivers [dict create]
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
-    dict set clock_drivers "[[$driver getInst] getName]/[[$driver getMTerm] getName]" [$net getName]
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      dict set clock_drivers [$bterm getName] [$net getName]
-    }
-  }
-}
-set bare {}
-foreach line [split $annotation "\n"] {
-  set driver [string trim $line]
-  if {[dict exists $clock_drivers $driver]} {
-    lappend bare [dict get $clock_drivers $driver]
-  }
-}
-puts "port_latency: [dict size $clock_drivers] clock nets, [llength $bare] without parasitics"
+lassign [bare_clock_nets] clock_nets bare
+puts "port_latency: $clock_nets clock nets, [llength $bare] without parasitics"
 
 # Sort the ports into the groups
 # Each port goes to the first group whose pattern matches it.
@@ -94,12 +57,7 @@ foreach port [get_ports *] {
 # Find the registers on each group's port paths
 # Inputs lead forward to the data pins of their first registers, outputs back to the clock pins of
 # their last. The banks are macros and are left out.
-set registers [dict create]
-foreach cell [all_registers -cells] {
-  if {[get_property $cell ref_name] ne "fakeregfile_64x64"} {
-    dict set registers [get_full_name $cell] 1
-  }
-}
+set registers [register_names]
 puts "port_latency: [dict size $registers] registers"
 
 proc register_clock_pins {pins} {
@@ -115,24 +73,6 @@ proc register_clock_pins {pins} {
     }
   }
   return [dict values $found]
-}
-
-proc arrival_figures {pins} {
-  set times {}
-  foreach pin $pins {
-    set time [get_property $pin arrival_max_rise]
-    if {[string is double -strict $time] && abs($time) < 1e6} {
-      lappend times $time
-    }
-  }
-  if {![llength $times]} {
-    return [list [llength $pins] 0 - - - - -]
-  }
-  set low [tcl::mathfunc::min {*}$times]
-  set high [tcl::mathfunc::max {*}$times]
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  return [list [llength $pins] [llength $times] [format %.1f $low] [format %.1f $mean] [format %.1f $high] \
-    [format %.1f [expr {$high - $low}]] [format %.1f [expr {max($high - $mean, $mean - $low)}]]]
 }
 
 set faults {}
