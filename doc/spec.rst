@@ -214,6 +214,21 @@ insertion delay, mean       360 ps     270 ps     220 ps
 register skew               40 ps      30 ps      25 ps
 ==========================  =========  =========  =========
 
+Release 1.0 misses the skew goals. On the extraction its registers spread
+65.8, 59.2 and 55.3 ps at SS, TT and FF, and 58.4, 52.6 and 49.1 ps of that is
+the spread of the region means (run record clock-1). The router gives clock
+nets no layer range, while the tree is built and balanced with every clock
+wire on M5. The trunk's branch from the centre buffer to the north quadrants
+was routed 46.8 um on M3, and the region trees have 74% of their wire on M2
+and M3. The north quadrant buffers are therefore clocked 22 to 29 ps after the
+south ones at SS. The balance also stops short of its tolerance, because a gap
+smaller than one delay buffer (26 ps) is left to the tap sizing, which left
+the region means 25.9 ps apart at SS even on the flow's estimate. The ECO
+stage reroutes the clock nets with the rest, but it moved the spread by at
+most 0.3 ps. The repair changes the routed design and is left to the next
+base build, in which the clock nets get a layer range that matches the tree's
+wire model and the balance closes gaps smaller than one delay buffer.
+
 Resets
 ------
 
@@ -279,6 +294,15 @@ banks' M1 to M4 obstructions, about 300 nets against some 875 M6 tracks in
 each 56 um row.
 
 Signals are routed on M1 to M7, and M8 and M9 carry the supply.
+
+The north band takes what the other bands leave, and the north pins span only
+24 um west to 40 um east of the centre, so nothing draws logic into the band's
+west end. That corner, west of x = 39.18 um and north of y = 158.68 um
+(37.0 x 41.1 um, 6.3% of the core), holds four spare clusters and some logic
+along its south and east edges. Its placed density is 12.7%, and 2.2% over the
+west strip, against 52.7% over the core (run record floorplan-1). The outline
+is fixed, so the next base build keeps the corner for the spare grid, the taps
+and fill.
 
 Power grid
 ~~~~~~~~~~
