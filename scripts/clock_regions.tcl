@@ -129,7 +129,6 @@ foreach region [lsort -dictionary [dict keys $regions]] {
 }
 
 # Time the trunk
-# Each trunk buffer's input and output arrival, from the root to the delay buffers ahead of the taps
 foreach inst [lsort -dictionary [lmap inst [$block getInsts] {
     expr {[regexp {^clock_(root|centre|north_west|north_east|south_west|south_east|delay_\d+)$} [$inst getName]] ?
       [$inst getName] : [continue]}}]] {
@@ -143,7 +142,6 @@ foreach inst [lsort -dictionary [lmap inst [$block getInsts] {
 }
 
 # Split the spread
-# The whole spread is bounded by the spread of the region means plus the widest region.
 if {[llength $means]} {
   set figures [arrival_figures $every]
   set between [format %.1f [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]]
