@@ -16,7 +16,7 @@ corner per session and at most four threads.
 - ``make clock-regions-estimate`` on the signed-off database and on the
   clock-tree database (``4_cts.odb``), on placement estimates with clock wires
   on M5, as the tree was built.
-- ``make clock-wires`` on the routed base against the signed-off database.
+- ``make clock-layers`` on the routed base against the signed-off database.
 
 A region is the set of registers below one tap. Its spread is its own maximum
 minus its minimum. The split gives the spread of the 30 region means and the

@@ -78,11 +78,11 @@ PLACE_DENSITY_ODB ?= $(FINAL_RESULTS)/6_final.odb
 # The north band west of the north pins, and the west strip's part of it (see the specification, Floorplan)
 PLACE_DENSITY_BOXES ?= north_west 2.16 158.68 39.18 199.8 west_strip 2.16 158.68 30.78 199.8
 PLACE_DENSITY_OUTPUT ?= build/place_density/eco.txt
-CLOCK_WIRES_ODB ?= $(FLOW_RESULTS)/6_final.odb
-CLOCK_WIRES_AGAINST ?= $(FINAL_RESULTS)/6_final.odb
-CLOCK_WIRES_OUTPUT ?= build/clock_wires/base_eco.txt
+CLOCK_LAYERS_ODB ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_LAYERS_AGAINST ?= $(FINAL_RESULTS)/6_final.odb
+CLOCK_LAYERS_OUTPUT ?= build/clock_layers/base_eco.txt
 
-.PHONY: place-density place-density-bad clock-wires clock-wires-bad
+.PHONY: place-density place-density-bad clock-layers clock-layers-bad
 
 # Report the placed density of the core and of the listed boxes (name x0 y0 x1 y1 in um)
 place-density:
@@ -99,12 +99,12 @@ place-density-bad:
 	bash tests/cases/place_density_bad.sh $(PLACE_DENSITY_ODB) build/place_density/bad
 
 # Report the clock wires by layer, and those that changed between two databases
-clock-wires:
-	@echo "make: clock wires of $(CLOCK_WIRES_ODB) against $(CLOCK_WIRES_AGAINST)"
-	openroad -python -exit -no_splash -threads 1 scripts/clock_wires.py --odb $(CLOCK_WIRES_ODB) \
-		$(if $(CLOCK_WIRES_AGAINST),--against $(CLOCK_WIRES_AGAINST)) --output $(CLOCK_WIRES_OUTPUT)
+clock-layers:
+	@echo "make: clock wires of $(CLOCK_LAYERS_ODB) against $(CLOCK_LAYERS_AGAINST)"
+	openroad -python -exit -no_splash -threads 1 scripts/clock_layers.py --odb $(CLOCK_LAYERS_ODB) \
+		$(if $(CLOCK_LAYERS_AGAINST),--against $(CLOCK_LAYERS_AGAINST)) --output $(CLOCK_LAYERS_OUTPUT)
 
 # Show the wire report failing on a database whose clock nets are not routed
-clock-wires-bad:
+clock-layers-bad:
 	@echo "make: clock wires of the clock-tree database"
-	bash tests/cases/clock_wires_bad.sh $(FLOW_RESULTS)/4_cts.odb build/clock_wires/bad
+	bash tests/cases/clock_layers_bad.sh $(FLOW_RESULTS)/4_cts.odb build/clock_layers/bad

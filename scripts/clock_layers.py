@@ -16,7 +16,7 @@ TRUNK_DRIVERS = ("clock_root", "clock_centre", "clock_north_", "clock_south_", "
 
 
 def say(text):
-    print(f"clock_wires: {text}", flush=True)
+    print(f"clock_layers: {text}", flush=True)
 
 
 def read_block(path):
