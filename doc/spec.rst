@@ -310,9 +310,12 @@ The north band takes what the other bands leave, and the north pins span only
 west end. That corner, west of x = 39.18 um and north of y = 158.68 um
 (37.0 x 41.1 um, 6.3% of the core), holds four spare clusters and some logic
 along its south and east edges. Its placed density is 12.7%, and 2.2% over the
-west strip, against 52.7% over the core (run record floorplan-1). The outline
-is fixed, so the next base build keeps the corner for the spare grid, the taps
-and fill.
+west strip, against 52.7% over the core and 56.1% over the core without the
+corner (run record floorplan-1). The outline is fixed at freeze, so the area
+cannot be given back. The next base build will spread the north pins over the
+whole north edge, so that the placer draws the north band's logic into the
+corner and the rest of the core loses density, and it will fill the rows that
+stay free with decap cells.
 
 Power grid
 ~~~~~~~~~~
