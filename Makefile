@@ -127,13 +127,17 @@ signoff-base: eco
 	echo "make: base own checks exit $$own, sign-off exit $$status"; \
 	[ $$own -eq 0 ] && [ $$status -eq 0 ]
 
-# The respin's checks: spare gates per step (run by respin-eco), layers below M1 against the
-# base, and each check's planted failures. They read the built GDS files and build nothing, since
-# they run beside the respin's sign-off, which reads the same build.
+# The respin's checks: spare gates and clock wires per step (run by respin-eco, and the clock
+# wires again here), layers below M1 against the base, and each check's planted failures. They
+# read the built files and build nothing, since they run beside the respin's sign-off, which
+# reads the same build.
 respin-checks:
 	$(MAKE) --no-print-directory gds-xor BASE_GDS=$(FINAL_RESULTS)/6_final.gds \
 		RESPIN_GDS=$(RESPIN_SIGNOFF_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory clock-wires BASE_ODB=$(RESPIN_BASE_ODB) \
+		HASH_ODB=$(RESPIN_HASH_RESULTS)/6_final.odb STRAY_ODB=$(RESPIN_SIGNOFF_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory gds-xor-bad respin-gates-bad
+	$(MAKE) --no-print-directory clock-wires-bad BASE_ODB=$(RESPIN_BASE_ODB)
 	@echo "make: respin checks passed"
 
 signoff-respin: respin-eco
@@ -141,7 +145,7 @@ signoff-respin: respin-eco
 	@$(MAKE) --no-print-directory respin-checks > build/respin_checks.log 2>&1 & own_pid=$$!; \
 	$(SIGNOFF) run $(RESPIN_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS); status=$$?; \
 	wait $$own_pid; own=$$?; \
-	grep -E "^(make|gds_xor|respin_gates)|PASS|FAIL" build/respin_checks.log | tail -40; \
+	grep -E "^(make|gds_xor|respin_gates|clock_wires)|PASS|FAIL" build/respin_checks.log | tail -40; \
 	echo "make: respin checks exit $$own, sign-off exit $$status"; \
 	[ $$own -eq 0 ] && [ $$status -eq 0 ]
 

@@ -21,6 +21,7 @@ variable                 use                                         default
 ``ECO_EDITS``            Tcl file with the edits                     ``flow/eco_timing.tcl``
 ``ECO_VARIANT``          flow variant that receives the results      ``eco``
 ``ECO_SLACK_TOLERANCE``  loss of worst slack allowed, in ps          0
+``ECO_SLACK_FLOOR``      worst slack the result must reach, in ps    none
 ``ECO_REROUTE_ALL``      route every signal net again (1) or only    1
                          the changed nets (0)
 =======================  ==========================================  ==========================
@@ -99,7 +100,15 @@ On the test design that alone rerouted two clock nets, and a round without
 edits lost 0.11 ps of worst setup slack (1.53 ps on an earlier build of the
 design), so it failed the slack check. A round that should leave timing alone,
 such as a metal-only rewiring, may therefore need an ``ECO_SLACK_TOLERANCE`` of
-a few ps.
+a few ps. With ``ECO_SLACK_FLOOR`` set, the round also stops when its worst
+setup or hold slack after the ECO, over both corners of the session, lies
+below that floor.
+
+The respin's steps each take a tolerance of 2 ps, the largest loss of a round
+without edits rounded up, and a floor of 0 ps. A tolerance taken from the
+base's margins (15 ps, as release 1.0 had it) would have let the hash step
+alone end at -3.2 ps of hold on a base with +11.8 ps, and the two steps spend
+30 ps between them.
 
 Timing edits
 ------------
@@ -193,11 +202,29 @@ replaces the round's reroute for them:
 5. the router's own checker (``drt::check_drc``) runs over the rerouted
    wires' boxes, widened by 2 um, with every net ordinary, in a session of
    its own on a database written for it (``flow/respin_route_check.tcl``);
-6. a kept net found in a marker with a rerouted net loses its wire and joins
-   the rerouted nets, and steps 2 to 5 run again, for at most six rounds;
-7. the step stops unless the last round's check finds no marker between a
+6. a kept signal net found in a marker with a rerouted net loses its wire
+   and joins the rerouted nets, and steps 2 to 5 run again, for at most six
+   rounds;
+7. a clock net is never rerouted: a marker between a rerouted net and a clock
+   net becomes a routing blockage on the marker's layer, the marker's box
+   widened by one track pitch, in the DEF of every later round, and the
+   rerouted net loses its wire and is routed again from its guides around
+   it;
+8. the step stops unless the last round's check finds no marker between a
    rerouted net and any other, and it checks that every kept wire that was
-   not rerouted is the same, opcode for opcode, as before the edits.
+   not rerouted, every clock net's among them, is the same, opcode for
+   opcode, as before the edits. An edit that changes a clock net's pins stops
+   the step before the route.
+
+After both steps, ``make clock-wires`` compares every clock net's wire
+(points, vias and patches, as the database encodes them) and special wires
+in each step's result with the base's and fails on any difference, and
+``make clock-wires-bad`` shows it failing on copies of the base with a clock
+wire destroyed, two clock wires swapped and a special wire added to a clock
+net, and passing on an unchanged copy and on one with a signal wire
+destroyed. On release 1.0's respin it names the two clock leaf nets that the
+hash step had rerouted as held nets (``clknet_2_2__leaf_clock_tap_5_1_1_out``
+and ``clknet_leaf_22_clock_tap_5_0_0_out``).
 
 The three files are in the respin steps' stamps (``ECO_STAMP_FILES``). These
 traps of the router shaped this:

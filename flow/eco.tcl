@@ -170,13 +170,25 @@ puts [format "eco: setup %.2f to %.2f, hold %.2f to %.2f, tolerance %s" \
   $setup_before $setup_after $hold_before $hold_after $tolerance]
 set worse {}
 if {$setup_after < $setup_before - $tolerance} {
-  lappend worse setup
+  lappend worse "setup got worse"
 }
 if {$hold_after < $hold_before - $tolerance} {
-  lappend worse hold
+  lappend worse "hold got worse"
+}
+
+# Hold the result above a floor, at every corner of the session
+if {[env_var_exists_and_non_empty ECO_SLACK_FLOOR]} {
+  set floor $::env(ECO_SLACK_FLOOR)
+  puts [format "eco: floor %s, setup %.2f, hold %.2f" $floor $setup_after $hold_after]
+  if {$setup_after < $floor} {
+    lappend worse "setup below the floor"
+  }
+  if {$hold_after < $floor} {
+    lappend worse "hold below the floor"
+  }
 }
 if {[llength $worse] > 0} {
   file rename -force $results/6_1_fill.odb $results/6_0_eco-failed.odb
-  error "eco: [join $worse { and }] slack got worse, database kept as 6_0_eco-failed.odb"
+  error "eco: [join $worse { and }], database kept as 6_0_eco-failed.odb"
 }
 puts "eco: wrote $results/6_1_fill.odb"

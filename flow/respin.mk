@@ -24,8 +24,9 @@ respin-synth: $(RESPIN_COPY)
 
 # Edit the routed base with spares, the hash first and then the stray flag
 # Each step is its own ECO variant, so the spares that each one takes can be counted apart.
-# A step may spend up to 15 ps of worst slack, the smaller of the margins (20 ps setup, 15 ps hold)
-# that the timing ECO left on the base, since the hash gates sit on the request address path.
+# A step may lose at most 2 ps of worst slack, the most that a round without edits has lost
+# (1.53 ps), since the respin route moves no wire but the changed nets'. No step may end below
+# 0 ps of setup or hold at either corner of its session.
 # Sign-off of the respin judges the result. Each step routes its changed nets alone, with every
 # other signal wire held as fixed metal (respin_route.tcl, named in the step's stamp), so that no
 # wire changes that the edits do not need. Routing every net again from its guides, as the timing
@@ -34,13 +35,15 @@ respin-eco: eco respin-synth
 	@test -f $(RESPIN_BASE_ODB) || { echo "flow: no routed base at $(RESPIN_BASE_ODB)"; exit 1; }
 	@echo "flow: respin hash step"
 	$(MAKE) --no-print-directory eco ECO_VARIANT=respin_hash ECO_INPUT=$(RESPIN_BASE_ODB) \
-		ECO_EDITS=$(FLOW_SOURCE)/respin_hash.tcl ECO_SLACK_TOLERANCE=15 \
+		ECO_EDITS=$(FLOW_SOURCE)/respin_hash.tcl ECO_SLACK_TOLERANCE=2 ECO_SLACK_FLOOR=0 \
 		ECO_STAMP_FILES='$(RESPIN_ROUTE_FILES)' ECO_REROUTE_ALL=0
 	@echo "flow: respin stray flag step"
 	$(MAKE) --no-print-directory eco ECO_VARIANT=respin ECO_INPUT=$(RESPIN_HASH_RESULTS)/6_final.odb \
-		ECO_EDITS=$(FLOW_SOURCE)/respin_stray.tcl ECO_SLACK_TOLERANCE=15 \
+		ECO_EDITS=$(FLOW_SOURCE)/respin_stray.tcl ECO_SLACK_TOLERANCE=2 ECO_SLACK_FLOOR=0 \
 		ECO_STAMP_FILES='$(RESPIN_ROUTE_FILES)' ECO_REROUTE_ALL=0
 	$(MAKE) --no-print-directory respin-gates BASE_ODB=$(RESPIN_BASE_ODB) \
+		HASH_ODB=$(RESPIN_HASH_RESULTS)/6_final.odb STRAY_ODB=$(RESPIN_FINAL_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory clock-wires BASE_ODB=$(RESPIN_BASE_ODB) \
 		HASH_ODB=$(RESPIN_HASH_RESULTS)/6_final.odb STRAY_ODB=$(RESPIN_FINAL_RESULTS)/6_final.odb
 	mkdir -p $(RESPIN_SIGNOFF_RESULTS)
 	cp $(RESPIN_FINAL_RESULTS)/6_final.odb $(RESPIN_FINAL_RESULTS)/6_final.gds $(RESPIN_SIGNOFF_RESULTS)/

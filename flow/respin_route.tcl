@@ -15,9 +15,14 @@
 # (19 such markers between a rerouted and a held net were found by sign-off's router check on
 # the first respin built so). After each scratch route the router's own checker therefore runs
 # around the rerouted nets, on a copy of the database in which every net is an ordinary one
-# again (respin_route_check.tcl). A held net that it finds in a marker with a rerouted net loses
-# its wire and joins the rerouted nets, and the scratch route runs again, for at most
+# again (respin_route_check.tcl). A held signal net that it finds in a marker with a rerouted
+# net loses its wire and joins the rerouted nets, and the scratch route runs again, for at most
 # respin_route_rounds rounds.
+#
+# Clock nets are never rerouted, since the respin must leave the base's clock tree as it is,
+# wires included. A marker between a rerouted net and a clock net becomes a routing blockage on
+# the marker's layer, widened by one track pitch, in the scratch DEF of every later round, so
+# that the rerouted net moves away from the clock wire instead.
 #
 # Wire shapes come from the database's path iterator (segments and vias) and, for the patches
 # that the router writes as RECT, from the wire's opcodes, which the iterator leaves out.
@@ -246,6 +251,45 @@ proc respin_release_wires {held} {
   puts "respin: [expr {[llength $held] / 4}] held nets given back their wires and guides"
 }
 
+# Blockages that keep rerouted nets off clock wires, as {layer x0 y0 x1 y1} in database units
+set ::respin_keepouts {}
+
+proc respin_clock_net {net} {
+  return [expr {[$net getSigType] eq "CLOCK"}]
+}
+
+# Add a marker's box on its layer, widened by the layer's pitch, to the keep-outs
+proc respin_add_keepout {layer_name bx0 by0 bx1 by1} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    error "respin: a marker names an unknown layer $layer_name"
+  }
+  set units [$block getDefUnits]
+  set pitch [$layer getPitch]
+  lappend ::respin_keepouts [list $layer_name \
+    [expr {round($bx0 * $units) - $pitch}] [expr {round($by0 * $units) - $pitch}] \
+    [expr {round($bx1 * $units) + $pitch}] [expr {round($by1 * $units) + $pitch}]]
+}
+
+# Create the keep-outs as routing blockages, returning them so that they can be removed again
+proc respin_place_keepouts {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set created {}
+  foreach keepout $::respin_keepouts {
+    lassign $keepout layer_name x0 y0 x1 y1
+    lappend created [odb::dbObstruction_create $block [$tech findLayer $layer_name] $x0 $y0 $x1 $y1]
+  }
+  return $created
+}
+
+proc respin_remove_keepouts {created} {
+  foreach obstruction $created {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
 # Route the rerouted nets in a scratch session
 # The held state is written as a DEF with the rerouted nets' guides, and the held nets get their
 # wires back at once. A rerouted net keeps the wire of an earlier round, as an ordinary wire that
@@ -264,10 +308,15 @@ proc respin_scratch_route {nets round} {
     dict set rerouted [$net getName] 1
   }
   set held [respin_hold_wires $rerouted [respin_route_bins $nets $::respin_route_margin_um]]
+  set keepouts [respin_place_keepouts]
+  if {[llength $keepouts] > 0} {
+    puts "respin: [llength $keepouts] blockages keep the rerouted nets off clock wires"
+  }
   set status [catch {
     log_cmd write_def $def_in
     log_cmd write_guides $guides
   } message]
+  respin_remove_keepouts $keepouts
   respin_release_wires $held
   if {$status} {
     error "respin: the held state was not written: $message"
@@ -305,9 +354,11 @@ proc respin_scratch_route {nets round} {
 # The boxes of the rerouted nets' wires, widened by 2 um and merged where they overlap, are
 # checked with every net ordinary. A marker between two nets, one of them rerouted, counts. The
 # checker also reports markers of a single net along the edges of its partitions (the base
-# gives them too), so those are listed and left alone. Returns the held signal nets met by the
-# rerouted ones and the count of markers that another round cannot mend by rerouting a held net
-# (a rerouted net against a supply or another rerouted net).
+# gives them too), so those are listed and left alone. A marker against a clock net adds a
+# keep-out for the later rounds. Returns the held signal nets met by the rerouted ones, the
+# count of markers that another round cannot mend by rerouting a held net (a rerouted net
+# against a supply or another rerouted net), the count of markers against clock nets and the
+# rerouted nets in those markers.
 proc respin_check {nets round} {
   set block [ord::get_db_block]
   set units [$block getDefUnits]
@@ -383,6 +434,8 @@ proc respin_check {nets round} {
   set unmended 0
   set single 0
   set others 0
+  set clocked 0
+  set moved [dict create]
   set index 0
   foreach box $boxes {
     incr index
@@ -436,6 +489,17 @@ proc respin_check {nets round} {
         puts "respin: single-net marker left alone: $type on $layer of $names at $bx0 $by0"
         continue
       }
+      set clocks [lmap name $names {expr {[respin_clock_net [$block findNet $name]] ? $name : [continue]}}]
+      if {[llength $clocks] > 0} {
+        incr clocked
+        respin_add_keepout $layer $bx0 $by0 $bx1 $by1
+        foreach name $ours {
+          dict set moved $name 1
+        }
+        puts "respin: marker $type on $layer of [join $names { and }] at $bx0 $by0, clock wire kept,\
+          blockage added"
+        continue
+      }
       set mendable 0
       foreach name $names {
         if {[dict exists $rerouted $name]} {
@@ -456,9 +520,9 @@ proc respin_check {nets round} {
     }
   }
   puts "respin: round $round check found [dict size $conflicts] held nets against the rerouted\
-    ones, $unmended markers that no held net mends, $single single-net markers and $others\
-    markers of held nets alone"
-  return [list [dict keys $conflicts] $unmended]
+    ones, $clocked markers against clock nets, $unmended markers that no held net mends,\
+    $single single-net markers and $others markers of held nets alone"
+  return [list [dict keys $conflicts] $unmended $clocked [dict keys $moved]]
 }
 
 # Build the changed nets' wires from the NETS section of a DEF
@@ -595,6 +659,11 @@ proc respin_read_wires {def nets} {
 proc eco_reroute {nets} {
   set block [ord::get_db_block]
 
+  set clocks [lmap net $nets {expr {[respin_clock_net $net] ? [$net getName] : [continue]}}]
+  if {[llength $clocks] > 0} {
+    error "eco: the edits changed clock nets [join $clocks {, }], which a respin keeps as they are"
+  }
+
   set destroyed 0
   foreach net $nets {
     set wire [$net getWire]
@@ -648,9 +717,18 @@ proc eco_reroute {nets} {
   for {set round 1} {1} {incr round} {
     set violations [respin_scratch_route $rerouted $round]
     puts "eco: round $round detailed route left $violations violations"
-    lassign [respin_check $rerouted $round] conflicts unmended
-    if {[llength $conflicts] == 0 || $round == $::respin_route_rounds} {
+    lassign [respin_check $rerouted $round] conflicts unmended clocked away
+    if {([llength $conflicts] == 0 && $clocked == 0) || $round == $::respin_route_rounds} {
       break
+    }
+
+    # Route the nets that met a clock wire again from their guides, around the new blockages
+    foreach name $away {
+      set net [$block findNet $name]
+      puts "eco: rerouted net $name routed again away from a clock wire from round [expr {$round + 1}]"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
     foreach name $conflicts {
       set net [$block findNet $name]
@@ -685,10 +763,10 @@ proc eco_reroute {nets} {
   global_connect
 
   set complete [design_is_routed -verbose]
-  if {$violations > 0 || !$complete || [llength $conflicts] > 0 || $unmended > 0} {
+  if {$violations > 0 || !$complete || [llength $conflicts] > 0 || $unmended > 0 || $clocked > 0} {
     set state [expr {$complete ? "every net routed" : "unrouted nets left"}]
-    error "eco: route not clean, $violations violations, [llength $conflicts] held nets and\
-      $unmended other markers against the rerouted nets, $state"
+    error "eco: route not clean, $violations violations, [llength $conflicts] held nets,\
+      $clocked clock nets and $unmended other markers against the rerouted nets, $state"
   }
   puts "eco: route clean, 0 violations, no marker against the rerouted nets, every net routed"
 }

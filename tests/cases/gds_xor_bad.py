@@ -52,7 +52,7 @@ def run(base, respin):
 
 def main():
     parser = argparse.ArgumentParser(description="Build small GDS pairs and expect gds_xor to pass or fail on each.")
-    parser.add_argument("--work", default="/var/cache/rmp-respin-checks/gds_xor_bad")
+    parser.add_argument("--work", default="build/respin_checks/gds_xor_bad")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
 

@@ -145,7 +145,7 @@ CASES = [
 def main():
     parser = argparse.ArgumentParser(description="Build small databases with spares, take spares in steps "
                                      "and expect respin_gates to pass or fail on each case.")
-    parser.add_argument("--work", default="/var/cache/rmp-respin-checks/respin_gates_bad")
+    parser.add_argument("--work", default="build/respin_checks/respin_gates_bad")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
     base = os.path.join(args.work, "base.odb")
