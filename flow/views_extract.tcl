@@ -19,6 +19,7 @@ foreach corner $corners {
 # The kit has one rule set, so every corner gets the same parasitics. The extractor leaves a
 # capacitance table in the working folder, which is kept out of the project's tree.
 read_db $database
+source [file join [file dirname [file normalize [info script]]] via_resistance.tcl]
 cd $output/work
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
