@@ -2,16 +2,16 @@
 # Supply bumps
 
 import argparse
+import math
 import os
 import sys
 
 import odb
 
-# The node top's bumps stand on a square 25.272 um grid, five columns by eight rows over the
-# block, VDD and VSS alternating in both directions. Each pad is 12 um square and lands on
-# the M9 straps of its own net that pass under it, fed at points 1 um apart along them.
-COLUMNS = 5
-ROWS = 8
+# The bumps stand on a square grid, VDD and VSS alternating in both directions. Each pad is
+# 12 um square and lands on the M9 straps of its own net that pass under it, fed at points
+# 1 um apart along them. The node top fixes the pitch and the grid's position, so both are
+# inputs: the pitch and the centre of one VDD bump, from the die's south-west corner.
 PAD = 12.0
 STEP = 1.0
 
@@ -32,39 +32,49 @@ def straps(block, net_name, layer_name):
     return found
 
 
-def bumps(width, height):
-    pitch_x = width / COLUMNS
-    pitch_y = height / ROWS
-    if abs(pitch_x - pitch_y) > 1e-3:
-        sys.exit(f"power_sources: the die gives a {pitch_x:.3f} x {pitch_y:.3f} um bump grid, not a square one")
-    for column in range(COLUMNS):
-        for row in range(ROWS):
+def bumps(width, height, pitch, vdd_x, vdd_y):
+    # Keep only the bumps whose whole pad lies on the die. Indices count from the given VDD bump.
+    half = PAD / 2
+    first_column = math.ceil((half - vdd_x) / pitch - 1e-9)
+    last_column = math.floor((width - half - vdd_x) / pitch + 1e-9)
+    first_row = math.ceil((half - vdd_y) / pitch - 1e-9)
+    last_row = math.floor((height - half - vdd_y) / pitch + 1e-9)
+    for column in range(first_column, last_column + 1):
+        for row in range(first_row, last_row + 1):
             net = "VDD" if (column + row) % 2 == 0 else "VSS"
-            yield net, (column + 0.5) * pitch_x, (row + 0.5) * pitch_y
+            yield net, round(vdd_x + column * pitch, 3), round(vdd_y + row * pitch, 3)
 
 
 def pad_points(bump_x, bump_y, net_straps):
     half = PAD / 2
     points = []
+    landed = 0
     for x0, x1, y0, y1 in net_straps:
         centre = (x0 + x1) / 2
         if abs(centre - bump_x) > half:
             continue
+        landed += 1
         count = int(PAD / STEP)
         for k in range(count):
             y = bump_y - half + STEP * (k + 0.5)
             if y0 <= y <= y1:
                 points.append((round(centre, 3), round(y, 3)))
-    return points
+    return landed, points
 
 
 def main():
     parser = argparse.ArgumentParser(description="Print the supply bumps' feed points for the sign-off configuration.")
     parser.add_argument("--odb", default="build/flow/results/asap7/rmp/base/2_floorplan.odb")
     parser.add_argument("--layer", default="M9")
+    parser.add_argument("--pitch", type=float, default=25.272, help="bump pitch in um, the same in x and y")
+    parser.add_argument("--vdd-x", type=float, default=12.636, help="x of one VDD bump's centre from the die's west edge, um")
+    parser.add_argument("--vdd-y", type=float, default=12.636, help="y of that bump from the die's south edge, um")
     parser.add_argument("--toml", required=True, help="file for the [power] sources of the sign-off configuration")
     parser.add_argument("--vsrc", help="also write NET.vsrc files for the quick IR estimate into this folder")
     args = parser.parse_args()
+    if args.pitch < PAD:
+        sys.exit(f"power_sources: a pitch of {args.pitch} um is below the {PAD:.0f} um pad")
+
     db = odb.dbDatabase.create()
     odb.read_db(db, args.odb)
     block = db.getChip().getBlock()
@@ -72,23 +82,33 @@ def main():
     dbu = block.getDbUnitsPerMicron()
     width = die.xMax() / dbu
     height = die.yMax() / dbu
+    print(f"power_sources: die {width:.3f} x {height:.3f} um, pitch {args.pitch:.3f} um, "
+          f"a VDD bump at ({args.vdd_x:.3f}, {args.vdd_y:.3f})")
 
+    # Feed each bump on the die at its own straps
     points = {"VDD": [], "VSS": []}
     pads = {"VDD": 0, "VSS": 0}
     layer_straps = {net: straps(block, net, args.layer) for net in points}
-    for net, bump_x, bump_y in bumps(width, height):
-        found = pad_points(bump_x, bump_y, layer_straps[net])
-        if len(found) < 2 * int(PAD / STEP):
-            sys.exit(f"power_sources: the {net} bump at ({bump_x:.3f}, {bump_y:.3f}) finds {len(found)} points on its straps")
+    for net, bump_x, bump_y in bumps(width, height, args.pitch, args.vdd_x, args.vdd_y):
+        landed, found = pad_points(bump_x, bump_y, layer_straps[net])
+        if not found:
+            sys.exit(f"power_sources: the {net} bump at ({bump_x:.3f}, {bump_y:.3f}) lands on none of its {args.layer} straps")
+        print(f"power_sources: {net} bump at ({bump_x:.3f}, {bump_y:.3f}), {landed} straps, {len(found)} points")
         points[net].extend(found)
         pads[net] += 1
-    if pads["VDD"] != pads["VSS"]:
-        sys.exit(f"power_sources: {pads['VDD']} VDD and {pads['VSS']} VSS bumps")
+
+    # Stop on a rail that no bump feeds
+    for net, count in pads.items():
+        if count == 0:
+            sys.exit(f"power_sources: no {net} bump lies wholly on the die at a pitch of {args.pitch:.3f} um "
+                     f"with a VDD bump at ({args.vdd_x:.3f}, {args.vdd_y:.3f})")
 
     with open(args.toml, "w") as toml:
-        toml.write(f"# Generated by scripts/power_sources.py from the floorplan ({width:.3f} x {height:.3f} um).\n")
-        toml.write(f"# {pads['VDD']} VDD and {pads['VSS']} VSS bumps of the node top on a {width / COLUMNS:.3f} um grid, "
-                   f"{PAD:.0f} um pads, each fed at {STEP:.0f} um steps along the {args.layer} straps of its net under it.\n")
+        toml.write(f"# Generated by scripts/power_sources.py from the floorplan ({width:.3f} x {height:.3f} um) with "
+                   f"--pitch {args.pitch:g} --vdd-x {args.vdd_x:g} --vdd-y {args.vdd_y:g}.\n")
+        toml.write(f"# {pads['VDD']} VDD and {pads['VSS']} VSS bumps on a {args.pitch:.3f} um grid with a VDD bump at "
+                   f"({args.vdd_x:.3f}, {args.vdd_y:.3f}) um, only those whose {PAD:.0f} um pad lies wholly on the die, "
+                   f"each fed at {STEP:.0f} um steps along the {args.layer} straps of its net under it.\n")
         for net, net_points in points.items():
             entries = ", ".join(f'["{args.layer}", {x}, {y}]' for x, y in net_points)
             toml.write(f"sources.{net} = [{entries}]\n")
