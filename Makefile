@@ -90,9 +90,16 @@ scan-flush-bad: eco
 	@echo "make: scan flush on broken chains"
 	$(PYTHON) tests/cases/scan_flush_bad.py --odb $(FINAL_RESULTS)/6_final.odb
 
-# Write the supply bumps of the floorplan for signoff/rmp.toml
+# Write the supply bumps of the floorplan for signoff/rmp.toml and signoff/rmp_respin.toml
+# The node top has not placed its bumps yet. The committed sources stand on the largest pitch
+# that kept the block within its share of the drop at every offset tried, at the worst of them.
+BUMP_PITCH ?= 25.272
+BUMP_VDD_X ?= 44.672
+BUMP_VDD_Y ?= 19.4
+BUMP_REASON ?= The largest pitch tried that keeps the block within its 1.5% at every offset, at the worst offset found (run ir-1).
 power-sources: floorplan
 	openroad -python -exit scripts/power_sources.py --odb $(FLOW_RESULTS)/2_floorplan.odb \
+		--pitch $(BUMP_PITCH) --vdd-x $(BUMP_VDD_X) --vdd-y $(BUMP_VDD_Y) --reason "$(BUMP_REASON)" \
 		--toml build/power_sources.toml --vsrc build/ir_quick/sources
 
 # Estimate the static drop on the placed database, at the workload's power of the last sign-off
