@@ -114,19 +114,47 @@ Supply
 ------
 
 The block's grid ends in M9 straps, 1.8 um wide, with VDD and VSS alternating
-every 3 um, and these straps are its supply pins. The static drop was analysed
-with the top's bumps on a square grid of 25.272 um over the block, five
-columns by eight rows counted from the block's south-west corner, VDD and VSS
-alternating in both directions (VDD at the south-west bump), 20 of each, each
-a 12 um pad. A bump of either net lands on two M9 straps of its own net
-wherever it stands. The sign-off configuration feeds the grid at points 1 um
+every 3 um, and these straps are its supply pins. You place the bumps. The
+block's drop was analysed over square grids of 12 um pads with VDD and VSS
+alternating in both directions, at several pitches and offsets, and only the
+bumps whose pad lies wholly on the block were counted. A pad lands on two M9
+straps of its own net wherever it stands (one, for a VDD pad within 0.2 um of
+the block's west or east limit). The analysis feeds the grid at points 1 um
 apart along those straps under each pad.
 
-At the workload's power (77.0 mW at TT, an estimate because the banks have a
-typical view only) the signed-off block drops 0.62% on VDD and 0.74% on VSS
-(runs signoff-5 and signoff-9). That is the block's own share of the 3% limit; the rest is
-the top's for its bumps and package. A quick analysis of the placed database
-(place-4) gave 1.75% and 1.64%, so it overstates the routed block's drop.
+The 3% limit on static drop (21 mV a rail at 0.7 V) is split evenly. The
+block's share is 1.5% (10.5 mV), from the bump pads to the cell and bank
+pins. The top's share is the other 1.5% (10.5 mV), from the supply through
+the package and the bumps to the pads, and your package, bumps and network
+must keep within it at the node's full current.
+
+At the workload's power (77.0 mW at TT, 110 mA a rail) the block's worst
+drop over the offsets tried at each pitch was as follows (run ir-1, estimates
+because the banks have a typical view only):
+
+==================  =======  ============  ===============  ===============
+bump pitch          offsets  bumps a rail  worst VDD drop   worst VSS drop
+==================  =======  ============  ===============  ===============
+25.272 um           7        14 to 20      0.81%, 5.70 mV   0.79%, 5.51 mV
+31.590 um           2        9             1.14%, 7.96 mV   1.05%, 7.38 mV
+37.908 um           10       7 or 8        1.51%, 10.6 mV   1.53%, 10.7 mV
+50.544 um           4        3 or 4        2.28%, 16.0 mV   3.01%, 21.1 mV
+==================  =======  ============  ===============  ===============
+
+The largest pitch at which the block stayed within its 1.5% at every offset
+tried is 25.272 um. At 37.908 um three offsets exceed it, each of which
+leaves 41 to 44 um between the block's east edge and the nearest column of
+bump centres. The two offsets tried at 31.590 um, each with the widest such
+gap at that pitch, stayed within it, but they are too few to rely on.
+Sign-off feeds the grid at 25.272 um with a VDD bump at (44.672, 19.4) um
+from the block's south-west corner, the worst of the seven offsets tried at
+that pitch.
+
+The release's sign-off fed the block at 20 bumps of each net on the same
+pitch with a VDD bump at (12.636, 12.636) um, and measured 0.62% on VDD and
+0.74% on VSS (runs signoff-5 and signoff-9). A quick analysis of the placed
+database (place-4) gave 1.75% and 1.64%, so it overstates the routed block's
+drop.
 
 Hand-off views
 --------------

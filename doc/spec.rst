@@ -287,31 +287,48 @@ The grid is sized for the workload's power at TT, the corner at which static
 IR drop is signed off. The first full pass measured 77.0 mW, of which 45.1 mW
 is in the banks (their Liberty power and 1.5 mW each on top) and 31.9 mW in
 the cells. These are estimates, because the banks have a typical view only.
-At 0.7 V each rail carries 110 mA, and the 3% limit leaves 21 mV per rail.
+At 0.7 V each rail carries 110 mA.
 
-The node top feeds the block through its bumps, which stand on a square grid
-of 25.272 um (five columns by eight rows over the block) with VDD and VSS
-alternating in both directions, 20 of each, on 12 um pads. A bump of either
-net lands on two M9 straps of its own net wherever it stands, because both
-nets alternate every 3 um on M9.
+The 3% limit (21 mV a rail) covers the whole supply path, and it is split
+evenly between the block and the node top. The block's 1.5% (10.5 mV) runs
+from the bump pads on its M9 straps to the cell rails and bank pins, which is
+the part that sign-off's ir check solves. The top's 1.5% covers the package,
+the bumps and its own network up to the pads. The top gets half because its
+part carries the current of all eight copies and is not designed yet, while
+the block's grid does not change in this release and its drop is measured.
 
-========================  =============================  ===========  =========
-path                      drawn as                       current      budget
-========================  =============================  ===========  =========
-bump and M9               1.8 um straps, 6 um pitch per  5.5 mA a     6 mV
-                          net                            bump
-M9 to M8                  1.6 um M8 straps, 5.4 um pitch  about 0.2    2 mV
-                          per net, a via array of 14 x   mA a
-                          16 cuts at every crossing      crossing
-M8 to M5                  a 5-cut stack at every         about 0.1    3 mV
-                          crossing with an M5 strap      mA a stack
-M5 and the rails          0.12 um M5 straps, 4.32 um     about 5 uA   4 mV
-                          pitch per net, M2 to M5 stack  a stack
+The node top places the bumps, and its grid is not laid out around this
+block. The analysis therefore assumes a square grid of 12 um pads with VDD
+and VSS alternating in both directions, at any offset, and counts only the
+bumps whose pad lies wholly on the die. The nominal pitch is 25.272 um, which
+puts 14 to 20 bumps of each net on the block. Both nets alternate every 3 um
+on M9, so a pad lands on two M9 straps of its own net wherever it stands,
+except that a VDD pad within 0.2 um of the die's west or east limit lands on
+one.
+
+The branches to the cell rails and to the bank pins are parallel, so the
+worst series path runs from the bump through M9, M8 and M5 and then down the
+larger branch. It is budgeted against the block's share at the nominal pitch:
+
+========================  ==============================  ============  =========
+path                      drawn as                        current       budget
+========================  ==============================  ============  =========
+bump and M9               1.8 um straps, 6 um pitch per   5.5 to 7.9    4 mV
+                          net                             mA a bump
+M9 to M8                  1.6 um M8 straps, 5.4 um pitch  about 0.2     1.5 mV
+                          per net, a via array of 14 x    mA a
+                          16 cuts at every crossing       crossing
+M8 to M5                  a 5-cut stack at every          about 0.1     1.5 mV
+                          crossing with an M5 strap       mA a stack
+M5 and the rails          0.12 um M5 straps, 4.32 um      about 5 uA    3.5 mV
+                          pitch per net, M2 to M5 stack   a stack
                           at every rail
-bank pins                 0.312 um M5 straps every       4 mA a bank  6 mV
-                          1.08 um over each bank, on
+bank pins, in parallel    0.312 um M5 straps every        4 mA a bank   3.5 mV
+with the rails            1.08 um over each bank, on
                           its eighteen M4 bars per net
-========================  =============================  ===========  =========
+worst series path         bump to a cell rail or a                      10.5 mV
+                          bank pin
+========================  ==============================  ============  =========
 
 Every layer pair is joined only where two straps of one net cross, so no via
 stack passes a strap of the other net. Cuts above M5 keep a pitch of
@@ -324,10 +341,29 @@ sign-off run. Five cuts through V5, V6 and V7 in parallel come to about
 
 The bank pins took most of the drop in the first trials, so the straps over
 the banks were widened from 0.12 to 0.312 um and the M8 pitch halved. On the
-placed database, with the power above and the bumps as sign-off feeds them,
-the quick analysis (``make ir-quick``) estimates 10.8 mV (1.54%) on VDD and
-8.5 mV (1.21%) on VSS, worst at the bank pins (run record place-3). Sign-off's own figures are in
-the README.
+placed database, with the power above and 20 bumps of each net at the
+nominal pitch, the quick analysis (``make ir-quick``) estimates 10.8 mV
+(1.54%) on VDD and 8.5 mV (1.21%) on VSS, worst at the bank pins (run record
+place-3).
+
+On the routed database, sign-off's ir check puts the worst drop at the rails
+of clock buffers and flops, and the bank pins drop about half as much. The
+drop depends on the pitch far more than on the offset, and at one pitch it is
+largest where a strip along the die's edge gets no bump because the next pad
+would not fit wholly on the die. Worst of the offsets tried (run ir-1,
+estimates):
+
+==================  =======  ================  ======================
+bump pitch          offsets  worst drop        within the block's 1.5%
+==================  =======  ================  ======================
+25.272 um, nominal  7        0.81%, 5.70 mV    at every offset
+37.908 um, 1.5 x    10       1.53%, 10.7 mV    not at 3 offsets
+50.544 um, 2 x      4        3.01%, 21.1 mV    at no offset
+==================  =======  ================  ======================
+
+The nominal pitch is therefore the largest at which the block keeps its share
+at every offset tried, and sign-off feeds the grid at that pitch at its worst
+offset, a VDD bump at (44.672, 19.4) um from the die's south-west corner.
 
 Timing plan
 -----------
