@@ -118,8 +118,8 @@ every 3 um, and these straps are its supply pins. You place the bumps. The
 block's drop was analysed over square grids of 12 um pads with VDD and VSS
 alternating in both directions, at several pitches and offsets, and only the
 bumps whose pad lies wholly on the block were counted. A pad lands on two M9
-straps of its own net wherever it stands (one, for a VDD pad within 0.2 um of
-the block's west or east limit). The analysis feeds the grid at points 1 um
+straps of its own net wherever it stands (one, for a VDD pad whose side comes
+within 0.2 um of the block's west or east edge). The analysis feeds the grid at points 1 um
 apart along those straps under each pad.
 
 The 3% limit on static drop (21 mV a rail at 0.7 V) is split evenly. The

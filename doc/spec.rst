@@ -303,8 +303,8 @@ and VSS alternating in both directions, at any offset, and counts only the
 bumps whose pad lies wholly on the die. The nominal pitch is 25.272 um, which
 puts 14 to 20 bumps of each net on the block. Both nets alternate every 3 um
 on M9, so a pad lands on two M9 straps of its own net wherever it stands,
-except that a VDD pad within 0.2 um of the die's west or east limit lands on
-one.
+except that a VDD pad whose side comes within 0.2 um of the die's west or east
+edge lands on one.
 
 The branches to the cell rails and to the bank pins are parallel, so the
 worst series path runs from the bump through M9, M8 and M5 and then down the

@@ -64,7 +64,7 @@ placement figures are place-4's; each run names its record in runs/):
 | hold, func and shift | 0 ps or better at SS, TT and FF | +11.8 ps at FF, +16.4 ps at TT, +25.2 ps at SS | signoff-9 |
 | clock skew at the port registers | within 44 ps of their mean | 34.2 ps at SS, 31.3 at TT, 29.3 at FF | signoff-9 |
 | clock skew and insertion, registers (own report, extracted) | 40 ps at SS, 30 at TT, 25 at FF; insertion 360, 270, 220 ps (goals) | spread 65.8, 59.2 and 55.3 ps (goals missed); mean insertion 332.5, 252.1 and 206.9 ps | `make own-checks` in signoff-9 |
-| static IR drop | at most 3% per rail, of which 1.5% is the block's | 0.62% on VDD, 0.74% on VSS, fed at 20 bumps a rail of an assumed 25.272 um grid (estimates); other grids and offsets in ir-1 | signoff-9 |
+| static IR drop | at most 3% per rail, of which 1.5% is the block's | 0.62% on VDD, 0.74% on VSS at 20 bumps a rail of an assumed 25.272 um grid (estimates), other grids in ir-1 | signoff-9 |
 | power, workload at 888.888 ps, TT | reported | 76.96 mW: 45.1 mW banks, 14.4 mW clock, 2.2 mW leakage (estimates) | signoff-9 |
 | slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at each port | every pin within its limits at every corner; every port buffered | signoff-9 |
 | outline | fixed at freeze, north-south 1.6 x east-west | 126.360 x 202.176 um, 1.6000 | signoff-9 (goal, `make own-checks`) |
