@@ -400,7 +400,9 @@ bump pitch          offsets  worst drop        within the block's 1.5%
 
 The nominal pitch is therefore the largest at which the block keeps its share
 at every offset tried, and sign-off feeds the grid at that pitch at its worst
-offset, a VDD bump at (44.672, 19.4) um from the die's south-west corner.
+offset, a VDD bump at (44.672, 19.4) um from the die's south-west corner. A
+goal on ``ir_drop_pct`` of 1.5% in both sign-off configurations holds the
+block to its share, beside the locked 3% limit.
 
 Timing plan
 -----------
