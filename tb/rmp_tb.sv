@@ -441,6 +441,58 @@ module rmp_tb;
     return -1;
   endfunction
 
+  // misalign one enabled element of the given lane
+  function automatic int derive_misaligned_lane(int lane);
+    int n;
+    int total;
+    total = descriptor_total;
+    for (int v = 0; v < total; v++) begin
+      if (!case_indexed(v) || case_base(v)[2:0] != 0 || vector_misaligned(v))
+        continue;
+      for (int e = lane; e < 8 * case_groups[v]; e += 8) begin
+        if (element_enabled(v, e)) begin
+          n = derive_vector(v);
+          copy_idx(n);
+          index_lines[case_index_first[n] + e / 8][32*lane +: 3] = 3'h6;
+          return n;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  // Make a strided vector from the given node on, with the given elements enabled
+  function automatic int derive_lanes(int v, logic [3:0] node, logic [255:0] lanes, logic [31:0] stride = 0);
+    int n;
+    int b;
+    int count;
+    count = 8;
+    for (int e = 0; e < element_total; e++)
+      if (lanes[e])
+        count = 8 * (e / 8 + 1);
+    n = derive_vector(v);
+    descriptor_lines[n][255:0] = lanes;
+    descriptor_lines[n][345] = 1'b0;
+    descriptor_lines[n][344:336] = 9'(count);
+    descriptor_lines[n][335:304] = stride;
+    descriptor_lines[n][262:256] = {node, 3'h0};
+    case_groups[n] = groups_of(case_count(n));
+    case_index_first[n] = -1;
+    case_expected_first[n] = expected_total;
+    for (int g = 0; g < case_groups[n]; g++) begin
+      b = expected_total;
+      expected_lines[b] = '0;
+      expected_lines[b][400:393] = case_id(n);
+      expected_lines[b][392] = g == case_groups[n] - 1;
+      expected_lines[b][391:384] = lanes[8*g +: 8];
+      for (int k = 0; k < lane_total; k++)
+        if (lanes[8 * g + k])
+          expected_lines[b][48*k +: 48] = case_base(n) + 48'(8 * (8 * g + k)) * 48'(signed'(stride));
+      expected_total++;
+    end
+    return n;
+  endfunction
+
   // mask a misaligned element
   function automatic int derive_masked_misaligned(int v);
     int n;
@@ -522,6 +574,7 @@ module rmp_tb;
   int index_pause_permille = 0;
   int drain_ready_percent = 100;
   bit drain_always = 1'b1;
+  bit drain_stall = 1'b0;
   int latency_min = 120;
   int latency_max = 120;
   bit latency_bunch = 1'b0;
@@ -604,6 +657,7 @@ module rmp_tb;
   int history_in_flight [HISTORY];
   int history_in_flight_low [HISTORY];
   int skipped [NODES][LANES];
+  int last_grant [NODES];
   int contended_grants = 0;
   int longest_wait = 0;
   int turnaround_reply [NODES];
@@ -677,6 +731,8 @@ module rmp_tb;
         fail("idx_ready high during a clk reset or its quiet window");
       if (req_valid != 0)
         fail($sformatf("req_valid 0x%02h during a clk reset or its quiet window", req_valid));
+      if (drain_valid)
+        fail("drain_valid high during a clk reset or its quiet window");
     end
     if (cycle == window_end) begin
       desc_offered_at_window_end = desc_valid;
@@ -708,6 +764,13 @@ module rmp_tb;
       end
     end
     return found;
+  endfunction
+
+  function automatic bit requests_waiting();
+    for (int a = flight_head; a < flight_tail; a++)
+      if ((flight_enabled[a % TRACK] & ~flight_requested[a % TRACK]) != 0)
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic int count_wanting(int node);
@@ -921,6 +984,12 @@ module rmp_tb;
         end
         if (wanting > 0)
           contended_grants++;
+
+        // Check that no waiting lane lies between the node's last grant and this one in lane order
+        for (int k = (last_grant[node] + 1) % LANES; k != j; k = (k + 1) % LANES)
+          if (lane_wants(k, node))
+            fail($sformatf("node %0d granted lane %0d after lane %0d while lane %0d waited", node, j, last_grant[node], k));
+        last_grant[node] = j;
       end
       if (turnaround_reply[node] >= 0) begin
         turnaround_events++;
@@ -1137,6 +1206,7 @@ module rmp_tb;
       limit_allow[n] = 0;
       limit_value[n] = 0;
       turnaround_reply[n] = -1;
+      last_grant[n] = LANES - 1;
     end
     accepted_since_reset = 0;
     drained_since_reset = 0;
@@ -1256,6 +1326,8 @@ module rmp_tb;
 
     // drive drain_ready
     drain_ready = (drain_ready_percent >= 100) ? 1'b1 : (int'($urandom_range(99)) < drain_ready_percent);
+    if (drain_stall)
+      drain_ready = 1'b0;
 
     // drive replies and strays
     if (held_count > 0)
@@ -1315,6 +1387,7 @@ module rmp_tb;
       node_turnarounds[n] = 0;
       for (int k = 0; k < lane_total; k++)
         skipped[n][k] = 0;
+      last_grant[n] = LANES - 1;
       for (int i = 0; i < HISTORY; i++) begin
         history_count[n][i] = 0;
         history_requests[n][i] = 0;
@@ -1337,6 +1410,7 @@ module rmp_tb;
 
   // APB master
   int apb_start_cycle = 0;
+  logic [31:0] read_wdata = '0;
   int apb_end_cycle = 0;
   int presetn_fall_pclk_cycle = -100;
   int presetn_rise_pclk_cycle = 0;
@@ -1362,7 +1436,7 @@ module rmp_tb;
     apb_enable = 1'b0;
     apb_write = write;
     apb_addr = addr;
-    apb_wdata = write ? wdata : 32'h0;
+    apb_wdata = write ? wdata : read_wdata;
     apb_start_cycle = cycle;
     done = 1'b0;
     slverr = 1'b0;
@@ -1511,8 +1585,6 @@ module rmp_tb;
 
   // reset control
   task automatic assert_clk_reset();
-    logic [1200:0] outputs_before;
-    logic [1200:0] outputs_after;
     int tries;
     tries = 0;
     do begin
@@ -1523,6 +1595,17 @@ module rmp_tb;
                && tries < 3000);
     if (!desc_valid || !desc_ready || req_valid == 0 || ret_valid == 0)
       fail("no cycle with a descriptor taken, requests going out and replies arriving to assert rst_n in");
+    drop_rst_n();
+  endtask
+
+  // A beat on the pins is held there, so that drain_valid must fall at the second edge.
+  task automatic drop_rst_n();
+    logic [1200:0] outputs_before;
+    logic [1200:0] outputs_after;
+    if (drain_valid) begin
+      drain_ready = 1'b0;
+      drain_stall = 1'b1;
+    end
     outputs_before = {desc_ready, idx_ready, drain_valid, drain_data, drain_we, drain_id, drain_last,
               req_valid, req_addr, req_tag, req_node};
     rst_n = 1'b0;
@@ -1534,13 +1617,14 @@ module rmp_tb;
              req_valid, req_addr, req_tag, req_node};
     if (outputs_before != outputs_after)
       fail("outputs changed when rst_n fell between clk edges");
-    progress("rst_n asserted between clk edges");
+    progress($sformatf("rst_n asserted between clk edges%s", drain_stall ? ", drain beat held" : ""));
   endtask
 
   task automatic release_clk_reset();
     @(posedge clk);
     #(0.37 * period_ns);
     rst_n = 1'b1;
+    release_drain();
     window_end = cycle + 2 + QUIET;
     progress($sformatf("rst_n released, quiet window ends at cycle %0d", window_end));
   endtask
@@ -1554,6 +1638,13 @@ module rmp_tb;
     if (limit >= 0)
       write_limits(limit);
   endtask
+
+  // A stall holds drain beats back, so the return-to-drain latency counts again only from its end.
+  function automatic void release_drain();
+    if (drain_stall)
+      last_take_cycle = cycle;
+    drain_stall = 1'b0;
+  endfunction
 
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
@@ -1726,6 +1817,29 @@ module rmp_tb;
     start_port(127);
     wait_drained();
     run_record_race();
+    run_single_group_burst();
+  endtask
+
+  // Offer one-group vectors in consecutive cycles from an idle port, so that the contexts wrap while
+  // the first groups are still in flight. A short vector between them shifts the pattern.
+  task automatic run_single_group_burst();
+    int single;
+    int pair;
+    single = -1;
+    for (int v = 0; v < descriptor_total && single < 0; v++)
+      if (case_groups[v] == 1 && !case_indexed(v) && expected_we(case_expected_first[v]) != 0)
+        single = v;
+    pair = find_vector(0, 2, 0);
+    if (single < 0 || pair < 0)
+      fatal("masks case set lacks a one-group or a two-group strided vector");
+    progress("one-group vectors offered in consecutive cycles");
+    latency_min = 4;
+    latency_max = 4;
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 2 * N + 2; i++)
+        append((i == round) ? pair : single);
+      wait_drained();
+    end
   endtask
 
   task automatic run_indexed();
@@ -1778,6 +1892,31 @@ module rmp_tb;
                        contended_grants, longest_wait));
     if (contended_grants < 20)
       fail("too few contended grants to judge round robin");
+    run_lane_sweep();
+  endtask
+
+  // Send one vector at a time, each a stride-0 vector to one node with the given lanes enabled
+  task automatic send_lanes(input logic [3:0] node, input logic [15:0] lanes);
+    append(derive_lanes(0, node, 256'(lanes)));
+    desc_stop = desc_next + 1;
+    wait_drained();
+  endtask
+
+  // Lanes i and j (i < j < 7) meet lane 7 at every node, so that a pointer that forgets lane j after
+  // the grant of lane i lets lane 7 go ahead of lane j. At limit 1, lane 7 then waits for its credit
+  // after the grant of lane i while lane 0 arrives with the next group, and lane 7 must go first.
+  task automatic run_lane_sweep();
+    progress("lanes i and j with lane 7 at every node");
+    for (int n = 0; n < node_total; n++)
+      for (int i = 0; i < 7; i++)
+        for (int j = i + 1; j < 7; j++)
+          send_lanes(4'(n), 16'((1 << i) | (1 << j) | 8'h80));
+    progress("lane i, then lane 7 and lane 0 at limit 1, at every node");
+    write_limits(1);
+    for (int n = 0; n < node_total; n++)
+      for (int i = 0; i < 7; i++)
+        send_lanes(4'(n), 16'((1 << i) | 8'h80 | 16'h0100));
+    desc_stop = NEVER;
   endtask
 
   task automatic run_credits();
@@ -1818,6 +1957,36 @@ module rmp_tb;
     wait_drained();
   endtask
 
+  // A 256-element stride-0 vector keeps one node granting and replying in every cycle. Its limit is then
+  // cut from 127 to 8, while grants and replies go on, and no grant may follow until the count is below 8.
+  task automatic run_limit_cut();
+    int kept;
+    int least;
+    progress("limit cut from 127 to 8 while each node grants and replies in every cycle");
+    for (int n = 0; n < node_total; n++) begin
+      kept = limit_value[n];
+      write_limit(n, 127);
+      append(derive_lanes(0, 4'(n), '1));
+      desc_stop = desc_next + 1;
+      while (model_count[n] < latency_min - 4 && traffic_pending())
+        @(posedge clk);
+      if (model_count[n] < latency_min - 4)
+        fail($sformatf("node %0d never held %0d requests", n, latency_min - 4));
+      write_limit(n, 8);
+      least = model_count[n];
+      while (model_count[n] > 7 && traffic_pending()) begin
+        @(posedge clk);
+        if (model_count[n] < least)
+          least = model_count[n];
+      end
+      if (least > 7)
+        fail($sformatf("node %0d kept %0d outstanding after its limit was cut to 8", n, least));
+      write_limit(n, kept);
+      wait_drained();
+    end
+    desc_stop = NEVER;
+  endtask
+
   task automatic check_limits(input string when);
     for (int n = 0; n < node_total; n++)
       check_reg(8'(4 * n), 32'(limit_value[n]), $sformatf("CREDIT_LIMIT[%0d] %s", n, when));
@@ -1832,8 +2001,10 @@ module rmp_tb;
     int node;
     int raised;
     int pressure_before;
+    int kept;
     int peak [NODES];
     bit visited [NODES];
+    bit lowered [NODES];
     string note;
     run_credits();
 
@@ -1865,6 +2036,7 @@ module rmp_tb;
     for (int n = 0; n < node_total; n++) begin
       peak[n] = 0;
       visited[n] = 1'b0;
+      lowered[n] = 1'b0;
     end
     raised = -1;
     for (int word = 0; word < node_total; word++) begin
@@ -1893,9 +2065,21 @@ module rmp_tb;
           peak[node] = model_count[node];
           check_limits($sformatf("after CREDIT_LIMIT[%0d] was written in traffic", node));
         end
+
+        // Halve the limit below a full count while lanes wait, then restore it once the count is down
+        if (!lowered[node] && raised != node && model_count[node] == limit_value[node] && requests_waiting()) begin
+          lowered[node] = 1'b1;
+          kept = limit_value[node];
+          write_limit(node, kept / 2);
+          while (traffic_pending() && model_count[node] > kept / 2)
+            @(posedge clk);
+          write_limit(node, kept);
+        end
       end
       starve_node = -1;
       note = (pressure_cycles > pressure_before) ? ", waiting lanes held back" : "";
+      if (lowered[node])
+        note = {note, ", limit halved and restored"};
       progress($sformatf("node %0d: limit %0d, at most %0d outstanding%s", node, limit_value[node], peak[node], note));
     end
     if (raised < 0)
@@ -1903,11 +2087,14 @@ module rmp_tb;
 
     // Check that every node reached its own limit
     for (int n = 0; n < node_total; n++) begin
+      if (!lowered[n])
+        fail($sformatf("node %0d never had its limit halved below a full count with requests waiting", n));
       if (!visited[n])
         fail($sformatf("no copy of vector id 0x%02h went to node %0d", case_id(source), n));
       else if (peak[n] != limit_value[n])
         fail($sformatf("node %0d reached at most %0d outstanding at limit %0d", n, peak[n], limit_value[n]));
     end
+    run_limit_cut();
   endtask
 
   task automatic run_random();
@@ -1959,6 +2146,37 @@ module rmp_tb;
       fail("no descriptor offered and accepted in the first cycle after the quiet window");
 
     progress("credit limits written after the window");
+    write_limits(127);
+    wait_drained();
+    reset_with_beat_held();
+  endtask
+
+  // Reset the clk domain with a drain beat waiting for drain_ready
+  task automatic reset_with_beat_held();
+    int v;
+    int waited;
+    v = find_vector(0, 2, 0);
+    if (v < 0)
+      fatal("case set lacks a strided vector of two groups or more with group 0 enabled");
+    progress($sformatf("clk reset with a beat of vector id 0x%02h held on the drain pins", case_id(v)));
+    append(v);
+    waited = 0;
+    do begin
+      @(posedge clk);
+      #(0.37 * period_ns);
+      waited++;
+    end while (!drain_valid && waited < 2000);
+    if (!drain_valid)
+      fatal("no drain beat offered within 2000 cycles");
+    drain_ready = 1'b0;
+    drain_stall = 1'b1;
+    wait_cycles(3);
+    #(0.37 * period_ns);
+    drop_rst_n();
+    wait_cycles(8);
+    release_clk_reset();
+    while (cycle < window_end)
+      @(posedge clk);
     write_limits(127);
     wait_drained();
   endtask
@@ -2101,7 +2319,95 @@ module rmp_tb;
       if (model_count[node] >= 4)
         inject_stray({3'(N + $urandom_range(7 - N)), 8'($urandom)}, 4'(node));
     end
+    wait_memory_idle();
+    strays_over_waiting_groups();
+    strays_after_every_length();
+    strays_to_every_slot();
     progress($sformatf("%0d strays dropped outside the quiet window", expected_drops));
+  endtask
+
+  task automatic send_stray(input logic [10:0] tag, input logic [3:0] node);
+    while (stray_count >= 64)
+      @(posedge clk);
+    inject_stray(tag, node);
+  endtask
+
+  // Replied groups wait in the buffer behind a stalled drain while strays above N-1 name their elements.
+  // The drain then checks that no stray was written over them.
+  task automatic strays_over_waiting_groups();
+    int v;
+    int r;
+    int sent;
+    int e;
+    int tag_context;
+    v = find_vector(-1, 8, -1);
+    if (v < 0)
+      fatal("case set lacks a vector of eight groups or more");
+    progress($sformatf("strays above N-1 while vectors id 0x%02h wait behind a stalled drain", case_id(v)));
+    drain_stall = 1'b1;
+    for (int i = 0; i <= N; i++)
+      append(v);
+    while (desc_next < send_length)
+      @(posedge clk);
+    wait_requests_done();
+    wait_memory_idle();
+    sent = 0;
+    for (int a = flight_head; a < flight_tail; a++) begin
+      r = a % TRACK;
+      tag_context = class_context[(a - reset_base) % N];
+      if (tag_context < 0)
+        continue;
+      for (e = 0; e < element_total; e++) begin
+        if (!flight_replied[r][e])
+          continue;
+        for (int c = N; c < 8; c++) begin
+          send_stray({3'(c), 8'(e)}, 4'(e % NODES));
+          sent++;
+        end
+      end
+    end
+    while (stray_count > 0)
+      @(posedge clk);
+    progress($sformatf("%0d strays named replied elements of waiting groups", sent));
+    if (sent < 8 * (8 - N))
+      fail("too few replied elements waited behind the stalled drain");
+    release_drain();
+    wait_drained();
+    wait_memory_idle();
+  endtask
+
+  // Each vector drains alone, and a stray to every slot of its context must then be dropped and counted.
+  task automatic strays_after_every_length();
+    int tag_context;
+    progress("a vector of every length in every context, then a stray to every slot of its context");
+    for (int groups = 1; groups <= group_slots; groups++) begin
+      for (int copy = 0; copy < N; copy++) begin
+        append(derive_lanes(0, 4'(groups), (256'(1) << (8 * groups)) - 1, 1));
+        desc_stop = desc_next + 1;
+        wait_drained();
+        wait_memory_idle();
+        tag_context = class_context[(flight_head - 1 - reset_base) % N];
+        for (int e = 0; e < element_total; e++)
+          send_stray({3'(tag_context), 8'(e)}, 4'(e % NODES));
+      end
+    end
+    while (stray_count > 0)
+      @(posedge clk);
+    desc_stop = NEVER;
+    wait_cycles(8);
+    check_reg(DROP_COUNT, 32'(expected_drops), "DROP_COUNT after the strays behind every length");
+  endtask
+
+  // With every group drained, a stray to any slot of any lane must be dropped and counted.
+  task automatic strays_to_every_slot();
+    progress("a stray to every slot of every return lane, with the buffer empty");
+    for (int c = 0; c < 8; c++)
+      for (int e = 0; e < element_total; e++)
+        send_stray({3'(c), 8'(e)}, 4'(e % NODES));
+    while (stray_count > 0)
+      @(posedge clk);
+    wait_cycles(8);
+    check_reg(DROP_COUNT, 32'(expected_drops), "DROP_COUNT after a stray to every slot");
   endtask
 
   task automatic run_misaligned();
@@ -2116,6 +2422,9 @@ module rmp_tb;
         fail($sformatf("STATUS.misaligned %0d after vector id 0x%02h, expected %0d", data[0], case_id(send_order[p]),
                        vector_misaligned(send_order[p])));
       if (data[0]) begin
+        read_wdata = '1;
+        check_reg(STATUS, 32'h1, "STATUS read with apb_wdata all ones");
+        read_wdata = '0;
         reg_write(STATUS, 32'h0);
         check_reg(STATUS, 32'h1, "STATUS after writing 0 to misaligned");
         reg_write(STATUS, 32'h1);
@@ -2241,6 +2550,12 @@ module rmp_tb;
         a = derive_misaligned_index(v, 1'b0);
         if (a >= 0)
           append(a);
+        for (int lane = 0; lane < LANES; lane++) begin
+          a = derive_misaligned_lane(lane);
+          if (a < 0)
+            fatal($sformatf("misaligned case set lacks an aligned indexed vector with an element in lane %0d", lane));
+          append(a);
+        end
       end
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
