@@ -9,6 +9,7 @@ include flow/flow.mk
 include model/model.mk
 include scripts/respin_checks.mk
 include eco/eco.mk
+include formal/formal.mk
 
 # The signed-off database is the ECO stage's result
 FINAL_RESULTS = $(dir $(FLOW_RESULTS))eco

@@ -467,9 +467,16 @@ with context reuse (``make model``, outside CI). The runs and the review
 findings that they cover are listed in the design review table.
 
 The bench checks the round-robin rule exactly (a waiting lane sees at most
-seven other grants at its node) and measures the credit turnaround at every
+seven other grants at its node, and no lane that waits between the last grant
+and the next one is passed over) and measures the credit turnaround at every
 node at a limit of 1. Coverage of the RTL must stay at 90% of lines and
 branches, which CI checks with ``signoff``.
+
+Some mutants that ``signoff`` plants change no output, but its own proof does
+not settle them within its time limit. ``make proofs`` proves these with
+SymbiYosys, each on its module alone from a start of zeros (run record
+mutants-1), and ``make proofs-bad`` shows each proof failing on a planted
+mutant that does change an output.
 
 After layout the project's own scripts check what ``signoff`` does not
 measure:

@@ -539,6 +539,7 @@ module rmp_tb;
   int index_stream_total = 0;
   int index_accept_cycle [MAX_INDEX_BEATS];
   int first_beat_cycle [MAX_SEND];
+  int first_request_cycle [MAX_SEND];
   int accept_cycle [MAX_SEND];
 
   function automatic void append(int v);
@@ -1057,6 +1058,8 @@ module rmp_tb;
                          j, e, case_id(flight_case[r]), flight_lane_last[r][j]));
         flight_lane_last[r][j] = e;
         flight_requested[r][e] = 1'b1;
+        if (first_request_cycle[match] < 0)
+          first_request_cycle[match] = t;
         if (match > issued_vector || (match == issued_vector && g > issued_group)) begin
           issued_vector = match;
           issued_group = g;
@@ -1159,6 +1162,7 @@ module rmp_tb;
     if (vector_misaligned(v))
       misaligned_expected = 1'b1;
     first_beat_cycle[flight_tail] = -1;
+    first_request_cycle[flight_tail] = -1;
     accept_cycle[desc_next] = t;
     flight_tail++;
     desc_next++;
@@ -1818,6 +1822,35 @@ module rmp_tb;
     wait_drained();
     run_record_race();
     run_single_group_burst();
+    run_slot_reuse();
+  endtask
+
+  // Four one-group vectors: the third reuses the slot of the first and the fourth that of the second.
+  // The first two drain in consecutive cycles. Every vector may issue into its slot in the cycle after the
+  // old group was drained, so both reuse the slot with the same delay from the old beat on the pins to the
+  // first request, and the specification's cycle counts bound that delay by 3.
+  task automatic run_slot_reuse();
+    int first;
+    int gap [N];
+    progress("two slots reused in consecutive cycles");
+    latency_min = 40;
+    latency_max = 40;
+    first = flight_tail;
+    append(derive_lanes(0, 4'h0, 8'hff));
+    append(derive_lanes(0, 4'h1, 8'hff));
+    append(derive_lanes(0, 4'h2, 8'hff, 1));
+    append(derive_lanes(0, 4'ha, 8'hff, 1));
+    wait_drained();
+    if (first_beat_cycle[first + 1] != first_beat_cycle[first] + 1)
+      fail("the first two vectors did not drain in consecutive cycles");
+    for (int i = 0; i < N; i++) begin
+      gap[i] = first_request_cycle[first + N + i] - first_beat_cycle[first + i];
+      progress($sformatf("vector %0d: first request %0d cycles after the beat of vector %0d", N + i, gap[i], i));
+      if (gap[i] > 3)
+        fail($sformatf("vector %0d reused its slot %0d cycles after the old beat, at most 3", N + i, gap[i]));
+    end
+    if (gap[1] != gap[0])
+      fail($sformatf("slots drained in consecutive cycles were reused %0d and %0d cycles after their beats", gap[0], gap[1]));
   endtask
 
   // Offer one-group vectors in consecutive cycles from an idle port, so that the contexts wrap while
@@ -1960,28 +1993,32 @@ module rmp_tb;
   // A 256-element stride-0 vector keeps one node granting and replying in every cycle. Its limit is then
   // cut from 127 to 8, while grants and replies go on, and no grant may follow until the count is below 8.
   task automatic run_limit_cut();
+    int node;
     int kept;
     int least;
     progress("limit cut from 127 to 8 while each node grants and replies in every cycle");
-    for (int n = 0; n < node_total; n++) begin
-      kept = limit_value[n];
-      write_limit(n, 127);
-      append(derive_lanes(0, 4'(n), '1));
+    for (int word = 0; word < node_total; word++) begin
+      append(derive_lanes(0, 4'(word), '1));
       desc_stop = desc_next + 1;
-      while (model_count[n] < latency_min - 4 && traffic_pending())
+      while (model_count[busiest_node()] == 0)
         @(posedge clk);
-      if (model_count[n] < latency_min - 4)
-        fail($sformatf("node %0d never held %0d requests", n, latency_min - 4));
-      write_limit(n, 8);
-      least = model_count[n];
-      while (model_count[n] > 7 && traffic_pending()) begin
+      node = busiest_node();
+      kept = limit_value[node];
+      write_limit(node, 127);
+      while (model_count[node] < latency_min - 4 && traffic_pending())
         @(posedge clk);
-        if (model_count[n] < least)
-          least = model_count[n];
+      if (model_count[node] < latency_min - 4)
+        fail($sformatf("node %0d never held %0d requests", node, latency_min - 4));
+      write_limit(node, 8);
+      least = model_count[node];
+      while (model_count[node] > 7 && traffic_pending()) begin
+        @(posedge clk);
+        if (model_count[node] < least)
+          least = model_count[node];
       end
       if (least > 7)
-        fail($sformatf("node %0d kept %0d outstanding after its limit was cut to 8", n, least));
-      write_limit(n, kept);
+        fail($sformatf("node %0d kept %0d outstanding after its limit was cut to 8", node, least));
+      write_limit(node, kept);
       wait_drained();
     end
     desc_stop = NEVER;
@@ -2389,10 +2426,10 @@ module rmp_tb;
         tag_context = class_context[(flight_head - 1 - reset_base) % N];
         for (int e = 0; e < element_total; e++)
           send_stray({3'(tag_context), 8'(e)}, 4'(e % NODES));
+        while (stray_count > 0)
+          @(posedge clk);
       end
     end
-    while (stray_count > 0)
-      @(posedge clk);
     desc_stop = NEVER;
     wait_cycles(8);
     check_reg(DROP_COUNT, 32'(expected_drops), "DROP_COUNT after the strays behind every length");

@@ -147,6 +147,7 @@ beside the flow to placement.
 | `make respin-synth`, `make respin-eco` | synthesis of the patched RTL, and the two spare-cell ECO steps on the signed-off base, each routing its changed nets in a scratch session with every other wire held, checked by the router's checker, and rerouting a held net that a check names, for at most six rounds |
 | `make respin-gates`, `make gds-xor` | gates and spares each respin step takes, and the XOR of the layers below M1 (with `-bad` targets that plant faults) |
 | `make model` | the two Murphi models (outside CI) |
+| `make proofs`, `make proofs-bad` | SymbiYosys proofs that two mutants change no output, and each proof failing on its planted mutant (outside CI) |
 | `make cases` | regenerates tests/cases from the Python reference model |
 
 Make build/ a link to a folder outside the checkout before a long run. Each
