@@ -1,4 +1,4 @@
-From ca4cb3fef9f0debc57be4550f87c6117b793416c Mon Sep 17 00:00:00 2001
+From 697eff0e59c15eaf49a7fc8f53e0dfa961199ef7 Mon Sep 17 00:00:00 2001
 From: Eresma-RMP maintainers <maintainers@users.noreply.eresma-rmp.example>
 Date: Sun, 20 Dec 2026 11:03:58 +0000
 Subject: [PATCH] Add the sticky stray flag as STATUS bit 1
@@ -28,21 +28,23 @@ a read sweep finds. test=stray_reset_clk and test=stray_reset_apb extend
 the reset runs with strays before a reset of each domain alone, during it,
 in the first cycles after it and at both ends of the quiet window. The
 three runs take the places of the runs they extend, so the bench keeps
-twelve runs. The interface document gives the flag's rule and timing.
+twelve runs. The strays that test=stray sends over groups waiting behind
+a stalled drain and to every slot name idle contexts, so they set the flag
+too. The interface document gives the flag's rule and timing.
 ---
  design.json          |   6 +-
  doc/interface.rst    |  27 +++-
  doc/spec.rst         |  12 +-
  rtl/rmp_regs.sv      |  22 +--
  rtl/rmp_return_in.sv |   3 +-
- tb/rmp_tb.sv         | 355 ++++++++++++++++++++++++++++++++++++++++---
- 6 files changed, 384 insertions(+), 41 deletions(-)
+ tb/rmp_tb.sv         | 358 ++++++++++++++++++++++++++++++++++++++++---
+ 6 files changed, 386 insertions(+), 42 deletions(-)
 
 diff --git a/design.json b/design.json
-index 6dd8234..5269ab3 100644
+index 8cd6ed4..0b6e50a 100644
 --- a/design.json
 +++ b/design.json
-@@ -78,9 +78,9 @@
+@@ -83,9 +83,9 @@
        "+test=onenode +case=tests/cases/onenode",
        "+test=random +case=tests/cases/mixed +seed=7",
        "+test=node_limits +case=tests/cases/mixed",
@@ -56,10 +58,10 @@ index 6dd8234..5269ab3 100644
      ]
    },
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 0093fb6..a200108 100644
+index 72a65cc..17db373 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -182,8 +182,9 @@ A reply is written into the buffer slot that its tag names if the group that
+@@ -184,8 +184,9 @@ A reply is written into the buffer slot that its tag names if the group that
  holds the element is busy, that is, issued and not yet drained. A reply to a
  group that is not busy (a stray reply, for example one whose context is idle
  or at or above N) is dropped without a buffer write, its credit is still
@@ -71,7 +73,7 @@ index 0093fb6..a200108 100644
  ``tag[2:0]`` differs from k is written as element ``{tag[7:3], k}``. A second
  reply to the same element overwrites the first.
  
-@@ -244,6 +245,9 @@ an index beat offered with no indexed       held at the index channel until an
+@@ -246,6 +247,9 @@ an index beat offered with no indexed       held at the index channel until an
  vector waiting                              indexed vector takes it
  two APB accesses                            one at a time; APB has one access
                                              in flight
@@ -81,7 +83,7 @@ index 0093fb6..a200108 100644
  ==========================================  ===================================
  
  Registers
-@@ -273,7 +277,7 @@ address        name                 access  reset  description
+@@ -275,7 +279,7 @@ address        name                 access  reset  description
  bits     field           access  description
  =======  ==============  ======  ================================================
  0        ``misaligned``  W1C     an enabled element's address had bits 2:0 set
@@ -90,7 +92,7 @@ index 0093fb6..a200108 100644
  2        ``quiet``       RO      the quiet window after a ``clk`` reset is running
  15:8     ``busy``        RO      bit c is set while context c holds a busy group
  18:16    ``vectors``     RO      vectors that hold a vector record, 0 to N+1
-@@ -284,6 +288,23 @@ A vector holds a record from shortly before its first group is issued until
+@@ -286,6 +290,23 @@ A vector holds a record from shortly before its first group is issued until
  its last beat is taken. Up to three accepted descriptors can wait in the input
  buffer without a record and are not counted in ``vectors``.
  
@@ -115,10 +117,10 @@ index 0093fb6..a200108 100644
  ``clk`` reset. A read returns their value at one ``clk`` edge during the access.
  
 diff --git a/doc/spec.rst b/doc/spec.rst
-index b5cadc4..f822b86 100644
+index 43c3aed..d0b9ee5 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -402,7 +402,17 @@ with placement, the clock tree and the layers below M1 unchanged:
+@@ -406,7 +406,17 @@ with placement, the clock tree and the layers below M1 unchanged:
    as bit 1 of ``STATUS`` and cleared by writing one, like ``misaligned``. It
    ORs the eight idle-context bits that R1 registers in the base. The read-path
    flops of bit 1 (``clk``-side holding register and ``pclk`` read data) are in
@@ -207,10 +209,10 @@ index df6bfa6..bace054 100644
  
    always_ff @(posedge clk) begin
 diff --git a/tb/rmp_tb.sv b/tb/rmp_tb.sv
-index b3cb8e2..ee43aa1 100644
+index c5586f7..fc9df69 100644
 --- a/tb/rmp_tb.sv
 +++ b/tb/rmp_tb.sv
-@@ -580,7 +580,12 @@ module rmp_tb;
+@@ -639,7 +639,12 @@ module rmp_tb;
    int held_count = 0;
    logic [10:0] stray_tag [64];
    logic [3:0] stray_node [64];
@@ -223,7 +225,7 @@ index b3cb8e2..ee43aa1 100644
    int generation = 0;
    int longest_round_trip = 0;
    int most_replies_one_node = 0;
-@@ -592,6 +597,7 @@ module rmp_tb;
+@@ -651,6 +656,7 @@ module rmp_tb;
    int reply_vector [LANES];
    int reply_generation [LANES];
    bit reply_stray [LANES];
@@ -231,7 +233,7 @@ index b3cb8e2..ee43aa1 100644
  
    // credit model
    int model_count [NODES];
-@@ -626,6 +632,8 @@ module rmp_tb;
+@@ -690,6 +696,8 @@ module rmp_tb;
    int drained_since_reset = 0;
    int expected_drops = 0;
    bit misaligned_expected = 1'b0;
@@ -240,7 +242,7 @@ index b3cb8e2..ee43aa1 100644
    int return_to_drain_max = 0;
    int return_to_drain_events = 0;
    int last_progress = 0;
-@@ -1025,17 +1033,23 @@ module rmp_tb;
+@@ -1119,17 +1127,23 @@ module rmp_tb;
          continue;
        node = reply_node[k];
        per_node[node]++;
@@ -267,7 +269,7 @@ index b3cb8e2..ee43aa1 100644
            fatal("memory model: a reply from before the clk reset arrived after the quiet window");
        end else if (reply_vector[k] >= flight_head && reply_vector[k] < flight_tail) begin
          r = reply_vector[k] % TRACK;
-@@ -1142,6 +1156,7 @@ module rmp_tb;
+@@ -1238,6 +1252,7 @@ module rmp_tb;
      drained_since_reset = 0;
      expected_drops = 0;
      misaligned_expected = 1'b0;
@@ -275,7 +277,7 @@ index b3cb8e2..ee43aa1 100644
      drain_waiting = 1'b0;
    endfunction
  
-@@ -1263,6 +1278,7 @@ module rmp_tb;
+@@ -1361,6 +1376,7 @@ module rmp_tb;
      for (int k = 0; k < lane_total; k++) begin
        reply_valid[k] = 1'b0;
        reply_stray[k] = 1'b0;
@@ -283,7 +285,7 @@ index b3cb8e2..ee43aa1 100644
        if (wheel_valid[k][t % WHEEL]) begin
          reply_valid[k] = 1'b1;
          reply_tag[k] = wheel_tag[k][t % WHEEL];
-@@ -1279,15 +1295,19 @@ module rmp_tb;
+@@ -1377,15 +1393,19 @@ module rmp_tb;
      if (stray_count > 0 && !reply_valid[stray_tag[0][2:0]]) begin
        reply_valid[stray_tag[0][2:0]] = 1'b1;
        reply_stray[stray_tag[0][2:0]] = 1'b1;
@@ -303,7 +305,7 @@ index b3cb8e2..ee43aa1 100644
      for (int k = 0; k < lane_total; k++) begin
        ret_valid[k] = reply_valid[k];
        ret_tag[11*k +: 11] = reply_valid[k] ? reply_tag[k] : 11'h0;
-@@ -1505,7 +1525,9 @@ module rmp_tb;
+@@ -1605,7 +1625,9 @@ module rmp_tb;
      end
      if (int'(data[18:16]) > N + 1 || int'(data[18:16]) > high)
        fail($sformatf("STATUS.vectors %0d, expected at most %0d and at most %0d", data[18:16], N + 1, high));
@@ -314,7 +316,7 @@ index b3cb8e2..ee43aa1 100644
        fail($sformatf("STATUS 0x%08h has quiet, reserved or unused bits set", data));
    endtask
  
-@@ -1572,7 +1594,7 @@ module rmp_tb;
+@@ -1689,7 +1711,7 @@ module rmp_tb;
    endtask
  
    task automatic wait_memory_idle();
@@ -323,7 +325,7 @@ index b3cb8e2..ee43aa1 100644
        @(posedge clk);
      wait_cycles(8);
    endtask
-@@ -1595,21 +1617,70 @@ module rmp_tb;
+@@ -1712,21 +1734,70 @@ module rmp_tb;
      check_reg(DESC_COUNT, 32'(accepted_since_reset), "DESC_COUNT");
      check_reg(DRAIN_COUNT, 32'(drained_since_reset), "DRAIN_COUNT");
      check_reg(DROP_COUNT, 32'(expected_drops), "DROP_COUNT");
@@ -396,7 +398,7 @@ index b3cb8e2..ee43aa1 100644
    // find the busiest node
    function automatic int busiest_node();
      int best;
-@@ -1926,12 +1997,21 @@ module rmp_tb;
+@@ -2223,12 +2294,21 @@ module rmp_tb;
    task automatic run_reset_clk();
      bit slverr;
      bit done;
@@ -419,7 +421,7 @@ index b3cb8e2..ee43aa1 100644
      wait_cycles(8);
      apb_access(1'b1, 8'h08, 32'h37, 1'b0, data, slverr, done);
      if (!done || !slverr)
-@@ -1940,6 +2020,13 @@ module rmp_tb;
+@@ -2237,6 +2317,13 @@ module rmp_tb;
      if (!done || !slverr)
        fail($sformatf("read during the clk reset: done %0d, apb_slverr %0d", done, slverr));
      release_clk_reset();
@@ -433,7 +435,7 @@ index b3cb8e2..ee43aa1 100644
  
      progress("quiet window with stale replies arriving");
      check_reg(STATUS, 32'h4, "STATUS in the quiet window");
-@@ -1949,7 +2036,7 @@ module rmp_tb;
+@@ -2246,7 +2333,7 @@ module rmp_tb;
        @(posedge clk);
      for (int n = 0; n < node_total; n += 5)
        check_reg(OUTSTANDING + 8'(4 * n), 32'h0, $sformatf("OUTSTANDING[%0d] in the quiet window", n));
@@ -442,7 +444,7 @@ index b3cb8e2..ee43aa1 100644
      while (cycle < window_end + 200)
        @(posedge clk);
      progress($sformatf("%0d stale replies arrived after rst_n rose", stale_after_release));
-@@ -1957,6 +2044,12 @@ module rmp_tb;
+@@ -2254,6 +2341,12 @@ module rmp_tb;
        fail("no stale reply arrived after the clk reset ended");
      if (!desc_offered_at_window_end || accepted_since_reset < 1)
        fail("no descriptor offered and accepted in the first cycle after the quiet window");
@@ -455,7 +457,7 @@ index b3cb8e2..ee43aa1 100644
  
      progress("credit limits written after the window");
      write_limits(127);
-@@ -2044,6 +2137,8 @@ module rmp_tb;
+@@ -2372,6 +2465,8 @@ module rmp_tb;
      for (int n = 0; n < node_total; n++)
        check_reg(8'(4 * n), 32'(limit_value[n]), $sformatf("CREDIT_LIMIT[%0d] after the pclk resets", n));
      wait_drained();
@@ -464,7 +466,7 @@ index b3cb8e2..ee43aa1 100644
    endtask
  
    task automatic run_stray();
-@@ -2060,9 +2155,11 @@ module rmp_tb;
+@@ -2388,9 +2483,11 @@ module rmp_tb;
        wait_cycles(37);
        node = busiest_node();
        if (model_count[node] >= 4)
@@ -477,7 +479,7 @@ index b3cb8e2..ee43aa1 100644
  
      progress("strays to idle contexts while one vector waits at held nodes");
      for (int n = 0; n < node_total; n++)
-@@ -2077,12 +2174,17 @@ module rmp_tb;
+@@ -2405,12 +2502,17 @@ module rmp_tb;
      node = busiest_node();
      if (model_count[node] < 3)
        fatal("the held vector left too few requests at one node");
@@ -501,7 +503,7 @@ index b3cb8e2..ee43aa1 100644
      while (stray_count > 0)
        @(posedge clk);
      wait_cycles(10);
-@@ -2092,6 +2194,7 @@ module rmp_tb;
+@@ -2420,6 +2522,7 @@ module rmp_tb;
        node_hold[n] = 1'b0;
      wait_drained();
      wait_memory_idle();
@@ -509,13 +511,17 @@ index b3cb8e2..ee43aa1 100644
  
      progress("traffic resumes");
      desc_stop = NEVER;
-@@ -2099,9 +2202,213 @@ module rmp_tb;
+@@ -2427,19 +2530,224 @@ module rmp_tb;
        wait_cycles(53);
        node = busiest_node();
        if (model_count[node] >= 4)
 -        inject_stray({3'(N + $urandom_range(7 - N)), 8'($urandom)}, 4'(node));
 +        inject_stray({3'(N + $urandom_range(7 - N)), 8'($urandom)}, 4'(node), 1'b1);
      end
+     wait_memory_idle();
+     strays_over_waiting_groups();
+     strays_after_every_length();
+     strays_to_every_slot();
 -    progress($sformatf("%0d strays dropped outside the quiet window", expected_drops));
 +    progress($sformatf("%0d strays dropped outside the quiet window, longest round trip %0d cycles",
 +                       expected_drops, longest_round_trip));
@@ -724,8 +730,16 @@ index b3cb8e2..ee43aa1 100644
 +                     done, slverr, data));
    endtask
  
-   task automatic run_misaligned();
-@@ -2201,7 +2508,7 @@ module rmp_tb;
++  // Every stray sent here names an idle context.
+   task automatic send_stray(input logic [10:0] tag, input logic [3:0] node);
+     while (stray_count >= 64)
+       @(posedge clk);
+-    inject_stray(tag, node);
++    inject_stray(tag, node, 1'b1);
+   endtask
+ 
+   // Replied groups wait in the buffer behind a stalled drain while strays above N-1 name their elements.
+@@ -2620,7 +2928,7 @@ module rmp_tb;
          delay_position[1] = send_length - 1;
          delay_stream[1] = send_index_first[send_length - 1] + 1;
        end
@@ -734,7 +748,7 @@ index b3cb8e2..ee43aa1 100644
          latency_min = 20;
          latency_max = 200;
          latency_bunch = 1'b1;
-@@ -2216,12 +2523,12 @@ module rmp_tb;
+@@ -2635,12 +2943,12 @@ module rmp_tb;
          latency_max = 60;
          append_set(40);
        end
@@ -749,7 +763,7 @@ index b3cb8e2..ee43aa1 100644
          append_set(24);
        end
        "misaligned": begin
-@@ -2246,6 +2553,7 @@ module rmp_tb;
+@@ -2671,6 +2979,7 @@ module rmp_tb;
      endcase
      if (latency_min == latency_max && $value$plusargs("latency=%d", latency_min))
        latency_max = latency_min;
@@ -757,7 +771,7 @@ index b3cb8e2..ee43aa1 100644
      if (test_name == "onenode") begin
        round_robin_check = 1'b1;
        turnaround_measure = 1'b1;
-@@ -2263,9 +2571,10 @@ module rmp_tb;
+@@ -2689,9 +2998,10 @@ module rmp_tb;
        "random": run_random();
        "credits": run_credits();
        "node_limits": run_node_limits();
