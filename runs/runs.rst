@@ -47,6 +47,7 @@ respin-5 (hash)      ECO         +17.8 *   0         +10.8 *             0      
 respin-5 (stray)     ECO         +17.8 *   0         +10.8 *             0                   2 checked rounds, 6 held nets
 signoff-8 (respin)   sign-off    +17.8     0         +11.8               0        76,672     10,116 (SIGNOFF PASS)
 signoff-9            sign-off    +17.8     0         +11.8               0        76,672     10,116 (both PASS, release 1.0)
+mutants-1            mutants                                                                 five draws: 14 survivors to 4 (2 proved)
 ===================  ==========  ========  ========  ========  ========  =======  =========  ==========================
 
 Records: sizing.rst, place-1.rst, place-2.rst, cts-1.rst, cts-2.rst (cts-2 to
@@ -54,7 +55,7 @@ cts-4), route-1.rst, signoff-1.rst, eco-1.rst, signoff-2.rst, grid-1.rst,
 place-3.rst, cts-5.rst (cts-5 and cts-6), route-2.rst, signoff-3.rst,
 eco-2.rst, place-4.rst, route-3.rst (cts-7 and route-3), signoff-4.rst,
 eco-3.rst, eco-4.rst, signoff-5.rst, respin-1.rst, respin-2.rst, signoff-6.rst, respin-3.rst, respin-4.rst, signoff-7.rst,
-respin-5.rst, signoff-8.rst, signoff-9.rst.
+respin-5.rst, signoff-8.rst, signoff-9.rst, mutants-1.rst.
 Figures
 marked * are the ECO session's own, on the input's extraction before
 rerouting (respin-1 to respin-3: on the result's extraction). The

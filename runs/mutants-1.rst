@@ -1,0 +1,185 @@
+Mutants of five draws against the bench (mutants-1)
+===================================================
+
+Sign-off's mutants check draws its 30 mutants over all modules and its 20 in
+control logic from the RTL text, and ``--seed N`` gives another draw. The
+bench had been improved against the default draw only. On release 1.0's
+RTL, ``signoff run signoff/rmp.toml --only mutants`` with the default draw
+and with ``--seed 11`` to ``--seed 14`` (each with its own ``--out``, at
+``-j 2`` or ``-j 3``, two runs at a time) caught every mutant of the default
+draw, but left 14 survivors over the four other draws. Each draw still met
+its bar (26 of 30 and 14 of 20).
+
+The cause was in the bench. It did not judge ``drain_valid`` during a
+``clk`` reset or the order of round-robin grants, and its stimulus never
+reached the cases that the other mutants change: a reset with a drain beat
+held on the pins, a read of ``STATUS`` with ``apb_wdata`` not zero, one
+misaligned element in a lane other than 0, a limit lowered below a count
+while replies come back, contention patterns that show the round-robin order,
+strays over replied groups and strays to slots that had just drained, and
+two slots reused in consecutive cycles. The fix adds those tests to the
+existing runs, so the bench keeps its twelve runs, and proves two survivors
+equivalent with SymbiYosys. Two survivors remain, each outside what the
+interface document states.
+
+Draws
+-----
+
+The RTL is release 1.0's in both columns. Before is the bench at commit
+efef7ce, after is the bench at commit c78dbc6.
+
+=========  ================  ================  ====================================
+draw       all, caught       control, caught   survivors
+           before / after    before / after    before → after
+=========  ================  ================  ====================================
+default    30 / 30           20 / 20           none → none
+seed 11    28 / 30           19 / 19           17, 22, 108 → 108
+seed 12    28 / 29           18 / 19           4, 26, 99, 106 → 4 and 106 (proved)
+seed 13    28 / 30           18 / 20           12, 21, 98, 104 → none
+seed 14    28 / 29           19 / 20           10, 20, 111 → 10
+=========  ================  ================  ====================================
+
+Survivors are named by their number in the draw's mutants.csv. Draws 11 and
+12 share one mutant (rmp_drain.sv:286), so the four draws had 14 survivors,
+13 of them distinct. Each before run took 415 s (default, at
+``-j 3``) to 972 s (seed 11, at ``-j 2``), most of it spent in proofs of the
+survivors. The after runs, all at ``-j 3`` and two at a time, took 442 s
+(default), 534, 690, 421 and 450 s (seeds 11 to 14).
+
+Former survivors
+----------------
+
+Each test below was first seen to fail on its mutant: the bench was built
+against the draw's mutated.v, as its runs/NUMBER.log.cmd does, and run with
+``+signoff_mutant=NUMBER``.
+
+=================  ============================================  =======================================================
+mutant             change                                        answered by
+=================  ============================================  =======================================================
+11: 17             rmp_regs.sv:104, ``write_strobe`` stuck at 1  test=misaligned reads ``STATUS`` with ``apb_wdata`` all
+                   in ``status_write``                           ones while misaligned is set, and the flag must stay
+                                                                 set. The read cleared it: "STATUS read with apb_wdata
+                                                                 all ones (0x40): expected 0x00000001, read 0x00000000"
+11: 22, 12: 99     rmp_drain.sv:286, the reset term of           every run judges ``drain_valid`` low from the second
+                   ``drain_valid`` stuck at 1 (no reset)         edge after ``rst_n`` falls, and test=reset_clk ends
+                                                                 with a reset while a drain beat is held by
+                                                                 ``drain_ready`` low: "drain_valid high during a clk
+                                                                 reset or its quiet window"
+12: 26             rmp_return_lane.sv:90, lane 2, group 14 of    test=stray sends a vector of every length from 1 to 32
+                   context 0 freed by the drain of group 15      groups in each context, one at a time, and after each a
+                                                                 stray to every slot of that context. ``DROP_COUNT`` was
+                                                                 one short after these strays
+12: 106            rmp_agu.sv:217, ``taken`` of the A1 lookup    proved equivalent, see below
+                   of the next group stuck at 0
+12: 4              rmp_lane_queue.sv:54, lane 5, the hold write  proved equivalent, see below
+                   of entry 0 stuck at 0 in its data select
+13: 12             rmp_agu.sv:216, ``freed`` of the lookup for   test=masks reuses two slots that drain in consecutive
+                   a new vector's first group stuck at 0         cycles. Both must show the same delay from the old beat
+                                                                 to the new vector's first request, at most 3 cycles.
+                                                                 The mutant gave 2 and 3
+13: 21             rmp_agu.sv:252, misalignment of lane j not    test=misaligned misaligns one enabled index in each
+                   detected                                      lane in turn: "STATUS.misaligned 0 after vector id
+                                                                 0xe4, expected 1"
+13: 98             rmp_node_stage.sv:144, node 2,                test=node_limits halves every node's limit while the
+                   ``within_limit_q`` stuck at 1                 count is at the limit and requests wait: "request to
+                                                                 node 2 with 12 outstanding, credit limit 7"
+13: 104            rmp_return_lane.sv:66, lane 2, a reply        test=stray stalls the drain, and while replied groups
+                   written whatever the slot's busy bit          wait it sends strays above N-1 naming every replied
+                                                                 element. Contexts 4 and 5 wrote over the data of
+                                                                 contexts 0 and 1, which the drain check found
+14: 20             rmp_node_stage.sv:114, node 1, lane 2 left    test=onenode checks the round-robin order exactly, and
+                   out of the pointer bit of lane 6              sends stride-0 vectors to every node with lanes i and j
+                                                                 (i < j < 7) beside lane 7, then lane i, lane 7 and lane
+                                                                 0 at limit 1: "node 1 granted lane 7 after lane 2 while
+                                                                 lane 6 waited"
+14: 111            rmp_node_stage.sv:150, node 14, the limit     test=node_limits runs a 256-element stride-0 vector at
+                   compare after a grant stuck at 1              each node, granting and replying in every cycle, and
+                                                                 cuts the limit from 127 to 8: "request to node 14 with
+                                                                 60 outstanding, credit limit 8"
+=================  ============================================  =======================================================
+
+Proofs
+~~~~~~
+
+``make proofs`` builds each mutant with sed from the committed RTL and proves
+with SymbiYosys (``abc pdr``, mode prove) that every output of the module
+equals the original's in every cycle, for any inputs, from a start of zeros
+as sign-off's own proof assumes. ``make proofs-bad`` runs the same proofs on
+planted mutants in tests/cases, which change an output, and both fail.
+
+==================================  ============================  ======  ================================
+proof                               module and parameters         time    planted mutant, result
+==================================  ============================  ======  ================================
+entry 0's hold write (12: 4)        rmp_lane_queue, against a     1 s     entry 0's pop write stuck at 0:
+                                    hand-written miter                    FAIL at step 3
+lookup of the next group meets the  rmp_agu at N = 2, miter of    403 s   the lookup for a new vector's
+group in A2 (12: 106)               Yosys's ``miter -equiv``              first group: FAIL, 56 s
+==================================  ============================  ======  ================================
+
+The lane queue keeps its valid bits packed from entry 0, so a hold write to
+entry 0 (entry 0 empty) implies an empty entry 1 and so the pop write too.
+In A1 the group in A2 was issued in the cycle before. Within a vector it is
+the group before the current one, two below the looked-up next group, and
+after a vector start it belongs to the previous vector, whose context differs
+from the new one's because contexts are taken in turn and N is 2.
+
+Survivors left
+--------------
+
+Two survivors remain unanswered. Each is outside what the interface document
+states, so a test would have to be written from the RTL.
+
+- 11: 108, rmp_return_lane.sv:124, lane 0, ``read_high`` inverted. The high
+  bank of lane 0 is read in every cycle except those in which the drain
+  reads an odd group, so an odd group's word comes from the read one edge
+  earlier. That read has the same address, because the group before an odd
+  group is the even group of the same entry, or the same group while it
+  waits. The word differs only when the element is written at exactly that
+  edge: a second reply to an element of a group that is already complete,
+  arriving 4 cycles before the beat. The interface says that a second reply
+  overwrites the first, but gives the reply-to-drain path as 5 cycles, so it
+  leaves open which reply a beat 4 cycles later carries. No test can tell the
+  mutant from the design without a rule that the interface does not state.
+  This is an argument from the RTL, not a proof.
+- 14: 10, rmp_apb.sv:80, ``read_data`` not cleared by the ``pclk`` reset. In
+  the cycle in which the synchronized reset first acts, a read whose
+  acknowledge has just arrived puts its data on ``apb_rdata`` with
+  ``apb_ready`` low, and the next edge clears it. The interface gives
+  ``apb_rdata`` as valid with ``apb_ready`` only, so the bench does not judge
+  it in other cycles.
+
+Sign-off's own proof does not settle the two proved mutants within its time,
+so each still counts as a survivor in its draw.
+
+Bench, coverage and the respin
+------------------------------
+
+At commit c78dbc6, ``signoff run signoff/rmp.toml --only lock,design,bench``
+passes its twelve runs, and ``--only coverage`` reaches 100% of lines (447
+of 447) and 99.05% of branches (209 of 211, the two misses in the bank
+model as before). They ran at ``-j 3`` and ``-j 2`` side by side, where
+``make bench`` and ``make coverage`` use ``-j 8``, to stay within this run's
+six threads.
+
+``make respin-bench`` applies both patches, rebased onto the new bench, and
+passes the patched bench on both changes and on each alone (16 of 16 items
+each). ``make respin-mutants`` on both changes (its default draw, at ``-j 4``)
+caught 30 of 30 and 20 of 20 in control logic, with one more proved
+equivalent by sign-off, in 328 s.
+
+The bench's own time hardly moved. Each of ``--only design,bench`` at
+``-j 3``, run one after the other beside a mutants run:
+
+=======  =============  =================  ==========================
+bench    bench check    twelve runs, wall  twelve runs, simulated
+=======  =============  =================  ==========================
+before   21 s           4.88 s             110 us
+after    23 s           5.09 s             185 us
+=======  =============  =================  ==========================
+
+The default draw's mutants run took 415 s before and 442 s after, both at
+``-j 3`` beside another draw.
+
+Not run: gate-level simulation of the new bench (sign-off's gatesim check,
+which needs the built netlists; this build folder holds no flow results),
+and the full sign-off of either revision.
