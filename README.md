@@ -140,12 +140,16 @@ beside the flow to placement.
 | `make place`, `make cts`, `make route`, `make finish` | the flow in build/flow, from synthesis to the GDS |
 | `make ir-quick` | the static drop on the placed database at the workload's power, an estimate for judging the grid before routing |
 | `make eco` | the ECO stage on the routed database: extraction, setup and hold repair, incremental routing, fill and a new GDS in the `eco` variant |
-| `make signoff` | both revisions: the flow and the ECO stage, `signoff run signoff/rmp.toml --record` beside the project's own checks (`make own-checks`, logged in build/own_checks.log); beside it the respin's synthesis and two ECO steps, then `signoff run signoff/rmp_respin.toml --record` beside the respin's checks (gate count, XOR below M1 and their planted faults, logged in build/respin_checks.log); `SIGNOFF_FLAGS=--release` applies the release bars instead of recording, and `SIGNOFF_JOBS` sets sign-off's cores (6); the flow runs on 8 threads (`FLOW_THREADS`) and the ECO rounds on 14 (`ECO_THREADS`), as the recorded runs did |
+| `make signoff` | both revisions: the flow and the ECO stage, `signoff run signoff/rmp.toml --record` beside the project's own checks (`make own-checks`, logged in build/own_checks.log); beside it the respin's synthesis and two ECO steps, then `signoff run signoff/rmp_respin.toml --record` beside the respin's checks (gate count, clock wires, XOR below M1 and their planted faults, logged in build/respin_checks.log); `SIGNOFF_FLAGS=--release` applies the release bars instead of recording, and `SIGNOFF_JOBS` sets sign-off's cores (6); the flow runs on 8 threads (`FLOW_THREADS`) and the ECO rounds on 14 (`ECO_THREADS`), as the recorded runs did |
 | `make own-checks` | final-design check, clock report, four-state reset simulation and scan flush on the final database, each with its planted failure |
 | `make views` | hand-off views of a variant (`VIEWS_VARIANT`, default the signed-off `eco`), each read back, in build/views |
 | `make respin`, `make respin-bench` | the patched sources of the respin in build/respin and their bench |
-| `make respin-synth`, `make respin-eco` | synthesis of the patched RTL, and the two spare-cell ECO steps on the signed-off base, each routing its changed nets in a scratch session with every other wire held, checked by the router's checker, and rerouting a held net that a check names, for at most six rounds |
-| `make respin-gates`, `make gds-xor` | gates and spares each respin step takes, and the XOR of the layers below M1 (with `-bad` targets that plant faults) |
+| `make respin-synth`, `make respin-eco` | synthesis of the patched RTL, and the two spare-cell ECO steps on the signed-off base, each routing its changed nets in a scratch session with every other wire held, checked by the router's checker, and rerouting a held signal net that a check names, for at most six rounds; a marker against a clock net becomes a blockage for the signal net instead |
+| `make respin-gates`, `make clock-wires`, `make gds-xor` | gates and spares each respin step takes, every clock net's wires and vias of each step against the base's, and the XOR of the layers below M1 (with `-bad` targets that plant faults) |
+| `make port-latency`, `make port-latency-compare` | clock latency of each sign-off port-register group at SS, TT and FF, one corner a session, and a compare of two such tables |
+| `make clock-regions`, `make clock-layers`, `make place-density` | the register clock arrival by balance region, clock wire length by layer, and the placed density of a box (reports, with `-bad` targets) |
+| `$PYTHON_EXE scripts/drc_windows.py NAME=FOLDER ...` | the die windows that sampled runs of sign-off's drc checked (`--seed N` draws others), and the share of the die they cover together |
+| `make power-sources` | the supply bump feed points for sign-off, for a bump pitch and grid offset (`BUMP_PITCH`, `BUMP_VDD_X`, `BUMP_VDD_Y`) |
 | `make model` | the two Murphi models (outside CI) |
 | `make proofs`, `make proofs-bad` | SymbiYosys proofs that two mutants change no output, and each proof failing on its planted mutant (outside CI) |
 | `make cases` | regenerates tests/cases from the Python reference model |
