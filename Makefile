@@ -116,7 +116,8 @@ own-checks: check-final check-final-bad clock-report clock-report-bad reset-x re
 	@echo "make: own checks passed"
 
 # Rebuild everything and sign off both revisions
-# The base is signed off beside the respin's two ECO steps, which start from the base's result.
+# The respin's two ECO steps run first, alone: their route check holds about 25 GB, and beside
+# the base's sign-off it was killed for memory. The two sign-offs then run side by side.
 # Each revision's sign-off runs beside its own checks, logged in build/own_checks.log and
 # build/respin_checks.log. The target fails when any of them fails. Sign-off compares a release
 # with the committed record, so a release is a second run once runs/signoff.csv is committed:
@@ -124,6 +125,7 @@ own-checks: check-final check-final-bad clock-report clock-report-bad reset-x re
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS ?= 6
 signoff:
+	@$(MAKE) --no-print-directory respin-eco
 	@$(MAKE) --no-print-directory -j 2 signoff-base signoff-respin
 
 signoff-base: eco
