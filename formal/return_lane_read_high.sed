@@ -1,0 +1,2 @@
+s/^module rmp_return_lane #(/module rmp_return_lane_mutant #(/
+s/^  assign read_high = free_valid & free_slot\[0\];$/  assign read_high = ~(free_valid \& free_slot[0]);/
