@@ -19,8 +19,9 @@ while replies come back, contention patterns that show the round-robin order,
 strays over replied groups and strays to slots that had just drained, and
 two slots reused in consecutive cycles. The fix adds those tests to the
 existing runs, so the bench keeps its twelve runs, and proves two survivors
-equivalent with SymbiYosys. Two survivors remain, each outside what the
-interface document states.
+equivalent with SymbiYosys. The last two survivors are each outside what the
+interface document states. They are proved with SymbiYosys as well, one of
+them under a rule on replies that the interface document leaves open.
 
 Draws
 -----
@@ -33,10 +34,10 @@ draw       all, caught       control, caught   survivors
            before / after    before / after    before → after
 =========  ================  ================  ====================================
 default    30 / 30           20 / 20           none → none
-seed 11    28 / 30           19 / 19           17, 22, 108 → 108
+seed 11    28 / 30           19 / 19           17, 22, 108 → 108 (proved under a rule)
 seed 12    28 / 29           18 / 19           4, 26, 99, 106 → 4 and 106 (proved)
 seed 13    28 / 30           18 / 20           12, 21, 98, 104 → none
-seed 14    28 / 29           19 / 20           10, 20, 111 → 10
+seed 14    28 / 29           19 / 20           10, 20, 111 → 10 (proved)
 =========  ================  ================  ====================================
 
 Survivors are named by their number in the draw's mutants.csv. Draws 11 and
@@ -96,16 +97,21 @@ mutant             change                                        answered by
                    compare after a grant stuck at 1              each node, granting and replying in every cycle, and
                                                                  cuts the limit from 127 to 8: "request to node 14 with
                                                                  60 outstanding, credit limit 8"
+14: 10             rmp_apb.sv:80, ``read_data`` not cleared by   proved equivalent wherever ``apb_rdata`` is valid, see
+                   the ``pclk`` reset                            below
+11: 108            rmp_return_lane.sv:124, lane 0,               proved equivalent under a rule on replies, see below
+                   ``read_high`` inverted
 =================  ============================================  =======================================================
 
 Proofs
 ~~~~~~
 
 ``make proofs`` builds each mutant with sed from the committed RTL and proves
-with SymbiYosys (``abc pdr``, mode prove) that every output of the module
-equals the original's in every cycle, for any inputs, from a start of zeros
-as sign-off's own proof assumes. ``make proofs-bad`` runs the same proofs on
-planted mutants in tests/cases, which change an output, and both fail.
+with SymbiYosys (mode prove) that the outputs of the module equal the
+original's, for any inputs, from a start of zeros as sign-off's own proof
+assumes. ``make proofs-bad`` runs the same proofs on planted mutants in
+tests/cases, which change an output, and every one of them fails. A proof
+that times out (1200 s) or ends undecided counts as failed.
 
 ==================================  ============================  ======  ================================
 proof                               module and parameters         time    planted mutant, result
@@ -114,6 +120,14 @@ entry 0's hold write (12: 4)        rmp_lane_queue, against a     1 s     entry 
                                     hand-written miter                    FAIL at step 3
 lookup of the next group meets the  rmp_agu at N = 2, miter of    403 s   the lookup for a new vector's
 group in A2 (12: 106)               Yosys's ``miter -equiv``              first group: FAIL, 56 s
+read data kept over a ``pclk``      rmp_apb with its two          1 s     ``read_data`` kept instead of
+reset (14: 10), from zeros          rmp_sync, hand-written miter          taking ``response_data``: FAIL
+                                                                          at step 4, 1 s
+the same from any power-up state    as above, no initial values,  1 s     the same mutant: FAIL at step 7,
+(14: 10)                            ``presetn`` low 3 edges               1 s
+lane 0's early high bank read       rmp_return_lane at N = 2,     25 s    the low bank's read inverted the
+(11: 108), under a rule on replies  fed by rmp_drain, bit 0 of                same way: FAIL at step 5, 5 s
+                                    the read word
 ==================================  ============================  ======  ================================
 
 The lane queue keeps its valid bits packed from entry 0, so a hold write to
@@ -123,32 +137,77 @@ the group before the current one, two below the looked-up next group, and
 after a vector start it belongs to the previous vector, whose context differs
 from the new one's because contexts are taken in turn and N is 2.
 
+Sign-off reports the mutant of 14: 10 on line 80, the ``if (preset)`` of the
+response register. It drops the clear of ``read_data`` on line 83, which the
+sed turns into ``read_data <= read_data``. The miter compares ``apb_ready``,
+``apb_slverr`` and the four request outputs in every cycle, and
+``apb_rdata`` in the cycles in which ``apb_ready`` is high, where the
+interface document gives it as valid. ``apb_ready`` is high only after an
+edge at which the reset was not acting and an acknowledge arrived, and at
+that edge both copies load ``response_data``.
+
+The first APB proof starts from zeros and sets no rule on ``presetn``. The
+second gives each copy a power-up state of its own and holds ``presetn`` low
+for the first three ``pclk`` edges, the shortest reset that the interface
+document allows. It compares ``apb_ready`` from the second edge on and the
+other outputs from the third. The access fields (``request_address``,
+``request_write``, ``request_data``) are compared only while ``request`` is
+high, because they have no reset in the RTL and differ between any two
+copies until the first access. With ``apb_rdata`` compared in every cycle,
+the proof from zeros fails on the survivor at step 5, and without the reset
+rule the power-up proof fails at step 2.
+
+The mutant of 11: 108 reads lane 0's high bank in every cycle except those
+in which the drain reads an odd group, so an odd group's word comes from the
+read one edge earlier. That read has the same address, because the group
+before an odd group is the even group of the same entry, or the same group
+while it waits.
+
+The proof drives both copies of lane 0 from one rmp_drain, whose other seven
+lanes report ready freely, and leaves the issue, record, reply, reset and
+``quiet`` inputs free. It compares ``head_ready``, ``next_ready``,
+``read_need`` and ``stray`` in every cycle, and the read word in the cycle
+after each free, the only cycle in which the drain takes it. Two rules apply:
+
+- A record is pushed only while the record queue has room, as rmp_agu's
+  ``rec_push`` already requires. Without this rule the proof fails at step
+  15, because a record written over the head changes its context in the
+  middle of a vector.
+- No reply reaches lane 0 for an odd group in the cycle before the drain
+  reads that group. On the pins this is a reply on return lane 0 with tag
+  bit 3 set, two cycles before the read, and the beat is on the drain pins 4
+  cycles after the reply, or later if ``drain_ready`` has held it. Such a
+  reply is either a second reply to an element of a complete group or a
+  reply to a disabled element. Without this rule the proof fails at step 9,
+  where a reply to slot 1 in the cycle before its read leaves the mutant
+  with the word from before the reply.
+
+Only bit 0 of the 64-bit read word is compared, because every bank bit has
+the same enables and addresses and differs only in its own reply bit. The
+other 63 bits then drop out of the model. The banks' latch clock gates need
+SymbiYosys's multiclock model, in which one ``clk`` cycle takes two steps.
+ABC's signal correspondence (``scorr``) runs ahead of ``pdr`` and merges the
+state that the two copies share. Plain ``pdr`` proves the same model in
+830 s. With all 64 bits compared, ``scorr`` and ``pdr`` did not finish
+within the 1200 s limit.
+
 Survivors left
 --------------
 
-Two survivors remain unanswered. Each is outside what the interface document
-states, so a test would have to be written from the RTL.
+Every survivor of the five draws is now answered by a test or a proof, but
+the proof of 11: 108 holds only under its rule on replies. In the case that
+the rule excludes, the mutant changes the word that reaches ``drain_data``.
+The interface document says that a second reply overwrites the first and
+that a group's beat is on the drain pins 5 cycles after its last reply, so
+it leaves open which of two replies a beat 4 cycles after the second
+carries. No test can tell the mutant from the design without a rule that the
+interface does not state.
 
-- 11: 108, rmp_return_lane.sv:124, lane 0, ``read_high`` inverted. The high
-  bank of lane 0 is read in every cycle except those in which the drain
-  reads an odd group, so an odd group's word comes from the read one edge
-  earlier. That read has the same address, because the group before an odd
-  group is the even group of the same entry, or the same group while it
-  waits. The word differs only when the element is written at exactly that
-  edge: a second reply to an element of a group that is already complete,
-  arriving 4 cycles before the beat. The interface says that a second reply
-  overwrites the first, but gives the reply-to-drain path as 5 cycles, so it
-  leaves open which reply a beat 4 cycles later carries. No test can tell the
-  mutant from the design without a rule that the interface does not state.
-  This is an argument from the RTL, not a proof.
-- 14: 10, rmp_apb.sv:80, ``read_data`` not cleared by the ``pclk`` reset. In
-  the cycle in which the synchronized reset first acts, a read whose
-  acknowledge has just arrived puts its data on ``apb_rdata`` with
-  ``apb_ready`` low, and the next edge clears it. The interface gives
-  ``apb_rdata`` as valid with ``apb_ready`` only, so the bench does not judge
-  it in other cycles.
+Not proved: the other 63 bits of lane 0's read word, which rest on the
+argument above, and a start of the return lane and the drain from any state
+other than zeros.
 
-Sign-off's own proof does not settle the two proved mutants within its time,
+Sign-off's own proof settles none of the four proved mutants within its time,
 so each still counts as a survivor in its draw.
 
 Bench, coverage and the respin

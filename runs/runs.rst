@@ -52,7 +52,7 @@ floorplan-1          analysis                                                   
 respin-6 (hash)      ECO         +17.8 *   0         +10.8 *             0                   3 rounds, 13 held nets, 0 clock nets
 respin-6 (stray)     ECO         +17.8 *   0         +10.8 *             0                   2 rounds, 6 held nets, clock wires equal
 ir-1 (trials)        sign-off                                                                drop 0.62 to 3.01% (ir, 23 grids)
-mutants-1            mutants                                                                 five draws: 14 survivors to 4 (2 proved)
+mutants-1            mutants                                                                 five draws: 14 survivors to 4, all proved (one under a rule)
 ===================  ==========  ========  ========  ========  ========  =======  =========  ==========================
 
 Records: sizing.rst, place-1.rst, place-2.rst, cts-1.rst, cts-2.rst (cts-2 to

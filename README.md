@@ -151,7 +151,7 @@ beside the flow to placement.
 | `$PYTHON_EXE scripts/drc_windows.py NAME=FOLDER ...` | the die windows that sampled runs of sign-off's drc checked (`--seed N` draws others), and the share of the die they cover together |
 | `make power-sources` | the supply bump feed points for sign-off, for a bump pitch and grid offset (`BUMP_PITCH`, `BUMP_VDD_X`, `BUMP_VDD_Y`) |
 | `make model` | the two Murphi models (outside CI) |
-| `make proofs`, `make proofs-bad` | SymbiYosys proofs that two mutants change no output, and each proof failing on its planted mutant (outside CI) |
+| `make proofs`, `make proofs-bad` | SymbiYosys proofs that four mutants change no valid output (one under a rule on replies), and each proof failing on its planted mutant (outside CI) |
 | `make cases` | regenerates tests/cases from the Python reference model |
 
 Make build/ a link to a folder outside the checkout before a long run. Each
