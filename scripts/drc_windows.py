@@ -3,6 +3,7 @@
 
 import argparse
 import glob
+import json
 import math
 import os
 import re
@@ -61,6 +62,8 @@ def main():
     parser.add_argument("runs", nargs="+", metavar="NAME=FOLDER", help="a sign-off output folder holding drc/")
     parser.add_argument("--width", type=float, default=126.360, help="die width, um")
     parser.add_argument("--height", type=float, default=202.176, help="die height, um")
+    parser.add_argument("--changed", help="boxes file of scripts/layout_boxes.py, whose changed wires are "
+                        "counted against the windows checked")
     args = parser.parse_args()
 
     columns = math.ceil(args.width / WINDOW_UM)
@@ -85,8 +88,27 @@ def main():
               f"{len(covered)} of {total} covered so far ({100 * len(covered) / total:.1f}%)")
     print(f"{TAG}: {len(covered)} of the {columns} x {rows} = {total} windows covered "
           f"({100 * len(covered) / total:.1f}% of the die) by {len(args.runs)} runs")
+
+    # Count the windows that the changed wires touch
+    changed = set()
+    if args.changed:
+        with open(args.changed) as handle:
+            boxes = json.load(handle).get("changed")
+        if not boxes:
+            sys.exit(f"{TAG}: {args.changed} lists no changed wires")
+        pitch = (args.width / columns, args.height / rows)
+        for left, bottom, right, top in boxes:
+            for column in range(max(0, int(left // pitch[0])), min(columns - 1, int(right // pitch[0])) + 1):
+                for row in range(max(0, int(bottom // pitch[1])), min(rows - 1, int(top // pitch[1])) + 1):
+                    changed.add((column, row))
+        missed = sorted(cell for cell in changed if cell not in covered)
+        print(f"{TAG}: changed wires touch {len(changed)} windows, {len(changed) - len(missed)} of them checked, "
+              f"{len(missed)} not (x in the map)")
+
     for row in reversed(range(rows)):
-        print(f"{TAG}: row {row:2d} " + "".join("#" if (column, row) in covered else "." for column in range(columns)))
+        marks = ["#" if (column, row) in covered else "x" if (column, row) in changed else "."
+                 for column in range(columns)]
+        print(f"{TAG}: row {row:2d} " + "".join(marks))
 
 
 if __name__ == "__main__":
