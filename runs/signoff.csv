@@ -28,8 +28,8 @@ rmp_respin,exceptions,14
 rmp_respin,hold_slack_ns,0.011764
 rmp_respin,max_delays_ns,0.888888
 rmp_respin,period_ns,0.888888
-rmp_respin,power_mw,76.9737
+rmp_respin,power_mw,76.9733
 rmp_respin,setup_slack_ns,0.017793
 rmp_respin,synth_cells,61413
 rmp_respin,timed_endpoints,46094
-rmp_respin,wire_length_um,507812
+rmp_respin,wire_length_um,507809
