@@ -340,3 +340,10 @@ found nothing on the delivered respin (run signoff-8). A first attempt there
 stopped because the check stripped the escapes from the names that the
 checker prints (``u_regs.read_hold\[11\]``) and could not find the net; each
 name is now looked up as printed.
+
+With clock nets never rerouted (runs respin-6 and signoff-10), the hash step
+reroutes 13 held signal nets in 3 rounds, with 4 blockages that keep two of
+its rerouted nets off clock wires, and the stray step 6 held nets in 2
+rounds. Every clock net's wires and vias equal the base's after each step,
+and sign-off's router check and deck found nothing on the delivered respin
+(run signoff-10).

@@ -5,11 +5,14 @@ These notes are for the node top that places eight copies of ``rmp``, one
 beside each vector core. The behaviour at the ports is in the interface
 document.
 
-Release 1.0 is commit 00d8a6a: at that commit one ``make signoff`` from an
-empty build folder signed off both revisions, the base and the metal-only
-respin (run signoff-9), and the figures below are that release's unless a run
-says otherwise. Bank timing and power rest on the typical-only bank model, so
-figures that include the banks are estimates.
+Release 1.0.1 is commit 57552fb: at that commit one ``make signoff`` from
+an empty build folder signed off both revisions, the base and the metal-only
+respin (run signoff-10), and the figures below are that release's unless a
+run says otherwise. The base's layout is release 1.0's (commit 00d8a6a).
+Since then the respin's route leaves every clock wire as the base has it,
+and sign-off feeds the grid from other bumps. Bank timing and power rest on
+the typical-only bank model, so figures that include the banks are
+estimates.
 
 Placement and pins
 ------------------
@@ -45,12 +48,12 @@ top balances its own registers to that arrival. On the signed-off database
 (the ECO database of the third pass, its own extraction) the mean arrival of
 ``clk`` at the block's registers is 332.5 ps at SS, 252.1 ps at TT and
 206.9 ps at FF from the pin, spread over 65.8, 59.2 and 55.3 ps, and ``pclk``
-arrives at 102.1, 71.3 and 53.9 ps (``scripts/clock_report.sh``, run
-signoff-9). The banks'
+arrives at 102.1, 71.3 and 53.9 ps (``scripts/clock_report.sh``, runs
+signoff-9 and signoff-10). The banks'
 clock pins see 243.3 ps at TT. These are the latest arrivals. Sign-off takes
 each register midway between its early and late arrival, and its mean for
 ``clk``, from which the port budgets count, is 310.0, 235.3 and 193.3 ps
-(runs signoff-5 and signoff-9), with every register on a port path within 34.2 ps of it.
+(runs signoff-5, signoff-9 and signoff-10), with every register on a port path within 34.2 ps of it.
 A top balances by giving the block's ``clk`` pin its own early branch: the top's registers that talk to the block should
 see their clock about the block's mean arrival after the block's pin does.
 The stand-alone SDC of the views (``make views``) writes these latencies as
@@ -86,15 +89,19 @@ node of a request          ``addr[6:3]``                       ``addr[6:3] XOR {
 
 Each step routes the nets that its edits changed (63 for the hash, 41 for
 the flag) with every other wire held, checks them with the router's checker,
-and reroutes a held net that a marker names: on the signed-off base the steps
-rerouted 19 and 6 held nets (runs respin-5 and signoff-9), two clock leaf nets among the
-hash step's. The respin so built passed sign-off with the [frozen] table:
-ports, pins, outline, placement, every layer below M1 and the clock tree's
-cells and connections are the base's (runs signoff-8 and signoff-9). The flag's flop is a
-spare that the base already clocks from a ``clk`` leaf, so the tree's
-structure is the base's; sign-off read the port registers' clock skew as
-34.1 ps at SS on the respin against 34.2 on the base, so a top balanced to
-the base is balanced to the respin within that difference.
+and reroutes a held signal net that a marker names. Clock nets are never
+rerouted: a marker against a clock wire moves the signal net instead, and
+every clock net's wires and vias of both steps are compared with the base's
+and found equal (``make clock-wires``, runs respin-6 and signoff-10). On the
+signed-off base the steps rerouted 13 and 6 held signal nets. The respin
+so built passed sign-off with the [frozen] table: ports, pins, outline,
+placement, every layer below M1 and the clock tree's cells and connections
+are the base's (run signoff-10). The flag's flop is a spare that the base
+already clocks from a ``clk`` leaf, so the tree is the base's, wires
+included. The earliest, mean and latest clock arrival of every
+port-register group at SS, TT and FF is the base's within 0.1 ps on
+sign-off's extraction (``make port-latency``, run signoff-10), so a top
+balanced to the base is balanced to the respin.
 
 The hash follows the memory nodes' next stepping: a top that keeps the present
 nodes keeps the base. The stray flag waits for the customer's firmware
@@ -150,11 +157,12 @@ Sign-off feeds the grid at 25.272 um with a VDD bump at (44.672, 19.4) um
 from the block's south-west corner, the worst of the seven offsets tried at
 that pitch.
 
-The release's sign-off fed the block at 20 bumps of each net on the same
-pitch with a VDD bump at (12.636, 12.636) um, and measured 0.62% on VDD and
-0.74% on VSS (runs signoff-5 and signoff-9). A quick analysis of the placed
-database (place-4) gave 1.75% and 1.64%, so it overstates the routed block's
-drop.
+Release 1.0.1's sign-off, at that offset with 14 bumps of each net,
+measured 0.81% on VDD and 0.74% on VSS (run signoff-10). Release 1.0's fed
+the block at 20 bumps of each net on the same pitch with a VDD bump at
+(12.636, 12.636) um, and measured 0.62% and 0.74% (run signoff-9). A quick
+analysis of the placed database (place-4) gave 1.75% and 1.64%, so it
+overstates the routed block's drop.
 
 Hand-off views
 --------------
@@ -167,12 +175,13 @@ written in a session with one corner loaded and without a driving cell, the
 netlist, a SPEF per corner (one extraction, since the kit has one rule set)
 and a stand-alone SDC for each mode and corner with the port budgets and the
 clock insertion written as numbers. The respin's views are built the same
-way with ``make views VIEWS_VARIANT=respin``. At release 1.0 (commit
-00d8a6a, on the build of run signoff-9) all 48 read-backs passed for each
-revision; the clock-to-output of ``req_valid[0]`` at the smallest load is
-619, 475 and 393 ps in the SS, TT and FF models, and the read-back checks
-that clock-to-output falls from SS to TT to FF, so that no model carries
-another corner's delays. Earlier builds read back 48 of 48 as well (the base
-at commit 2c68075, the respin at commit 5986b93).
+way with ``make views VIEWS_VARIANT=respin``. At release 1.0.1 (commit
+57552fb, on the build of run signoff-10) all 48 read-backs passed for each
+revision. The read-back checks that clock-to-output falls from SS to TT to
+FF, so that no model carries another corner's delays: ``clk`` to
+``desc_ready`` reads 709.0, 527.4 and 424.2 ps in both revisions' models.
+The extraction of the views takes the kit's via resistances since release
+1.0.1, as sign-off's does. Release 1.0's views had left the vias at zero
+ohms (builds of runs signoff-9, commit 00d8a6a, and earlier).
 The Liberty views have no ``pg_pin`` groups and the LEF has no antenna
 values.
