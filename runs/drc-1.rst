@@ -72,5 +72,67 @@ The respin changes metal only along its 123 rerouted nets (respin-6). Their
 wires, widened as in the picture of respin-6, touch 75 windows, and 50 of
 them were among those checked.
 
-Not checked: the 107 windows that no draw reached, 25 of them holding wires
-of the respin's rerouted nets. The deck was not run on the whole die.
+These draws left 107 windows unchecked, 25 of them holding wires of the
+respin's rerouted nets.
+
+On the build of release 1.0.1
+-----------------------------
+
+On signoff-10's build, the respin's draws were run again, and eight more were
+added for the windows of the changed wires (``--only drc --seed N``, each
+with its own ``--out``, four at a time at ``-j 3``, about 10 minutes each).
+``scripts/drc_windows.py --changed`` took the changed wires from the boxes
+file of signoff-10's picture (``scripts/layout_boxes.py``). It stops on a
+boxes file without changed wires, and was seen stopping on one.
+
+========  ========  ==============  =========================
+draw      result    stock markers   windows new / covered
+========  ========  ==============  =========================
+seed 21   pass      29,248          55 / 55 (20.1%)
+seed 22   pass      29,026          40 / 95 (34.8%)
+seed 23   pass      31,727          33 / 128 (46.9%)
+seed 24   pass      31,509          22 / 150 (54.9%)
+default   pass      29,110 (s-10)   16 / 166 (60.8%)
+seed 25   pass      28,870          7 / 173 (63.4%)
+seed 26   pass      30,369          10 / 183 (67.0%)
+seed 27   pass      32,762          10 / 193 (70.7%)
+seed 28   pass      28,685          7 / 200 (73.3%)
+seed 29   pass      28,020          6 / 206 (75.5%)
+seed 30   pass      29,510          2 / 208 (76.2%)
+seed 31   pass      30,138          3 / 211 (77.3%)
+seed 32   pass      30,740          6 / 217 (79.5%)
+========  ========  ==============  =========================
+
+Seeds 21 to 24 repeated their runs on respin-6 marker for marker. The
+thirteen draws checked 217 of the 273 windows (79.5%), and 69 of the 75
+windows that the changed wires touch. In the map, ``x`` marks a window with
+changed wires that no draw checked:
+
+::
+
+   row 20 ...#.#######.
+   row 19 ..###########
+   row 18 ...##########
+   row 17 ...##########
+   row 16 ..###########
+   row 15 ####.#x#.#.##
+   row 14 ####.#x#.#.##
+   row 13 ####.#x#.####
+   row 12 #.##.#.#..###
+   row 11 ######.###.##
+   row 10 #############
+   row  9 ####.#.######
+   row  8 ######.##x###
+   row  7 ######.#.####
+   row  6 ####.#...xx##
+   row  5 ####.###.#.##
+   row  4 ##.#.#.#.#.##
+   row  3 #############
+   row  2 #############
+   row  1 #############
+   row  0 ######..#.###
+
+Not checked: 56 windows of the respin, 6 of them with changed wires, and 107
+windows of the base, whose draws were not repeated on this build. The deck
+was not run on the whole die.
+
