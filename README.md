@@ -18,21 +18,19 @@ in [doc/interface.rst](doc/interface.rst), the review of the plan in
 
 ## Status
 
-**Release 1.0.1 is commit 57552fb.** At that commit, `make signoff` in a
-clean checkout with build/ linked to an empty folder built both revisions to
-GDS and gave SIGNOFF PASS for the base `rmp` (28 checks) and for the
-metal-only respin `rmp_respin` (29 checks, the [frozen] table among them),
-with the lock compared and the project's own checks and the respin's checks
-passing beside them (run signoff-10, 2 hours 29 minutes). runs/signoff.csv is
-that run's record. On that build
-`signoff run signoff/rmp.toml --release` and
-`signoff run signoff/rmp_respin.toml --release` gave SIGNOFF PASS (29 and 30
-checks, the record compared), and `make views` and
-`make views VIEWS_VARIANT=respin` built the views of both revisions, each read
-back 48 of 48. Every figure below comes from that
-commit's runs unless its run says otherwise. Later commits add run records,
-documents, two proofs and a report option, and change no input of the
-build.
+**Release 1.0.1 is commit 57552fb.** At that commit, `make signoff` in a clean
+checkout with build/ linked to an empty folder built both revisions to GDS and
+gave SIGNOFF PASS for the base `rmp` (28 checks) and for the metal-only respin
+`rmp_respin` (29 checks, the [frozen] table among them), with the lock
+compared and the project's own checks and the respin's checks passing beside
+them (run signoff-10, 2 hours 29 minutes). runs/signoff.csv is that run's
+record. On that build `signoff run signoff/rmp.toml --release` and `signoff
+run signoff/rmp_respin.toml --release` gave SIGNOFF PASS (29 and 30 checks,
+the record compared), and `make views` and `make views VIEWS_VARIANT=respin`
+built the views of both revisions, each read back 48 of 48. Every figure below
+comes from that commit's runs unless its run says otherwise. Later commits add
+run records, documents, proofs of two mutants and a report option, and change
+no input of the build.
 
 Release 1.0.1 changes nothing in the base's RTL, placement or routing. The
 base was rebuilt to the same layout, and its 17 recorded figures are
@@ -74,13 +72,13 @@ The respin carries both changes on spare cells of the signed-off base, each
 change its own patch and its own ECO step. Each step routes its changed nets
 in a scratch session with every other wire held, checks the result with the
 router's own checker with every net ordinary, and reroutes a held signal net
-that a marker names in the next round. In signoff-10 the hash step rerouted
-63 changed and 13 held nets in 3 rounds, the stray step 41 and 6 in 2, as in
+that a marker names in the next round. In signoff-10 the hash step rerouted 63
+changed and 13 held nets in 3 rounds, the stray step 41 and 6 in 2, as in
 respin-6. The XOR of the layers below M1 is empty, each change takes 16 gates
-of the 30 allowed, and the earliest, mean and latest clock arrival of every port-register
-group at SS, TT and FF is the base's within 0.1 ps (`make port-latency`).
-The picture of the delivered respin over its base, rerouted nets drawn in
-black, is in the record of signoff-10.
+of the 30 allowed, and the earliest, mean and latest clock arrival of every
+port-register group at SS, TT and FF is the base's within 0.1 ps (`make
+port-latency`). The picture of the delivered respin over its base, rerouted
+nets drawn in black, is in the record of signoff-10.
 
 Base revision, signed off (release 1.0.1, commit 57552fb: every sign-off
 figure is signoff-10's, which repeated signoff-9's but for the drop at the
