@@ -3,6 +3,7 @@
   "files": [
     "rtl/rmp_sync.sv",
     "rtl/rmp_clock_gate.sv",
+    "rtl/rmp_gated_register.sv",
     "rtl/rmp_keep_buffer.sv",
     "rtl/rmp_bank.sv",
     "rtl/rmp_desc_in.sv",
@@ -19,16 +20,34 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.888888, "target_ns": 0.888888},
-    {"port": "pclk", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "clk",
+      "period_ns": 0.888888,
+      "target_ns": 0.888888
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rmp_tb",
-    "files": ["tb/rmp_tb.sv"],
+    "files": [
+      "tb/rmp_tb.sv"
+    ],
     "inc": [],
     "data": [
       "tests/cases/workload.desc",
@@ -86,9 +105,22 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/rmp_model.py",
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rmp_func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/rmp_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -181,6 +181,7 @@ module rmp #(
 
   rmp_desc_in u_desc_in (
     .clk            (clk),
+    .scan_en        (scan_en),
     .reset          (reset),
     .quiet          (quiet),
     .desc_valid     (desc_valid),
@@ -212,6 +213,7 @@ module rmp #(
     .N (N)
   ) u_agu (
     .clk              (clk),
+    .scan_en          (scan_en),
     .reset            (reset),
     .vector_valid     (vector_valid),
     .vector_ready     (vector_ready),
@@ -333,6 +335,7 @@ module rmp #(
     .N (N)
   ) u_drain (
     .clk               (clk),
+    .scan_en           (scan_en),
     .reset             (reset),
     .issue_valid       (issue_valid),
     .issue_context     (issue_context),

@@ -5,6 +5,7 @@ module rmp_agu #(
 ) (
   input  logic            clk,
   input  logic            reset,
+  input  logic            scan_en,
 
   input  logic            vector_valid,
   output logic            vector_ready,
@@ -149,22 +150,41 @@ module rmp_agu #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (vector_take) begin
-      decoded_base <= vector_base;
-      decoded_stride <= vector_step;
-      decoded_indexed <= vector_indexed;
-      decoded_last_group <= vector_last_group;
-      decoded_id <= vector_id;
-      decoded_context <= context_counter;
-      for (int j = 0; j < LANES; j++) begin
-        decoded_offset[j] <= 38'(signed'(vector_step)) * 38'(8 * j);
-      end
-      for (int e = 0; e < 256; e++) begin
-        decoded_mask[e] <= vector_mask[e] & (9'(e) < vector_count);
-      end
-    end
+  // Register the decoded vector
+  // Only the odd lanes' offsets are stored: lane 0's is zero, and lanes 2, 4 and 6 take twice the
+  // offset of lanes 1, 2 and 3.
+  logic [3:0][37:0] vector_offset;
+  logic [3:0][37:0] odd_offset;
+  logic [255:0]     vector_enabled;
+
+  for (genvar k = 0; k < 4; k++) begin : offset
+    assign vector_offset[k] = 38'(signed'(vector_step)) * 38'(8 * (2 * k + 1));
   end
+
+  for (genvar e = 0; e < 256; e++) begin : element
+    assign vector_enabled[e] = vector_mask[e] & (9'(e) < vector_count);
+  end
+
+  rmp_gated_register #(
+    .WIDTH (48 + 32 + 1 + 5 + 8 + 3 + 38 * 4 + 256)
+  ) u_decoded (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (vector_take),
+    .d       ({vector_base, vector_step, vector_indexed, vector_last_group, vector_id, context_counter,
+               vector_offset, vector_enabled}),
+    .q       ({decoded_base, decoded_stride, decoded_indexed, decoded_last_group, decoded_id,
+               decoded_context, odd_offset, decoded_mask})
+  );
+
+  assign decoded_offset[0] = '0;
+  assign decoded_offset[1] = odd_offset[0];
+  assign decoded_offset[2] = odd_offset[0] << 1;
+  assign decoded_offset[3] = odd_offset[1];
+  assign decoded_offset[4] = odd_offset[0] << 2;
+  assign decoded_offset[5] = odd_offset[2];
+  assign decoded_offset[6] = odd_offset[1] << 1;
+  assign decoded_offset[7] = odd_offset[3];
 
   // Form lane start addresses
   always_ff @(posedge clk) begin
@@ -179,19 +199,22 @@ module rmp_agu #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (decoded_move) begin
-      for (int j = 0; j < LANES; j++) begin
-        next_start[j] <= decoded_base + 48'(signed'(decoded_offset[j]));
-      end
-      next_stride <= decoded_stride;
-      next_indexed <= decoded_indexed;
-      next_mask <= decoded_mask;
-      next_last_group <= decoded_last_group;
-      next_id <= decoded_id;
-      next_context <= decoded_context;
-    end
+  logic [LANES-1:0][47:0] decoded_start;
+
+  for (genvar j = 0; j < LANES; j++) begin : start
+    assign decoded_start[j] = decoded_base + 48'(signed'(decoded_offset[j]));
   end
+
+  rmp_gated_register #(
+    .WIDTH (48 * LANES + 32 + 1 + 256 + 5 + 8 + 3)
+  ) u_next (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (decoded_move),
+    .d       ({decoded_start, decoded_stride, decoded_indexed, decoded_mask, decoded_last_group, decoded_id,
+               decoded_context}),
+    .q       ({next_start, next_stride, next_indexed, next_mask, next_last_group, next_id, next_context})
+  );
 
   // Push the vector record
   assign rec_push = next_valid & ~next_recorded & ~rec_full;
@@ -269,15 +292,15 @@ module rmp_agu #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (next_move) begin
-      current_stride <= next_stride;
-      current_indexed <= next_indexed;
-      current_mask <= next_mask;
-      current_last_group <= next_last_group;
-      current_context <= next_context;
-    end
-  end
+  rmp_gated_register #(
+    .WIDTH (32 + 1 + 256 + 5 + 3)
+  ) u_current (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (next_move),
+    .d       ({next_stride, next_indexed, next_mask, next_last_group, next_context}),
+    .q       ({current_stride, current_indexed, current_mask, current_last_group, current_context})
+  );
 
   always_ff @(posedge clk) begin
     if (next_move | issue) begin

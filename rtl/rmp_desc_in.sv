@@ -4,6 +4,7 @@ module rmp_desc_in (
   input  logic         clk,
   input  logic         reset,
   input  logic         quiet,
+  input  logic         scan_en,
 
   input  logic         desc_valid,
   output logic         desc_ready,
@@ -43,6 +44,7 @@ module rmp_desc_in (
   logic                       desc_skid_valid;
   logic                       desc_take;
   logic                       desc_advance;
+  logic                       desc_load;
   logic                       desc_accept_q;
 
   logic [255:0]               idx_main;
@@ -51,6 +53,7 @@ module rmp_desc_in (
   logic                       idx_skid_valid;
   logic                       idx_take;
   logic                       idx_advance;
+  logic                       idx_load;
 
   // Ready is the empty skid register. Reset and quiet gate it after the flop, so that it falls
   // in the first cycle of reset and never opens during the quiet window.
@@ -74,17 +77,30 @@ module rmp_desc_in (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (desc_advance) begin
-      desc_main <= desc_skid_valid ? desc_skid : desc_payload;
-    end
-  end
+  // Load the main register only with a descriptor
+  // An empty main register used to load the pins in every cycle. It now loads only when a
+  // descriptor moves in, so that its clock gate stays shut between descriptors.
+  assign desc_load = desc_advance & (desc_skid_valid | desc_take);
 
-  always_ff @(posedge clk) begin
-    if (desc_take) begin
-      desc_skid <= desc_payload;
-    end
-  end
+  rmp_gated_register #(
+    .WIDTH (DESCRIPTOR_BITS)
+  ) u_desc_main (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (desc_load),
+    .d       (desc_skid_valid ? desc_skid : desc_payload),
+    .q       (desc_main)
+  );
+
+  rmp_gated_register #(
+    .WIDTH (DESCRIPTOR_BITS)
+  ) u_desc_skid (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (desc_take),
+    .d       (desc_payload),
+    .q       (desc_skid)
+  );
 
   assign vector_valid = desc_main_valid;
   assign {vector_base, vector_stride, vector_indexed, vector_count, vector_mask, vector_id} = desc_main;
@@ -116,17 +132,27 @@ module rmp_desc_in (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (idx_advance) begin
-      idx_main <= idx_skid_valid ? idx_skid : idx_data;
-    end
-  end
+  assign idx_load = idx_advance & (idx_skid_valid | idx_take);
 
-  always_ff @(posedge clk) begin
-    if (idx_take) begin
-      idx_skid <= idx_data;
-    end
-  end
+  rmp_gated_register #(
+    .WIDTH (256)
+  ) u_idx_main (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (idx_load),
+    .d       (idx_skid_valid ? idx_skid : idx_data),
+    .q       (idx_main)
+  );
+
+  rmp_gated_register #(
+    .WIDTH (256)
+  ) u_idx_skid (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (idx_take),
+    .d       (idx_data),
+    .q       (idx_skid)
+  );
 
   assign index_valid = idx_main_valid;
   assign index_data = idx_main;

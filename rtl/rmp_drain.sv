@@ -5,6 +5,7 @@ module rmp_drain #(
 ) (
   input  logic            clk,
   input  logic            reset,
+  input  logic            scan_en,
 
   input  logic            issue_valid,
   input  logic [2:0]      issue_context,
@@ -246,10 +247,16 @@ module rmp_drain #(
   assign beat_available = (skid_count != 2'd0) | read_valid;
   assign take = output_load & beat_available;
 
-  always_ff @(posedge clk) begin
-    if (read_valid) begin
-      skid_beat[skid_write_pointer] <= read_beat;
-    end
+  for (genvar i = 0; i < 2; i++) begin : skid
+    rmp_gated_register #(
+      .WIDTH (BEAT_BITS)
+    ) u_beat (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (read_valid & (skid_write_pointer == 1'(i))),
+      .d       (read_beat),
+      .q       (skid_beat[i])
+    );
   end
 
   always_ff @(posedge clk) begin
