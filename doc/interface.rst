@@ -185,7 +185,7 @@ or at or above N) is dropped without a buffer write, its credit is still
 returned, and ``DROP_COUNT`` counts it. The element number of a reply is taken
 from its tag. Return lane k writes the bank pair of lane k, so a reply whose
 ``tag[2:0]`` differs from k is written as element ``{tag[7:3], k}``. A second
-reply to the same element overwrites the first.
+reply to one element is covered under Second replies below.
 
 The port drains the vectors in order, one beat per group. Beat g of a vector
 carries element 8g+k in ``drain_data[64k+63:64k]`` with ``drain_we[k]`` high
@@ -229,8 +229,9 @@ in one cycle
 several replies from one node in a cycle    each returns one credit
 a reply and a drain on one bank             the reply is written; a group is
                                             only drained once all its enabled
-                                            elements are written, so the two
-                                            never touch one slot
+                                            elements are written, so only a
+                                            second reply can meet the drain of
+                                            its own slot (see Second replies)
 a reply for a slot of a vector that has     impossible for a correct memory
 drained                                     system; the slot's group is busy
                                             again only for the next occupant,
@@ -245,6 +246,49 @@ vector waiting                              indexed vector takes it
 two APB accesses                            one at a time; APB has one access
                                             in flight
 ==========================================  ===================================
+
+Second replies
+~~~~~~~~~~~~~~
+
+The memory system must send exactly one reply for each request. If it sends a
+second reply with the same tag on the same return lane anyway, the port limits
+the damage as the table shows. The outcome depends on when the reply reaches
+the buffer, one cycle after it is on the return pins, and on when the drain
+reads the group and frees its slot. That read comes at least 3 cycles after
+the group's last reply is on the return pins and at least 2 cycles before the
+group's beat is on the drain pins (exactly 2 while ``drain_ready`` stays
+high). The vector that reuses the context can make the slot busy again from
+the third cycle after the read.
+
+===========================================  ==================================
+second reply reaches the buffer              outcome
+===========================================  ==================================
+while the element's group is busy, before    written into the slot; the beat
+the group is complete or after it            carries the data of either reply
+                                             for this element, and which one is
+                                             not specified
+after the drain has read the group, while    dropped as a stray and counted in
+its slot is not busy                         ``DROP_COUNT``
+after the next vector in the context has     taken as the reply to that
+issued the group                             vector's element, which can then
+                                             drain with wrong data; the port
+                                             cannot detect this
+===========================================  ==================================
+
+In the first two cases nothing else at the drain pins changes: which elements
+are written (``drain_we``), the order and timing of the beats, ``drain_id``,
+``drain_last``, the data of every other element, and every later vector. A
+third or later reply to a busy group behaves the same, and the beat carries
+the data of any one of the element's replies. A reply to a disabled element of
+a busy group is written as well and changes nothing at the drain pins, since
+that element's data is undefined.
+
+Every reply returns a credit to the node in its ``ret_node``, a second reply
+too. The count of that node then stays one below the requests that the node
+holds, so ``OUTSTANDING[n]`` reads one low and the port can have one request
+more than ``CREDIT_LIMIT[n]`` outstanding at that node, until the count
+saturates at 0. ``DESC_COUNT`` and ``DRAIN_COUNT`` are not affected. In the
+quiet window a second reply is dropped without a credit, like every reply.
 
 Registers
 ---------

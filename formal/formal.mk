@@ -2,8 +2,8 @@
 
 FORMAL_DIR := formal
 FORMAL_BUILD := build/formal
-RETURN_LANE_FILES := $(FORMAL_DIR)/return_lane_miter.sv rtl/rmp_drain.sv rtl/rmp_bank.sv \
-	rtl/rmp_clock_gate.sv model/fakeregfile_64x64.sv
+RETURN_LANE_FILES := $(FORMAL_DIR)/return_lane_miter.sv $(FORMAL_DIR)/return_lane_watch_miter.sv \
+	rtl/rmp_drain.sv rtl/rmp_gated_register.sv rtl/rmp_bank.sv rtl/rmp_clock_gate.sv model/fakeregfile_64x64.sv
 
 .PHONY: proofs proofs-bad
 
@@ -11,13 +11,15 @@ RETURN_LANE_FILES := $(FORMAL_DIR)/return_lane_miter.sv rtl/rmp_drain.sv rtl/rmp
 # Entry 0 of a lane queue never needs its hold write in the data select, and the A1 slot lookup of the
 # next group never meets the group in A2. The APB read data that a pclk reset leaves in place never
 # reaches apb_rdata with apb_ready, from a start of zeros or from any power-up state after the reset.
-# Lane 0's high bank read one edge early returns the same word unless a reply reaches the lane in the
-# cycle before the drain reads its odd group, which the return lane proof assumes away.
+# Lane 0's high bank read one edge early returns the same word unless a second reply is written in
+# the cycle before the drain reads its odd group, and then the word of the reply before it, which
+# the interface allows. That proof runs as 16 slices of 4 bits and one watched slot, 4 at a time.
 proofs:
 	bash $(FORMAL_DIR)/prove.sh $(FORMAL_DIR)/lane_queue.sby rtl/rmp_lane_queue.sv \
 		$(FORMAL_DIR)/lane_queue_hold.sed pass $(FORMAL_BUILD)/lane_queue_hold $(FORMAL_DIR)/lane_queue_miter.sv
 	bash $(FORMAL_DIR)/prove.sh $(FORMAL_DIR)/agu.sby rtl/rmp_agu.sv \
-		$(FORMAL_DIR)/agu_step_taken.sed pass $(FORMAL_BUILD)/agu_step_taken rtl/rmp_keep_buffer.sv
+		$(FORMAL_DIR)/agu_step_taken.sed pass $(FORMAL_BUILD)/agu_step_taken rtl/rmp_keep_buffer.sv \
+		$(FORMAL_DIR)/gated_register.sv
 	bash $(FORMAL_DIR)/prove.sh $(FORMAL_DIR)/apb.sby rtl/rmp_apb.sv \
 		$(FORMAL_DIR)/apb_reset_hold.sed pass $(FORMAL_BUILD)/apb_reset_hold $(FORMAL_DIR)/apb_miter.sv rtl/rmp_sync.sv
 	bash $(FORMAL_DIR)/prove.sh $(FORMAL_DIR)/apb_power_up.sby rtl/rmp_apb.sv \
@@ -31,7 +33,8 @@ proofs-bad:
 	bash $(FORMAL_DIR)/prove.sh $(FORMAL_DIR)/lane_queue.sby rtl/rmp_lane_queue.sv \
 		tests/cases/lane_queue_pop_bad.sed fail $(FORMAL_BUILD)/lane_queue_pop_bad $(FORMAL_DIR)/lane_queue_miter.sv
 	bash $(FORMAL_DIR)/prove.sh $(FORMAL_DIR)/agu.sby rtl/rmp_agu.sv \
-		tests/cases/agu_start_taken_bad.sed fail $(FORMAL_BUILD)/agu_start_taken_bad rtl/rmp_keep_buffer.sv
+		tests/cases/agu_start_taken_bad.sed fail $(FORMAL_BUILD)/agu_start_taken_bad rtl/rmp_keep_buffer.sv \
+		$(FORMAL_DIR)/gated_register.sv
 	bash $(FORMAL_DIR)/prove.sh $(FORMAL_DIR)/apb.sby rtl/rmp_apb.sv \
 		tests/cases/apb_capture_bad.sed fail $(FORMAL_BUILD)/apb_capture_bad $(FORMAL_DIR)/apb_miter.sv rtl/rmp_sync.sv
 	bash $(FORMAL_DIR)/prove.sh $(FORMAL_DIR)/apb_power_up.sby rtl/rmp_apb.sv \

@@ -1,7 +1,9 @@
 // Return lane miter
 
 module return_lane_miter #(
-  parameter int N = 2
+  parameter int N = 2,
+  parameter int LOW = 0,
+  parameter int BITS = 1
 ) (
   input logic        clk,
   input logic        reset,
@@ -28,6 +30,7 @@ module return_lane_miter #(
   logic [2:0]  next_context;
   logic [4:0]  next_group;
   logic        rec_full;
+  logic [N*32-1:0] slot_busy;
 
   logic        head_ready [2];
   logic        next_ready [2];
@@ -41,6 +44,7 @@ module return_lane_miter #(
   ) u_drain (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (1'b0),
     .issue_valid       (issue_valid),
     .issue_context     (issue_context),
     .issue_group       (issue_group),
@@ -58,7 +62,7 @@ module return_lane_miter #(
     .drain_we          (),
     .drain_id          (),
     .drain_last        (),
-    .slot_busy         (),
+    .slot_busy         (slot_busy),
     .rec_full          (rec_full),
     .free_valid        (free_valid),
     .free_context      (free_context),
@@ -122,35 +126,49 @@ module return_lane_miter #(
     .stray         (stray[1])
   );
 
-  // Remember the last reply and free
-  logic       replied;
-  logic [7:0] replied_slot;
-  logic       freed;
-
-  always_ff @(posedge clk) begin
-    replied <= reply_valid;
-    replied_slot <= reply_slot;
-    freed <= free_valid;
-  end
-
-  // Keep records within the queue and replies off the freed odd slot
-  // The AGU pushes a record only while the queue has room. A reply in the cycle before the drain
-  // reads its odd group is the one case in which the early high bank read returns the old word.
+  // Keep records within the queue
+  // The AGU pushes a record only while the queue has room. Replies are left free, second replies
+  // to one element at any time among them.
   always_comb begin
     assume (!(rec_push && rec_full));
-    assume (!(free_valid && free_group[0] && replied && replied_slot == {free_context, free_group}));
   end
 
-  // Compare the look-ahead every cycle and the read word after a free
-  // Only bit 0 of the word is compared. Every bank bit has the same enables and addresses and its
-  // own reply bit, so bit 0 stands for all 64, and the other bits drop out of the model.
+  // Note the reply written at each edge
+  logic            wrote;
+  logic [7:0]      wrote_slot;
+  logic [BITS-1:0] wrote_word;
+
+  always_ff @(posedge clk) begin
+    wrote <= reply_valid && reply_slot < 8'(N * 32) && slot_busy[reply_slot];
+    wrote_slot <= reply_slot;
+    wrote_word <= reply_data[LOW +: BITS];
+  end
+
+  // Take the expected words at each read
+  // The design reads the bank at the edge of the free. The mutant reads the high bank one edge
+  // earlier, so an odd group's word differs only when a reply was written into it at that edge.
+  logic            freed;
+  logic            overwritten;
+  logic [BITS-1:0] overwrite_word;
+
+  always_ff @(posedge clk) begin
+    freed <= free_valid;
+    overwritten <= free_valid && free_group[0] && wrote && wrote_slot == {free_context, free_group};
+    overwrite_word <= wrote_word;
+  end
+
+  // Compare the look-ahead every cycle and the words of enabled elements
   always_comb begin
     assert (head_ready[0] == head_ready[1]);
     assert (next_ready[0] == next_ready[1]);
     assert (read_need[0] == read_need[1]);
     assert (stray[0] == stray[1]);
-    if (freed) begin
-      assert (read_data[0][0] == read_data[1][0]);
+    if (freed && read_need[0]) begin
+      if (overwritten) begin
+        assert (read_data[0][LOW +: BITS] == overwrite_word);
+      end else begin
+        assert (read_data[0][LOW +: BITS] == read_data[1][LOW +: BITS]);
+      end
     end
   end
 

@@ -242,3 +242,174 @@ The default draw's mutants run took 415 s before and 442 s after, both at
 Not run: gate-level simulation of the new bench (sign-off's gatesim check,
 which needs the built netlists; this build folder holds no flow results),
 and the full sign-off of either revision.
+
+Second replies and the proof of 11: 108
+---------------------------------------
+
+The proof of 11: 108 above assumed away the one case in which the mutant
+differs, a reply written into the odd group in the cycle before the drain
+reads it. That case needs a second reply to an element, which the interface
+document now covers (interface document, Vectors, Second replies). The proof
+was rebuilt on that rule, and it now checks all 64 bits of the read word.
+
+What the design does
+~~~~~~~~~~~~~~~~~~~~
+
+This was found by reading rmp_return_in, rmp_return_lane, rmp_drain and
+rmp_bank. A reply on the return pins in cycle t is registered in R1 and
+written into the bank at the end of cycle t+1 if its slot is busy in cycle
+t+1. The drain reads the group at the end of cycle r, the cycle in which it
+frees the slot. A bank read and a write of one word at one edge return the
+old word. The group's last reply is on the pins in cycle r-3 or earlier, and
+its beat reaches the drain pins in cycle r+2 or later.
+
+==============================================  ==============================================
+second reply on the return pins                 outcome in the RTL
+==============================================  ==============================================
+before the group is complete, or up to cycle    written, and the beat carries the second reply
+r-2
+in cycle r-1                                    written at the edge of the read, which returns
+                                                the first reply. The word left in the bank is
+                                                the next occupant's to overwrite
+from cycle r on, while the slot is not busy     stray: dropped, counted in ``DROP_COUNT``
+                                                outside the quiet window
+from cycle r+2 on, once the vector that         written into that vector's element, and its
+reuses the context has issued the group         valid bit is set
+==============================================  ==============================================
+
+In every case the reply returns a credit to the node in its ``ret_node``,
+because R1 counts credits whatever the slot's state, so that node's count
+stays one low until it saturates at 0. A second reply to a busy slot only
+sets a valid bit that is already set, so the readiness, order and timing of
+the beats do not change. The mutant differs from the RTL only in the first
+row, for an odd group and a second reply in cycle r-2. That reply is written
+at the edge of the mutant's early high bank read, so its beat carries the
+first reply.
+
+The bench never sends a second reply to a busy element. Its strays name
+contexts at or above N, idle contexts, or slots after their vector has
+drained, and each memory request gets exactly one reply. The reference model
+has no replies, and both Murphi models stop with "second reply to one
+element" if one happens. Nothing in the verification depended on the
+sentence that the interface document gave before, that a second reply
+overwrites the first.
+
+The rule
+~~~~~~~~
+
+The interface document keeps its requirement of one reply for each request
+and now states what a second one does. While the element's group is busy, the second reply
+is written and the beat carries the data of either reply, left unspecified.
+Nothing else at the drain pins changes. After the drain has read the group it
+is a stray, and after the context's next vector has issued the group it is
+taken as that vector's reply. Every reply returns a credit, so
+``OUTSTANDING[n]`` reads one low until the count saturates. The free choice
+in the first case covers the RTL (the second reply, or the first when the
+reply meets the read) and the mutant alike.
+
+The proof
+~~~~~~~~~
+
+``make proofs`` runs return_lane.sby as 17 tasks, four at a time, each with a
+limit of 1200 s. Both miters drive lane 0 and its mutant from one rmp_drain,
+start from zeros at N = 2, and leave replies, issues, resets and ``quiet``
+free, second replies among them. The one remaining assumption is the AGU's:
+a record is pushed only while the record queue has room.
+
+- 16 slice tasks, 4 bits each (return_lane_miter.sv). ``head_ready``,
+  ``next_ready``, ``read_need`` and ``stray`` are compared in every cycle. In
+  the cycle after each free of an enabled element, the mutant's bits must
+  equal the RTL's. If a reply was written into that odd group at the edge
+  before the read, the RTL's bits must instead equal that reply's. The
+  condition does not depend on the data, so the 16 slices together cover
+  the whole 64-bit word.
+- The replies task (return_lane_watch_miter.sv) follows one watched slot,
+  chosen freely and held. At each read of it for an enabled element, bit 0 of
+  the RTL's word must be the latest reply written before the read edge, and
+  bit 0 of the mutant's word the latest written before the edge ahead of it
+  for an odd group. In the overwritten case, that is the reply before the
+  second.
+
+A disabled element's word is not compared, because the interface document
+leaves it undefined. The earlier proof compared it under its rule.
+
+What was tried, each run alone or two or three at a time on the build
+machine. Every trial after the first also let issues go only into slots that
+are not busy, a rule that the final miters leave out.
+
+===============================================  ====================  ==========
+miter                                            bits                  result
+===============================================  ====================  ==========
+earlier miter and rule, drain with its gated     0                     PASS, 25 s
+skid
+watched slot, words and a reply since issue      0                     FAIL at
+                                                                       step 5
+the same, issues only into free slots and no     0                     PASS, 957 s
+busy slot without a record
+watched slot, words only                         0                     PASS, 343 s
+watched slot, words only                         0 to 7                stopped
+                                                                       unfinished
+                                                                       after 660 s
+slices                                           0                     PASS, 21 s
+slices                                           0 to 7                PASS, 225 s
+slices                                           0 to 15               PASS, 855 s
+slices                                           28 to 31, 60 to 63    PASS, 81 s,
+                                                                       86 s
+===============================================  ====================  ==========
+
+The check that the watched word came from a reply written since the slot's
+issue needs the AGU's issue order in the model. With free issues the solver
+found a group issued again while busy and a group issued with no record,
+neither of which the AGU does. The extra assumptions that cover them are on
+the drain's state, so the check was left out of the proof. That the word is
+a reply of the present occupant follows from the readiness rule, which the
+pipeline Murphi model and the bench check. Time grows faster than the number
+of bits, so 4-bit slices were kept. All 64 bits in one task had timed out at
+1200 s before and were not run again.
+
+Results
+~~~~~~~
+
+The RTL of this run has the drain's skid behind ``rmp_gated_register``, with
+a new ``scan_en`` port. The earlier miter no longer elaborated ("unknown
+module 'rmp_gated_register'"). The miters now tie the drain's ``scan_en``
+low, and the file lists take rtl/rmp_gated_register.sv, which the proofs
+read as it is, gates and all, because the model is multiclock.
+
+``make proofs`` and then ``make proofs-bad``, each with ``FORMAL_BUILD`` set
+to one build folder outside the checkout, on the RTL of this run:
+
+==============================  ==========================  ==========================
+task                            proofs (11: 108)            proofs-bad (low bank read
+                                                            inverted)
+==============================  ==========================  ==========================
+15 slices of bits 0 to 59       PASS, 72 to 93 s each       FAIL at step 5 to 11,
+                                                            6 to 9 s each
+bits 60 to 63                   PASS, 152 s                 FAIL at step 5, 4 s
+replies (bit 0, watched slot)   PASS, 445 s                 FAIL at step 7, 8 s
+all 17, four at a time          551 s                       29 s
+==============================  ==========================  ==========================
+
+The closing lines of the return lane runs::
+
+  prove: sby exit 0, 17 of 17 tasks done, result PASS, log in .../return_lane_read_high/sby.log
+  prove: equivalent
+  make: proofs passed
+
+  prove: sby exit 2, 17 of 17 tasks done, result FAIL, log in .../return_lane_read_low_bad/sby.log
+  prove: the planted fault is found
+  make: planted faults found
+
+The other four proofs and their planted faults gave the results of the table
+under Proofs above. ``make proofs`` took 14 min 6 s and ``make proofs-bad``
+65 s. prove.sh now counts the tasks of a file with ``sby --dumptasks``, runs
+them with ``sby -j 4`` under a limit of 1200 s for each round of four, and
+passes only if every task ends PASS (or, for a planted fault, FAIL). A task
+that times out, errs or leaves no result fails the run.
+
+Not proved: bits 1 to 63 of the mutant's word in the case of a second reply
+written at the edge before the read, where only bit 0 is tied to the earlier
+reply, and a start from any state other than zeros. The third and fourth rows
+of the table above, the credits and the claim that nothing else at the drain
+pins changes rest on reading the RTL. No bench test sends second replies, and
+the bench was not changed.
