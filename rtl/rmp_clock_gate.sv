@@ -1,4 +1,4 @@
-// Bank clock gate
+// Clock gate
 
 module rmp_clock_gate (
   input  logic CLK,
