@@ -15,6 +15,10 @@ set_timing_derate -late 1.05 -net_delay
 # The bank has a typical Liberty view only, so it is derated by 10% instead of 5%.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+# Its setup and hold times are made 10% larger too. The early factor scales hold checks, so it
+# is above one as well (a bank write data pin at SS: hold 50 ps, 45 ps at 0.90 and 55 ps at 1.10).
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
 
 # Drive every input
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
