@@ -18,7 +18,8 @@ include scripts/clock_analysis.mk
 
 .PHONY: all ci bench coverage mutants early check-placed check-placed-bad scan-flush scan-flush-bad \
 	reset-x reset-x-bad check-final check-final-bad clock-report clock-report-bad power-sources ir-quick \
-	own-checks signoff signoff-base signoff-respin respin-checks ci-rtl ci-flow
+	own-checks signoff signoff-base signoff-respin respin-checks ci-rtl ci-flow \
+	scan-enable-report scan-enable-report-bad
 
 all: finish
 
@@ -91,6 +92,19 @@ scan-flush: eco
 scan-flush-bad: eco
 	@echo "make: scan flush on broken chains"
 	$(PYTHON) tests/cases/scan_flush_bad.py --odb $(FINAL_RESULTS)/6_final.odb
+
+# Report the scan enable tree at each corner
+scan-enable-report: eco
+	@echo "make: scan enable tree report"
+	for corner in ss tt ff; do \
+	  SCAN_ENABLE_DATABASE=$(FINAL_RESULTS)/6_final.odb SCAN_ENABLE_SPEF=$(FINAL_RESULTS)/6_final.spef \
+	  SCAN_ENABLE_CORNER=$$corner SCAN_ENABLE_RESULT=build/scan_enable/report_$$corner.txt \
+	  openroad -no_init -exit -threads 4 scripts/scan_enable_report.tcl || exit 1; done
+
+# Show the scan enable report failing on a short period and a garbled SDC
+scan-enable-report-bad: place
+	@echo "make: scan enable report on planted faults"
+	bash tests/cases/scan_enable_report_bad.sh $(FLOW_RESULTS)/3_place.odb
 
 # Write the supply bumps of the floorplan for signoff/rmp.toml and signoff/rmp_respin.toml
 # The node top has not placed its bumps yet. The committed sources stand on the largest pitch

@@ -47,7 +47,7 @@ foreach entry $::bank_clock_gates {
 }
 puts "bank_clocks_off: bank clock gates sized to $::env(BANK_CLOCK_GATE)"
 
-# Estimate clock wires on M5
+# Estimate clock wires on M4 and M5
 # The platform's mean clock wire (51 ohm/um) is about three times M5's.
-set_wire_rc -clock -layer M5
-puts "bank_clocks_off: clock wires estimated on M5"
+set_wire_rc -clock -layers {M4 M5}
+puts "bank_clocks_off: clock wires estimated on M4 and M5"

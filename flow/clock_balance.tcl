@@ -17,6 +17,8 @@ proc region_sinks {net} {
         if {[$output getNet] ne "NULL"} {
           lappend nets [$output getNet]
         }
+      } elseif {[register_gate $inst]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
       } else {
         lappend sinks $iterm
       }
@@ -78,6 +80,11 @@ for {set round 1} {$round <= 6} {incr round} {
   set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
   set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
   puts [format "clock_balance: round %d, region means %.1f to %.1f ps, %.1f ps a buffer" $round $earliest $latest $step]
+  dict for {tap time} $arrivals {
+    if {$time == $earliest || $time == $latest} {
+      puts [format "clock_balance:   %s at %.1f ps" [$tap getName] $time]
+    }
+  }
   set previous $arrivals
   set counts [dict create]
   dict for {tap time} $arrivals {
@@ -114,28 +121,84 @@ puts "clock_balance: $added delay buffers ahead of the region taps"
 # Trim with the tap's drive
 # A gap smaller than one buffer is closed by sizing the tap. The tap's drive and its input load
 # on the quadrant net move the region both ways (a BUFx4 tap made one region 20 ps earlier than a
-# BUFx12), so every size is timed and the one nearest the latest region is kept.
+# BUFx12), so every size is timed and the one nearest the latest region is kept. Where no tap
+# size comes within the fine tolerance, one small delay buffer of each size is tried ahead of the
+# tap with every tap size, since the gaps that sizing alone left in release 1.0.1 reached 25.9 ps.
 set sizes {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
   BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set trimmed 0
-dict for {tap time} $arrivals {
-  if {$latest - $time <= $tolerance} {
-    continue
-  }
-  set sinks [region_sinks [[$tap findITerm Y] getNet]]
-  set best [$tap getMaster]
-  set best_gap [expr {abs($latest - $time)}]
+set fine_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L}
+set fine_tolerance 3.0
+
+proc balance_best_tap {tap sinks latest sizes best best_gap} {
+  set db [ord::get_db]
   foreach name $sizes {
     $tap swapMaster [$db findMaster $name]
     set trial [mean_arrival $sinks]
-    if {abs($latest - $trial) < $best_gap} {
+    if {$trial ne "" && abs($latest - $trial) < $best_gap} {
       set best [$tap getMaster]
       set best_gap [expr {abs($latest - $trial)}]
     }
   }
   $tap swapMaster $best
+  return [list $best $best_gap]
+}
+
+set trimmed 0
+set fine 0
+dict for {tap time} $arrivals {
+  if {$latest - $time <= $tolerance} {
+    continue
+  }
+  set sinks [region_sinks [[$tap findITerm Y] getNet]]
+  lassign [balance_best_tap $tap $sinks $latest $sizes [$tap getMaster] [expr {abs($latest - $time)}]] \
+    best best_gap
+  if {$best_gap > $fine_tolerance} {
+    set name "clock_delay_[incr added]"
+    set buffer [odb::dbInst_create $block [$db findMaster [lindex $fine_sizes 0]] $name]
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    lassign [$tap getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    set input [$tap findITerm A]
+    set upper [$input getNet]
+    $input disconnect
+    [$buffer findITerm A] connect $upper
+    [$buffer findITerm Y] connect $net
+    $input connect $net
+    estimate_parasitics -placement
+    set fine_best ""
+    set fine_gap $best_gap
+    foreach fine_name $fine_sizes {
+      $buffer swapMaster [$db findMaster $fine_name]
+      lassign [balance_best_tap $tap $sinks $latest $sizes [$tap getMaster] 1e9] tap_master gap
+      if {$gap < $fine_gap} {
+        set fine_best [list $fine_name $tap_master]
+        set fine_gap $gap
+      }
+    }
+    if {$fine_best eq ""} {
+      $input disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      $input connect $upper
+      $tap swapMaster $best
+      incr added -1
+      estimate_parasitics -placement
+    } else {
+      $buffer swapMaster [$db findMaster [lindex $fine_best 0]]
+      $tap swapMaster [lindex $fine_best 1]
+      set best [lindex $fine_best 1]
+      set best_gap $fine_gap
+      incr fine
+      puts [format "clock_balance: %s behind a %s" [$tap getName] [lindex $fine_best 0]]
+    }
+  }
   incr trimmed
   puts [format "clock_balance: %s as %s, %.1f ps from the latest" [$tap getName] [$best getName] $best_gap]
 }
+puts "clock_balance: $fine fine delay buffers"
 puts "clock_balance: $trimmed taps trimmed"
 detailed_placement

@@ -1,7 +1,8 @@
 # Clock trunk and regions
 
-# Take the bank gates off first
+# Take the bank and register gates off first
 source $::env(FLOW_SCRIPTS)/bank_clocks_off.tcl
+source $::env(FLOW_SCRIPTS)/register_gates_off.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -62,11 +62,12 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Scan and spares
-# Spares go in after global placement, and the chains are stitched before repair_design, so
-# that the new scan nets are buffered with the rest.
+# Spares go in after global placement. Before repair_design the chains are stitched, so that the
+# new scan nets are buffered with the rest, and scan_en gets a buffer tree of its own
+# (scan_enable_tree.tcl sources scan_stitch.tcl first, since the hook takes one script).
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
-export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_enable_tree.tcl
 
 # Clock tree
 # The trunk is placed from the floorplan (clock_tree.tcl): a root under the clk pin, a centre
@@ -97,6 +98,8 @@ export HOLD_SLACK_MARGIN = 15
 export SLEW_MARGIN = 25
 
 # Routing
+# Clock nets get the layers the tree was built for, and the trunk a non-default rule.
+export PRE_GLOBAL_ROUTE_TCL ?= $(FLOW_DIR)/clock_routing.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Final report

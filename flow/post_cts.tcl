@@ -8,13 +8,18 @@ source $::env(FLOW_SCRIPTS)/bank_clocks_on.tcl
 set ::clock_tree_built 1
 read_sdc $::env(RMP_SDC_FILE)
 
+# Put every register on the leaf level
+source $::env(FLOW_SCRIPTS)/clock_leaf_sinks.tcl
+source $::env(FLOW_SCRIPTS)/register_gates_on.tcl
+
 # Balance the region trees
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 estimate_parasitics -placement
 
-# Buffer the scan enable
-# The functional SDC holds scan_en at 0, and repair_design leaves a net under case analysis alone,
-# so its 10,444 pins are buffered here with the case lifted for the one command.
+# Repair slew and load
+# The functional SDC holds scan_en at 0, and repair_design leaves a net under case analysis
+# alone, so the case is lifted for the one command. The scan_en tree is dont_touch and stays as
+# it was built.
 unset_case_analysis [get_ports scan_en]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_en]

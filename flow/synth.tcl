@@ -50,6 +50,22 @@ delete t:\$print
 yosys rename -wire
 opt -purge
 
+# Mark the flops that opt_dff rebuilt
+# A flop given a sync reset here loses its name, and with it its partner in sign-off's proof
+# against the RTL. Each is marked now and renamed after abc, since a rename before abc reorders
+# the cells that abc reads and changes the mapping. A mark survives dfflibmap, a cell name does not.
+set flop_names {}
+foreach flop [split [string trim [tee -q -s result.string select -list t:\$_*DFF* n:\$* %i]] "\n"] {
+  set cell [lindex [split $flop /] end]
+  set outputs [tee -q -s result.string select -list c:$cell {%co:+[Q]} w:* %i]
+  set wire [lindex [split [string trim $outputs] /] end]
+  if {$wire ne "" && [string index $wire 0] ne "\$"} {
+    setattr -set rmp_flop_[llength $flop_names] 1 c:$cell
+    lappend flop_names $wire
+  }
+}
+puts "synth: [llength $flop_names] rebuilt flops to name after abc"
+
 # Map latches
 techmap -map $::env(LATCH_MAP_FILE)
 
@@ -63,6 +79,20 @@ puts "synth: abc at $::env(ABC_CLOCK_PERIOD_IN_PS) ps"
 log_cmd abc {*}$abc_args
 splitnets
 opt_clean -purge
+
+# Name the rebuilt flops
+yosys cd $::env(DESIGN_NAME)
+set index 0
+foreach wire $flop_names {
+  set flop [string trim [tee -q -s result.string select -list a:rmp_flop_$index]]
+  if {$flop eq "" || [llength [split $flop "\n"]] != 1} {
+    error "synth: mark rmp_flop_$index is on [llength [split $flop "\n"]] cells"
+  }
+  setattr -unset rmp_flop_$index a:rmp_flop_$index
+  yosys rename [lindex [split $flop /] end] ${wire}_reg
+  incr index
+}
+yosys cd ..
 
 # Tie constants and buffer feedthroughs
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)

@@ -108,3 +108,14 @@ clock-layers:
 clock-layers-bad:
 	@echo "make: clock wires of the clock-tree database"
 	bash tests/cases/clock_layers_bad.sh $(FLOW_RESULTS)/4_cts.odb build/clock_layers/bad
+
+GATES_ODB ?= $(FINAL_RESULTS)/6_final.odb
+GATES_SPEF ?= build/signoff/rmp/parasitics/SS.spef
+
+.PHONY: gate-enables
+
+# Report each register gate group's worst enable slack at SS and how early its gates are clocked
+gate-enables:
+	@echo "make: register gate enables of $(GATES_ODB)"
+	GATES_DATABASE=$(GATES_ODB) GATES_SPEF=$(GATES_SPEF) \
+		openroad -no_init -no_splash -exit -threads 4 scripts/gate_enables.tcl

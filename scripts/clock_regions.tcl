@@ -19,12 +19,12 @@ puts "clock_regions: $corner corner, reading $database"
 read_db $database
 
 # Load the parasitics before the SDC, whose port budgets follow the propagated clocks
-# Without a SPEF the clock wires are estimated on M5, as the tree was built.
+# Without a SPEF the clock wires are estimated on M4 and M5, as the tree is built.
 if {$spef eq "none"} {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layers {M4 M5}
   estimate_parasitics -placement
-  set parasitics "placement estimate, clock wires on M5"
+  set parasitics "placement estimate, clock wires on M4 and M5"
 } else {
   read_spef $spef
   set parasitics "SPEF $spef"
@@ -44,10 +44,26 @@ if {$spef ne "none"} {
 }
 
 # Find each region's registers below its tap
-# The walk passes the region tree's buffers. Bank gates and dummy loads end it.
+# The walk passes the region tree's buffers and the register gates. Bank gates and dummy loads
+# end it.
 proc is_register {inst} {
   set master [[$inst getMaster] getName]
   return [expr {[string match {*DFF*} $master] || [string match {SDF*} $master]}]
+}
+
+# A register gate drives registers only, a bank gate a bank's clock pin
+proc register_gate_net {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {![is_register [$iterm getInst]]} {
+      return 0
+    }
+    incr loads
+  }
+  return [expr {$loads > 0}]
 }
 
 set block [ord::get_db_block]
@@ -68,10 +84,13 @@ foreach inst [$block getInsts] {
       }
       set sink [$iterm getInst]
       set output [$sink findITerm Y]
+      set gated [$sink findITerm GCLK]
       if {[string match BUF* [[$sink getMaster] getName]] && $output ne "NULL"} {
         if {[$output getNet] ne "NULL"} {
           lappend nets [$output getNet]
         }
+      } elseif {$gated ne "NULL" && [$gated getNet] ne "NULL" && [register_gate_net [$gated getNet]]} {
+        lappend nets [$gated getNet]
       } elseif {[is_register $sink]} {
         set pin [get_pins [$sink getName]/[[$iterm getMTerm] getName]]
         lappend pins $pin

@@ -34,7 +34,7 @@ read_db $database
 # Load the parasitics before the SDC, whose port budgets follow the propagated clocks
 if {$spef eq "none"} {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layers {M4 M5}
   estimate_parasitics -placement
   set parasitics "placement estimate"
 } else {

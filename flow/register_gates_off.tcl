@@ -1,0 +1,131 @@
+# Register clock gates off the tree
+
+# Find the register gates
+# A register gate drives flops only. The bank gates, which drive a bank's clock pin, are handled
+# by bank_clocks_off.tcl.
+proc register_gate_loads {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc register_gate {inst} {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set loads [register_gate_loads $inst]
+  if {![llength $loads]} {
+    return 0
+  }
+  foreach iterm $loads {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Share each register's flops among its gates by place
+# The gates of one register are alike (same enable, test enable and clock), but synthesis gives
+# each a slice of bits, and the placer puts a slice's flops wherever their logic is: one 32-flop
+# slice of the decoded mask spread so far that its gate net took 58 ps at FF, 100 ps of hold
+# against its scan neighbour. So each register's flops are cut by place into as many groups as it
+# has gates, by halving along the longer side, and each gate takes one group and moves to its
+# centre.
+proc register_split {sinks parts} {
+  if {$parts <= 1 || [llength $sinks] <= 1} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set low_parts [expr {$parts / 2}]
+  set cut [expr {round(double([llength $sorted]) * $low_parts / $parts)}]
+  return [concat [register_split [lrange $sorted 0 [expr {$cut - 1}]] $low_parts] \
+    [register_split [lrange $sorted $cut end] [expr {$parts - $low_parts}]]]
+}
+
+set block [ord::get_db_block]
+set registers [dict create]
+foreach inst [$block getInsts] {
+  if {[register_gate $inst]} {
+    regsub {\.slice\\?\[\d+\\?\]\.u_gate$} [$inst getName] {} register
+    dict lappend registers $register $inst
+  }
+}
+set moved_flops 0
+dict for {register gates} $registers {
+  set sinks {}
+  foreach gate $gates {
+    foreach iterm [register_gate_loads $gate] {
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+        [[$iterm getNet] getName]]
+    }
+  }
+  foreach gate $gates group [register_split $sinks [llength $gates]] {
+    if {![llength $group]} {
+      utl::error FLW 960 "register_gates_off: $register has more gates than flops"
+    }
+    set net [[$gate findITerm GCLK] getNet]
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign $sink iterm x y old
+      incr sum_x $x
+      incr sum_y $y
+      if {$old ne [$net getName]} {
+        $iterm disconnect
+        $iterm connect $net
+        incr moved_flops
+      }
+    }
+    set width [[$gate getMaster] getWidth]
+    set height [[$gate getMaster] getHeight]
+    $gate setLocation [expr {$sum_x / [llength $group] - $width / 2}] [expr {$sum_y / [llength $group] - $height / 2}]
+    $gate setPlacementStatus PLACED
+  }
+}
+puts "register_gates_off: [dict size $registers] gated registers, $moved_flops flops given to another gate of their register"
+detailed_placement
+
+# Hang the gated flops on the clock for the tree builder
+# The tree builder pads a gate's branch to the register latency, as it did the bank gates, and a
+# gate with its own subtree clocks it ahead of its flops. So the tree is built for the gated flops
+# where they stand, as if they were free, and each gate later takes its flops back and stands in
+# for a leaf buffer above them (register_gates_on.tcl).
+set ::register_clock_gates {}
+set flops 0
+foreach inst [$block getInsts] {
+  if {![register_gate $inst]} {
+    continue
+  }
+  set clock_iterm [$inst findITerm CLK]
+  set clock_net [$clock_iterm getNet]
+  if {$clock_net eq "NULL"} {
+    utl::error FLW 961 "register_gates_off: [$inst getName]/CLK has no net"
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  $gated_net setSigType CLOCK
+  set loads [register_gate_loads $inst]
+  set names {}
+  foreach iterm $loads {
+    lappend names [[$iterm getInst] getName]
+    $iterm disconnect
+    $iterm connect $clock_net
+  }
+  $clock_iterm disconnect
+  lappend ::register_clock_gates [list [$inst getName] [$clock_net getName] [$gated_net getName] $names]
+  incr flops [llength $loads]
+}
+puts "register_gates_off: [llength $::register_clock_gates] register gates off the clock, their $flops flops on it"
