@@ -87,3 +87,51 @@ no.    failing case                 severity  fix                              t
        node whose limit firmware
        had lowered.
 =====  ===========================  ========  ===============================  ===============================
+
+Register clock gating
+---------------------
+
+The register clock gating of release 1.1 (specification, Register clock
+gating) was read once, before its first full run, by a reviewer who had no
+part in it, against the RTL, the constraints and the scan scripts. The
+review covered the enables' timing, function, scan shift through gated
+registers, and a reset of either domain while a gate is shut.
+
+=====  ===========================  ========  ===============================  ===============================
+no.    failing case                 severity  fix                              test or run
+=====  ===========================  ========  ===============================  ===============================
+16     The mutant proofs of the     high      The proofs read a model of the   ``make proofs`` and
+       AGU and the return lane did            gated register as flops with an  ``make proofs-bad``
+       not elaborate: they lacked             enable, for the functional mode
+       the gated register, and the            (``scan_en`` low), and the
+       drain's new test enable was            miters tie ``scan_en`` low.
+       left open.
+17     Five enables end the A1      medium    The gate is joined one level     ``make gate-enables`` on the
+       issue logic, two to five               above the leaf, or two where     database after the tree and on
+       levels after ``issue``, and            its flops need it, so its clock  the signed-off database; sign-
+       the descriptor and index               comes one or two buffers early;  off's setup at every gate's
+       enables take a west input.             the release 1.0.1 paths to the   enable pin
+       Before the tree, timing                replaced multiplexers had +18
+       sees neither the gate's                to +41 ps, and the estimate at
+       early clock nor the                    the gates is +50 to +135 ps.
+       multiplexer it replaces.
+18     A main register that no      low       None needed: each reader is      A second top that keeps copies
+       longer loads the pins when             qualified by a valid bit that    loaded as before compared them
+       empty, or the odd-lane                 the cycle clears, and the        at every read in all 12 bench
+       offsets, could change what             shifted offsets are exact.       runs: 0 mismatches in 449,674
+       a consumer reads.                                                       reads, and a planted offset
+                                                                               fault was caught (review run,
+                                                                               not in the repository)
+19     The descriptor and index     low       None needed: the unknown bits    four-state reset check
+       main registers stay unknown            are data, and no control output  (``make reset-x``) on the
+       after reset until the first            depends on them.                 final netlist
+       entry, and a gate's latch
+       starts unknown.
+20     The bench never raises       low       Scan shift is checked on the     scan flush on the final
+       ``scan_en``, so a fault on             final netlist, through every     netlist (``make scan-flush``)
+       a gate's test enable                   gated flop.
+       survives the bench.
+21     The specification said       low       The text names the A1 enables    specification, Register clock
+       every enable came from                 and their depth.                 gating
+       flops and one port.
+=====  ===========================  ========  ===============================  ===============================

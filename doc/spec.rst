@@ -141,7 +141,8 @@ scoreboard flops                              3 x 8 x N·32 = 1,536
 lane queue entries                            8 x 4
 vector records                                N + 1 = 3
 credit limit and count width                  7 bits
-standard cells at synthesis                   62,043 (N = 2)
+standard cells at synthesis                   55,628 (N = 2, release 1.1);
+                                              62,043 in release 1.0.1
 ============================================  =================================
 
 N is the sizing parameter. It was set from the first synthesis to come nearest
@@ -149,15 +150,19 @@ the plan's size of about 48,000 cells: 48,628 cells at N = 2, 54,459 at N = 3
 and 59,907 at N = 4 (run record "Sizing synthesis"). N = 5 or 6 would need
 ``fakeregfile_128x64`` banks. At N = 2 each bank uses 32 of its 64 words.
 
-The frozen netlist has 62,043 cells at N = 2, the bottom of N's range, so the
-block is about 29% larger than planned. The cause is the clock gating. The
-first clock tree (run record cts-1) put the 79 inferred clock gates on trees
-of their own, clocked ahead of their registers, and the gates of the lane-queue
-entries take their enables from the grant loop. Synthesis therefore infers no
-clock gates, and each register with an enable gets a multiplexer in front of
-it instead, about 11,500 cells (62,043 against 50,547 with the gates). The
-size is carried as it is: the floorplan and the power figures are taken from
-the netlist, and no cell was added or cut to meet the plan's count.
+The release 1.0.1 netlist had 62,043 cells at N = 2, the bottom of N's
+range, about 29% more than planned, because synthesis inferred no clock gates
+(run record cts-1) and each of the 6,615 flops with an enable got a
+multiplexer, about 11,500 cells (62,043 against 50,547 with the gates), or
+1.74 cells a flop.
+
+The plan's size is corrected for the registers that keep their multiplexer.
+Release 1.1 gates 3,675 of those enable flops (Register clock gating), and
+2,940 keep a multiplexer, about 5,100 cells at 1.74 a flop. With every enable
+gated the frozen RTL came to 50,547 cells, so the corrected planned size is
+about 55,700 cells. The release 1.1 RTL (frozen at commit d4b6081) gives
+55,628 cells at synthesis. The floorplan keeps release 1.0.1's outline, and no
+cell was added or cut to meet a count.
 
 Clocking
 --------
@@ -179,10 +184,82 @@ acknowledge is high. No other signal crosses.
 
 Each bank's ``wclk`` and ``rclk`` are gated through ``rmp_clock_gate`` (an ICG
 cell) by the write and read enables of the cycle, with ``scan_en`` as test
-enable. These are the only clock gates. Synthesis infers none from register
-enables, because an inferred gate is clocked ahead of its flops by the depth of
-its own subtree and needs 70 ps of setup, and the enables of the wide registers
-come from the grant loop and the west ports (run record cts-1).
+enable.
+
+Register clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+The wide registers that load once a vector, or once every other beat, are
+gated through ``rmp_gated_register``. It puts one ``rmp_clock_gate`` in front
+of each 32-bit slice of flops, with ``scan_en`` as test enable, so a gate
+drives about as many flops as a leaf buffer of the tree. The flow takes each
+gate off the clock before the tree is built and joins it to the input net of
+the nearest leaf buffer afterwards (Clock tree), so the gate's clock pin sees
+the edge one buffer ahead of the flops, about 30 ps at SS. Synthesis infers no
+gates of its own. The first clock tree (run record cts-1) put 79 inferred
+gates on subtrees of their own, clocked up to 210 ps ahead of their flops, and
+the lane-queue gates missed setup by 70 ps.
+
+=========================  =====  ====================================  ============
+register group             flops  enable                                workload duty
+=========================  =====  ====================================  ============
+descriptor main            354    ``desc_load``: a descriptor moves in  1.2%
+descriptor skid            354    ``desc_take``: west handshake         1.2%
+index main and skid        512    ``idx_load``, ``idx_take``            0%
+decoded vector             490    ``vector_take``                       1.2%
+next vector                689    ``decoded_move``                      1.2%
+issuing vector, static     297    ``next_move``                         1.2%
+drain skid, two entries    1,058  ``read_valid`` and the write pointer  19.6% each
+=========================  =====  ====================================  ============
+
+The flop counts are from synthesis of the release 1.1 RTL. The duty is the
+share of the workload test's 5,222 cycles after reset in which the enable is
+high (``test=workload``, 64 vectors, 56-cycle round trip). No enable comes
+from the grant loop. The drain skid's enables come straight from flops. The
+others end the A1 stage: ``next_move``, ``decoded_move``, ``vector_take``,
+``desc_load`` and ``idx_load`` each add two to five levels to ``issue``, and
+the descriptor and index enables also take a west input. The gate's early
+clock costs about 30 ps, and the enable multiplexer and its select tree that
+the gate replaces cost more, so these paths end with more slack at the gate
+than at the multiplexer. The descriptor and index main registers load only
+when an entry moves in, not whenever they are empty, because an empty
+register's contents are never read.
+
+Other registers with an enable keep a multiplexer and a free-running clock:
+
+- The lane-queue entries load on ``pop``, which ends the grant loop, the
+  longest path of the design.
+- The issuing vector's addresses, enables and group load on every issue, in
+  39% of the workload's cycles, so a gate would save about 0.5 mW.
+- The drain output register loads on ``take`` in 39% of the cycles, and
+  ``take`` depends on the west input ``drain_ready`` within the cycle.
+- The reply registers at the east pins load in every cycle.
+
+The expected saving is taken from the power report of release 1.0.1 (run
+record signoff-10, TT, workload activity). A scan flop there spends 1.37 uW on
+its clock pin, and the leaf buffers spend 0.94 uW a flop on their own switching
+and the leaf nets. A flop behind a shut gate saves both, 2.31 uW a cycle:
+
+===========================================  ================
+item                                         figure
+===========================================  ================
+gated flops, weighted by idle share          3,520
+saving, 2.31 uW each                         8.1 mW
+122 register gates, about 1.5 uW each         -0.2 mW
+standard cells, release 1.0.1                31.85 mW
+expected standard cells, release 1.1         about 23.9 mW
+===========================================  ================
+
+The target is 27.1 mW, 15% below release 1.0.1, so the estimate leaves about
+3 mW for the gates' own clock load on the tree and for flops placed apart from
+their gate. Like every power figure of the block, it rests on the banks'
+typical view and is an estimate.
+
+Scan shift sets ``scan_en``, which opens every gate, so the chains shift
+through gated flops as through the others. The gated registers hold data only.
+Each has a valid bit or a consumer's enable outside the gate that is cleared
+by reset, so a reset of either domain while a gate is shut leaves only data
+that nothing reads.
 
 Clock tree
 ~~~~~~~~~~
@@ -203,7 +280,14 @@ then builds only the region trees below the taps, with sink clustering and
 balanced levels. Because each region tree is built alone, the regions are
 balanced afterwards. Delay buffers go ahead of the early regions' taps, and
 each tap that is still early is given the buffer size that brings its region
-nearest the latest one.
+nearest the latest one. Where no size comes within 3 ps, one small delay
+buffer (BUFx2 to BUFx5) is tried ahead of the tap with every tap size, since a
+gap smaller than one delay buffer was left to the tap sizing alone before.
+The tree is built and balanced with its wires estimated on M4 and M5, and the
+clock nets are routed on M4 and M5, the six trunk nets at double spacing, so
+that the extraction sees the wires that the tree was built for. A register
+that the builder hangs on a net that also drives clock buffers is moved to
+the nearest leaf buffer.
 
 The bank gates' clock inputs are taken off the clock before the tree is built,
 because the builder treats the gates as macro sinks and pads their branches to
@@ -211,6 +295,15 @@ the register latency. Afterwards each gate is joined two levels above the
 nearest leaf buffer, so the bank clock pins arrive a little ahead of the
 flops' clock pins. The ``pclk`` tree is small and local to ``rmp_apb`` near
 the north edge.
+
+The register gates are taken off the clock in the same way, but their flops
+are put on it, so that the tree is built for the gated flops where they
+stand. Before that, each gated register's flops are shared among its gates by
+place (all gates of one register are alike), because a slice of bits is not
+placed together. After the tree, each gate takes its flops back and stands in
+for their leaf buffer: it is joined to the leaf's input net, or one level
+higher, with the size whose flops arrive nearest to where they arrived on the
+leaves, and leaves left without a load are removed.
 
 The goals below are for the ``clk`` registers, taken from the clock report
 (``make clock-report``) on the extracted database at each corner. Sign-off
@@ -263,9 +356,10 @@ side, sized for 52% starting utilization (standard cells with scan and spares,
 plus banks, over the core). The plan's estimate of 6,500 um2 of cells and
 3,745 um2 of banks gave a core of about 111 x 178 um.
 
-The RTL is frozen at commit f432db6. Its synthesized netlist (62,043 cells,
-7,858 um2 of cells, 752 um2 more for scan and 172 um2 of spares, with the
-banks' 3,745 um2) gave the fixed outline at 51.9% starting utilization:
+The RTL of release 1.0.1 was frozen at commit f432db6. Its synthesized
+netlist (62,043 cells, 7,858 um2 of cells, 752 um2 more for scan and 172 um2
+of spares, with the banks' 3,745 um2) gave the fixed outline at 51.9% starting
+utilization:
 
 =======  ====================
 outline  size
@@ -276,7 +370,11 @@ core     122.040 x 197.640 um
 
 Later RTL changes need a reason from a report, a review finding or a failing
 test. The flow takes the outline from these figures (``DIE_AREA`` and
-``CORE_AREA``), and the floorplan check fails on any other die.
+``CORE_AREA``), and the floorplan check fails on any other die. Release 1.1
+changes the RTL for the power report (register clock gating) and is frozen at
+commit d4b6081. It keeps the outline, the pins and the supply straps, so its
+netlist (55,628 cells) fills the core less: 51.3% after placement against
+53.9% (run record cts-8).
 
 The floorplan follows the data flow in three bands.
 

@@ -54,7 +54,12 @@ respin-6 (stray)     ECO         +17.8 *   0         +10.8 *             0      
 ir-1 (trials)        sign-off                                                                drop 0.62 to 3.01% (ir, 23 grids)
 mutants-1            mutants                                                                 five draws: 14 survivors to 4, all proved (one under a rule)
 drc-1 (draws)        sign-off                                            0                   166 of 273 windows, all pass
-signoff-10           sign-off  +17.8     0         +11.8               0        76,672     10,116 (both PASS, release 1.0.1)
+signoff-10           sign-off    +17.8     0         +11.8               0        76,672     10,116 (both PASS, release 1.0.1)
+scan-enable-1        analysis                                                                scan_en tree on 1.0.1's placement, 69-deep chain to 8 levels
+leakage-1 (trial)    ECO         +18.1               +11.8                        76,672     SLVT 10.6% to 3.25%, leakage 2.221 to 2.157 mW
+rtl-points-1         analysis                                                                98 undecided points: context bits 2:1 copies without reset
+mutants-2            mutants                                                                 release 1.1 RTL: 30 of 30, 19 of 20, one survivor argued equivalent
+cts-8                clock tree  +20.0               +15.0     0                  71,115     release 1.1 RTL, 8,650 hold buffers, spread 74.3 ps (estimate)
 ===================  ==========  ========  ========  ========  ========  =======  =========  ==========================
 
 Records: sizing.rst, place-1.rst, place-2.rst, cts-1.rst, cts-2.rst (cts-2 to
@@ -63,7 +68,8 @@ place-3.rst, cts-5.rst (cts-5 and cts-6), route-2.rst, signoff-3.rst,
 eco-2.rst, place-4.rst, route-3.rst (cts-7 and route-3), signoff-4.rst,
 eco-3.rst, eco-4.rst, signoff-5.rst, respin-1.rst, respin-2.rst, signoff-6.rst, respin-3.rst, respin-4.rst, signoff-7.rst,
 respin-5.rst, signoff-8.rst, signoff-9.rst, clock-1.rst, floorplan-1.rst, respin-6.rst, ir-1.rst,
-mutants-1.rst, drc-1.rst, signoff-10.rst.
+mutants-1.rst, drc-1.rst, signoff-10.rst, scan-enable-1.rst, leakage-1.rst,
+rtl-points-1.rst, mutants-2.rst, cts-8.rst.
 Figures
 marked * are the ECO session's own, on the input's extraction before
 rerouting (respin-1 to respin-3: on the result's extraction). The

@@ -1,0 +1,101 @@
+Known weaknesses
+================
+
+Release 1.0.1 (commit 57552fb, run signoff-10) misses no locked limit. One
+goal of the clock tree, the register clock spread, is missed, and the items
+below are open. Each one names the run that found it.
+
+Register clock spread
+---------------------
+
+The register clock spread on the extraction misses the tree's goals, though
+sign-off's port-register skew passes (34.2 ps at SS, within 44 ps).
+
+======  ====================  ====  ==================================
+corner  spread, signoff-10    goal  mean insertion (goal)
+======  ====================  ====  ==================================
+SS      65.8 ps               40    332.5 ps (360)
+TT      59.2 ps               30    252.1 ps (270)
+FF      55.3 ps               25    206.9 ps (220)
+======  ====================  ====  ==================================
+
+The cause is known (run clock-1, and the specification, Clock tree). The
+router gives clock nets no layer range, so most region wire lies on M2 and M3
+where the tree was built for M5, and the balance leaves gaps between regions
+that are smaller than one delay buffer. The repair changes the base's layout
+and waits for the next base build, as does the use of the sparse north-west
+corner of the core (run floorplan-1). Release 1.1 is to balance the tree on
+the extraction.
+
+Sampled DRC
+-----------
+
+Sign-off's deck checks 55 of the die's 273 windows a run, and the deck has not
+been run on the whole die. Every draw so far passed (run drc-1).
+
+========  =====  ======================  ===================================
+revision  draws  windows checked         windows of the respin's changed
+                                         wires
+========  =====  ======================  ===================================
+base      5      166 of 273 (60.8%)
+respin    13     217 of 273 (79.5%)      69 of 75
+========  =====  ======================  ===================================
+
+The base's draws ran on release 1.0's signed-off GDS, which release 1.0.1
+rebuilt to the same layout, and were not repeated on release 1.0.1's build.
+The respin's thirteen draws ran on release 1.0.1's build. Left unchecked are
+107 windows of the base and 56 of the respin, 6 of the latter with changed
+wires.
+
+Proof of mutant 108 of seed 11
+------------------------------
+
+In release 1.0.1, mutant 108 of seed 11 was proved equivalent only under a
+rule on replies that the interface did not state, and only for bit 0 of lane
+0's read word. The interface now states what a second reply to one element
+does (Vectors, Second replies): while the group is busy, the beat carries the
+data of either reply. The proof assumes nothing about replies and checks all
+64 bits, but only bit 0 is tied to the earlier reply when a second reply
+lands at the edge before the read, and it starts from zeros only (run
+mutants-1, section on second replies). The outcomes of the table's other
+rows, the credit that a second reply returns and "nothing else changes" rest
+on reading the RTL, since no bench test sends a second reply. Sign-off's own
+proof settles none of the four proved mutants, so each still counts as a
+survivor in its draw.
+
+Assumed bump grid
+-----------------
+
+The bump grid of the node top is assumed. Sign-off feeds the grid from 14
+bumps a rail on a 25.272 um pitch at the worst of the 7 offsets analysed, and
+a worse offset may lie between them (run ir-1).
+
+Respin route
+------------
+
+These weaknesses of the respin's route were found by runs and by reasoning:
+
+- The router's checker, run over one merged box, also reports markers between
+  held nets alone (235 and 261 in signoff-10's last rounds of the two steps,
+  where sign-off's router check finds none). A false marker against a
+  rerouted net would therefore reroute a held net needlessly.
+- A held wire is copied only within 10 um of the rerouted nets.
+- The scratch route on 14 threads did not repeat exactly once. In the hash
+  step's first round of an earlier run it met 9 held nets, against 11 in
+  respin-5 and in signoff-9.
+
+Scan enable chain
+-----------------
+
+The flow's slew repair chains ``scan_en`` through up to 69 buffers. The
+final-design check follows such a chain to its end and passed in signoff-7
+and signoff-10, but ``scan_en`` is static in both modes and is not timed.
+Release 1.1 is to drive it through a buffer tree.
+
+Port budgets of the ECO session
+-------------------------------
+
+The ECO session loads two corners, so the port budgets of the SDC that it
+writes follow a register chosen across them. The stage tightens each budget
+by that register's offset from each corner's mean. Its hold read 1.8 ps below
+sign-off's before the edits and equal to it after them.
