@@ -48,6 +48,8 @@ def float_enable(design):
     flop = design.block.findInst(flops[len(flops) // 3])
     net = odb.dbNet.create(design.block, "planted_enable")
     pin = flop.findITerm("SE")
+    # The scan_en tree is dont_touch, and the database refuses to cut a pin from it
+    pin.getNet().setDoNotTouch(False)
     pin.disconnect()
     pin.connect(net)
     return f"scan enable of {flop.getName()} moved to an undriven net"
@@ -78,10 +80,25 @@ def shrink_core(design):
     top = core.yMin() + int(core.dy() * scale)
     right = core.xMin() + int(core.dx() * scale)
     banks = [i.getBBox() for i in design.insts if i.getMaster().isBlock()]
-    if any(box.xMax() > right or box.yMax() > top for box in banks):
-        raise RuntimeError("the banks leave no room to shrink the core")
-    design.block.setCoreArea(odb.Rect(core.xMin(), core.yMin(), right, top))
-    return f"core cut to {scale:.2f} of its width and height from the north-east corner"
+    if not any(box.xMax() > right or box.yMax() > top for box in banks):
+        design.block.setCoreArea(odb.Rect(core.xMin(), core.yMin(), right, top))
+        return f"core cut to {scale:.2f} of its width and height from the north-east corner"
+
+    # Where the banks stand in the way, cut the north and east sides up to the banks by the same
+    # share of their room. The south-west corner stays, since the bank grid counts from it.
+    low_x = 0
+    low_y = 0
+    high_x = core.xMax() - max(b.xMax() for b in banks)
+    high_y = core.yMax() - max(b.yMax() for b in banks)
+    wanted = cells / ((UTILIZATION_CEILING + 3) / 100)
+    for step in range(1, 101):
+        share = step / 100
+        box = odb.Rect(core.xMin() + int(low_x * share), core.yMin() + int(low_y * share),
+                       core.xMax() - int(high_x * share), core.yMax() - int(high_y * share))
+        if box.dx() * box.dy() <= wanted:
+            design.block.setCoreArea(box)
+            return f"core cut on the north and east sides by {step}% of the room beside the banks"
+    raise RuntimeError("the banks leave no room to shrink the core")
 
 
 def widen_die(design):
