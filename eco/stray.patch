@@ -1,4 +1,4 @@
-From 697eff0e59c15eaf49a7fc8f53e0dfa961199ef7 Mon Sep 17 00:00:00 2001
+From e84b2595e3f4efbc32f68cfad91a673e3669de6c Mon Sep 17 00:00:00 2001
 From: Eresma-RMP maintainers <maintainers@users.noreply.eresma-rmp.example>
 Date: Sun, 20 Dec 2026 11:03:58 +0000
 Subject: [PATCH] Add the sticky stray flag as STATUS bit 1
@@ -41,10 +41,10 @@ too. The interface document gives the flag's rule and timing.
  6 files changed, 386 insertions(+), 42 deletions(-)
 
 diff --git a/design.json b/design.json
-index 8cd6ed4..0b6e50a 100644
+index 1ff5534..a4ec4a6 100644
 --- a/design.json
 +++ b/design.json
-@@ -83,9 +83,9 @@
+@@ -97,9 +97,9 @@
        "+test=onenode +case=tests/cases/onenode",
        "+test=random +case=tests/cases/mixed +seed=7",
        "+test=node_limits +case=tests/cases/mixed",
@@ -58,10 +58,10 @@ index 8cd6ed4..0b6e50a 100644
      ]
    },
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 72a65cc..17db373 100644
+index f44c063..9bc44cd 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -184,8 +184,9 @@ A reply is written into the buffer slot that its tag names if the group that
+@@ -182,8 +182,9 @@ A reply is written into the buffer slot that its tag names if the group that
  holds the element is busy, that is, issued and not yet drained. A reply to a
  group that is not busy (a stray reply, for example one whose context is idle
  or at or above N) is dropped without a buffer write, its credit is still
@@ -71,9 +71,9 @@ index 72a65cc..17db373 100644
 +also sets ``STATUS.stray``. The element number of a reply is taken from its
 +tag. Return lane k writes the bank pair of lane k, so a reply whose
  ``tag[2:0]`` differs from k is written as element ``{tag[7:3], k}``. A second
- reply to the same element overwrites the first.
+ reply to one element is covered under Second replies below.
  
-@@ -246,6 +247,9 @@ an index beat offered with no indexed       held at the index channel until an
+@@ -245,6 +246,9 @@ an index beat offered with no indexed       held at the index channel until an
  vector waiting                              indexed vector takes it
  two APB accesses                            one at a time; APB has one access
                                              in flight
@@ -82,8 +82,8 @@ index 72a65cc..17db373 100644
 +clears it
  ==========================================  ===================================
  
- Registers
-@@ -275,7 +279,7 @@ address        name                 access  reset  description
+ Second replies
+@@ -317,7 +321,7 @@ address        name                 access  reset  description
  bits     field           access  description
  =======  ==============  ======  ================================================
  0        ``misaligned``  W1C     an enabled element's address had bits 2:0 set
@@ -92,7 +92,7 @@ index 72a65cc..17db373 100644
  2        ``quiet``       RO      the quiet window after a ``clk`` reset is running
  15:8     ``busy``        RO      bit c is set while context c holds a busy group
  18:16    ``vectors``     RO      vectors that hold a vector record, 0 to N+1
-@@ -286,6 +290,23 @@ A vector holds a record from shortly before its first group is issued until
+@@ -328,6 +332,23 @@ A vector holds a record from shortly before its first group is issued until
  its last beat is taken. Up to three accepted descriptors can wait in the input
  buffer without a record and are not counted in ``vectors``.
  
@@ -117,10 +117,10 @@ index 72a65cc..17db373 100644
  ``clk`` reset. A read returns their value at one ``clk`` edge during the access.
  
 diff --git a/doc/spec.rst b/doc/spec.rst
-index 43c3aed..d0b9ee5 100644
+index 6a2074c..adc9bdf 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -406,7 +406,17 @@ with placement, the clock tree and the layers below M1 unchanged:
+@@ -591,7 +591,17 @@ with placement, the clock tree and the layers below M1 unchanged:
    as bit 1 of ``STATUS`` and cleared by writing one, like ``misaligned``. It
    ORs the eight idle-context bits that R1 registers in the base. The read-path
    flops of bit 1 (``clk``-side holding register and ``pclk`` read data) are in
@@ -209,10 +209,10 @@ index df6bfa6..bace054 100644
  
    always_ff @(posedge clk) begin
 diff --git a/tb/rmp_tb.sv b/tb/rmp_tb.sv
-index c5586f7..fc9df69 100644
+index 932eb54..858a339 100644
 --- a/tb/rmp_tb.sv
 +++ b/tb/rmp_tb.sv
-@@ -639,7 +639,12 @@ module rmp_tb;
+@@ -634,7 +634,12 @@ module rmp_tb;
    int held_count = 0;
    logic [10:0] stray_tag [64];
    logic [3:0] stray_node [64];
@@ -225,7 +225,7 @@ index c5586f7..fc9df69 100644
    int generation = 0;
    int longest_round_trip = 0;
    int most_replies_one_node = 0;
-@@ -651,6 +656,7 @@ module rmp_tb;
+@@ -646,6 +651,7 @@ module rmp_tb;
    int reply_vector [LANES];
    int reply_generation [LANES];
    bit reply_stray [LANES];
@@ -233,7 +233,7 @@ index c5586f7..fc9df69 100644
  
    // credit model
    int model_count [NODES];
-@@ -690,6 +696,8 @@ module rmp_tb;
+@@ -681,6 +687,8 @@ module rmp_tb;
    int drained_since_reset = 0;
    int expected_drops = 0;
    bit misaligned_expected = 1'b0;
@@ -242,7 +242,7 @@ index c5586f7..fc9df69 100644
    int return_to_drain_max = 0;
    int return_to_drain_events = 0;
    int last_progress = 0;
-@@ -1119,17 +1127,23 @@ module rmp_tb;
+@@ -1097,17 +1105,23 @@ module rmp_tb;
          continue;
        node = reply_node[k];
        per_node[node]++;
@@ -269,7 +269,7 @@ index c5586f7..fc9df69 100644
            fatal("memory model: a reply from before the clk reset arrived after the quiet window");
        end else if (reply_vector[k] >= flight_head && reply_vector[k] < flight_tail) begin
          r = reply_vector[k] % TRACK;
-@@ -1238,6 +1252,7 @@ module rmp_tb;
+@@ -1216,6 +1230,7 @@ module rmp_tb;
      drained_since_reset = 0;
      expected_drops = 0;
      misaligned_expected = 1'b0;
@@ -277,7 +277,7 @@ index c5586f7..fc9df69 100644
      drain_waiting = 1'b0;
    endfunction
  
-@@ -1361,6 +1376,7 @@ module rmp_tb;
+@@ -1339,6 +1354,7 @@ module rmp_tb;
      for (int k = 0; k < lane_total; k++) begin
        reply_valid[k] = 1'b0;
        reply_stray[k] = 1'b0;
@@ -285,7 +285,7 @@ index c5586f7..fc9df69 100644
        if (wheel_valid[k][t % WHEEL]) begin
          reply_valid[k] = 1'b1;
          reply_tag[k] = wheel_tag[k][t % WHEEL];
-@@ -1377,15 +1393,19 @@ module rmp_tb;
+@@ -1355,15 +1371,19 @@ module rmp_tb;
      if (stray_count > 0 && !reply_valid[stray_tag[0][2:0]]) begin
        reply_valid[stray_tag[0][2:0]] = 1'b1;
        reply_stray[stray_tag[0][2:0]] = 1'b1;
@@ -305,7 +305,7 @@ index c5586f7..fc9df69 100644
      for (int k = 0; k < lane_total; k++) begin
        ret_valid[k] = reply_valid[k];
        ret_tag[11*k +: 11] = reply_valid[k] ? reply_tag[k] : 11'h0;
-@@ -1605,7 +1625,9 @@ module rmp_tb;
+@@ -1583,7 +1603,9 @@ module rmp_tb;
      end
      if (int'(data[18:16]) > N + 1 || int'(data[18:16]) > high)
        fail($sformatf("STATUS.vectors %0d, expected at most %0d and at most %0d", data[18:16], N + 1, high));
@@ -316,7 +316,7 @@ index c5586f7..fc9df69 100644
        fail($sformatf("STATUS 0x%08h has quiet, reserved or unused bits set", data));
    endtask
  
-@@ -1689,7 +1711,7 @@ module rmp_tb;
+@@ -1667,7 +1689,7 @@ module rmp_tb;
    endtask
  
    task automatic wait_memory_idle();
@@ -325,7 +325,7 @@ index c5586f7..fc9df69 100644
        @(posedge clk);
      wait_cycles(8);
    endtask
-@@ -1712,21 +1734,70 @@ module rmp_tb;
+@@ -1690,21 +1712,70 @@ module rmp_tb;
      check_reg(DESC_COUNT, 32'(accepted_since_reset), "DESC_COUNT");
      check_reg(DRAIN_COUNT, 32'(drained_since_reset), "DRAIN_COUNT");
      check_reg(DROP_COUNT, 32'(expected_drops), "DROP_COUNT");
@@ -398,7 +398,7 @@ index c5586f7..fc9df69 100644
    // find the busiest node
    function automatic int busiest_node();
      int best;
-@@ -2223,12 +2294,21 @@ module rmp_tb;
+@@ -2150,12 +2221,21 @@ module rmp_tb;
    task automatic run_reset_clk();
      bit slverr;
      bit done;
@@ -421,7 +421,7 @@ index c5586f7..fc9df69 100644
      wait_cycles(8);
      apb_access(1'b1, 8'h08, 32'h37, 1'b0, data, slverr, done);
      if (!done || !slverr)
-@@ -2237,6 +2317,13 @@ module rmp_tb;
+@@ -2164,6 +2244,13 @@ module rmp_tb;
      if (!done || !slverr)
        fail($sformatf("read during the clk reset: done %0d, apb_slverr %0d", done, slverr));
      release_clk_reset();
@@ -435,7 +435,7 @@ index c5586f7..fc9df69 100644
  
      progress("quiet window with stale replies arriving");
      check_reg(STATUS, 32'h4, "STATUS in the quiet window");
-@@ -2246,7 +2333,7 @@ module rmp_tb;
+@@ -2173,7 +2260,7 @@ module rmp_tb;
        @(posedge clk);
      for (int n = 0; n < node_total; n += 5)
        check_reg(OUTSTANDING + 8'(4 * n), 32'h0, $sformatf("OUTSTANDING[%0d] in the quiet window", n));
@@ -444,7 +444,7 @@ index c5586f7..fc9df69 100644
      while (cycle < window_end + 200)
        @(posedge clk);
      progress($sformatf("%0d stale replies arrived after rst_n rose", stale_after_release));
-@@ -2254,6 +2341,12 @@ module rmp_tb;
+@@ -2181,6 +2268,12 @@ module rmp_tb;
        fail("no stale reply arrived after the clk reset ended");
      if (!desc_offered_at_window_end || accepted_since_reset < 1)
        fail("no descriptor offered and accepted in the first cycle after the quiet window");
@@ -457,7 +457,7 @@ index c5586f7..fc9df69 100644
  
      progress("credit limits written after the window");
      write_limits(127);
-@@ -2372,6 +2465,8 @@ module rmp_tb;
+@@ -2299,6 +2392,8 @@ module rmp_tb;
      for (int n = 0; n < node_total; n++)
        check_reg(8'(4 * n), 32'(limit_value[n]), $sformatf("CREDIT_LIMIT[%0d] after the pclk resets", n));
      wait_drained();
@@ -466,7 +466,7 @@ index c5586f7..fc9df69 100644
    endtask
  
    task automatic run_stray();
-@@ -2388,9 +2483,11 @@ module rmp_tb;
+@@ -2315,9 +2410,11 @@ module rmp_tb;
        wait_cycles(37);
        node = busiest_node();
        if (model_count[node] >= 4)
@@ -479,7 +479,7 @@ index c5586f7..fc9df69 100644
  
      progress("strays to idle contexts while one vector waits at held nodes");
      for (int n = 0; n < node_total; n++)
-@@ -2405,12 +2502,17 @@ module rmp_tb;
+@@ -2332,12 +2429,17 @@ module rmp_tb;
      node = busiest_node();
      if (model_count[node] < 3)
        fatal("the held vector left too few requests at one node");
@@ -503,7 +503,7 @@ index c5586f7..fc9df69 100644
      while (stray_count > 0)
        @(posedge clk);
      wait_cycles(10);
-@@ -2420,6 +2522,7 @@ module rmp_tb;
+@@ -2347,6 +2449,7 @@ module rmp_tb;
        node_hold[n] = 1'b0;
      wait_drained();
      wait_memory_idle();
@@ -511,7 +511,7 @@ index c5586f7..fc9df69 100644
  
      progress("traffic resumes");
      desc_stop = NEVER;
-@@ -2427,19 +2530,224 @@ module rmp_tb;
+@@ -2354,19 +2457,224 @@ module rmp_tb;
        wait_cycles(53);
        node = busiest_node();
        if (model_count[node] >= 4)
@@ -739,7 +739,7 @@ index c5586f7..fc9df69 100644
    endtask
  
    // Replied groups wait in the buffer behind a stalled drain while strays above N-1 name their elements.
-@@ -2620,7 +2928,7 @@ module rmp_tb;
+@@ -2547,7 +2855,7 @@ module rmp_tb;
          delay_position[1] = send_length - 1;
          delay_stream[1] = send_index_first[send_length - 1] + 1;
        end
@@ -748,7 +748,7 @@ index c5586f7..fc9df69 100644
          latency_min = 20;
          latency_max = 200;
          latency_bunch = 1'b1;
-@@ -2635,12 +2943,12 @@ module rmp_tb;
+@@ -2562,12 +2870,12 @@ module rmp_tb;
          latency_max = 60;
          append_set(40);
        end
@@ -763,7 +763,7 @@ index c5586f7..fc9df69 100644
          append_set(24);
        end
        "misaligned": begin
-@@ -2671,6 +2979,7 @@ module rmp_tb;
+@@ -2598,6 +2906,7 @@ module rmp_tb;
      endcase
      if (latency_min == latency_max && $value$plusargs("latency=%d", latency_min))
        latency_max = latency_min;
@@ -771,7 +771,7 @@ index c5586f7..fc9df69 100644
      if (test_name == "onenode") begin
        round_robin_check = 1'b1;
        turnaround_measure = 1'b1;
-@@ -2689,9 +2998,10 @@ module rmp_tb;
+@@ -2615,9 +2924,10 @@ module rmp_tb;
        "random": run_random();
        "credits": run_credits();
        "node_limits": run_node_limits();
@@ -784,3 +784,6 @@ index c5586f7..fc9df69 100644
        "misaligned": run_misaligned();
        default: ;
      endcase
+-- 
+2.47.3
+

@@ -28,12 +28,13 @@ VIEWS_RUN = set -o pipefail; run() { name=$$1; shift; env $(VIEWS_ENV) "$$@" > $
 	status=$$?; grep '^views:' $(VIEWS_OUTPUT)/work/$$name.log; [ $$status -eq 0 ] || \
 	{ echo "views: FAIL $$name ended with status $$status, see $(VIEWS_OUTPUT)/work/$$name.log"; return 1; }; }
 
-.PHONY: views views-source views-copy views-lef views-spef views-sdc views-liberty views-readback views-bad
+.PHONY: views views-source views-copy views-lef views-spef views-sdc views-liberty views-readback views-bad \
+	views-pins views-pins-bad
 
 # Build the views of a variant and read each back
 views:
 	@echo "views: $(VIEWS_DESIGN) from $(VIEWS_RESULTS) into $(VIEWS_OUTPUT)"
-	@$(MAKE) -j1 --no-print-directory views-copy views-lef views-spef views-sdc views-liberty views-readback
+	@$(MAKE) -j1 --no-print-directory views-copy views-lef views-pins views-spef views-sdc views-liberty views-readback
 
 views-source:
 	@test -f $(VIEWS_RESULTS)/6_final.odb || { echo "views: FAIL $(VIEWS_RESULTS)/6_final.odb is missing"; exit 1; }
@@ -80,3 +81,18 @@ views-bad: views-source
 		--database $(VIEWS_RESULTS)/6_final.odb --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS) \
 		--vt $(VIEWS_VT) --macro-libs $(VIEWS_MACRO_LIBS) \
 		--signal-layers $(VIEWS_SIGNAL_LAYERS) --supply-layer $(VIEWS_SUPPLY_LAYER) --threads $(VIEWS_THREADS)
+
+# Compare the abstract's outline and pin shapes with release 1.0.1's
+# The table was written by scripts/lef_pins.py --write from release 1.0.1's abstract (make views at
+# commit 57552fb); the respin's abstract equals it too. The planted fault widens the clk pin by one M5 track.
+VIEWS_PINS_TABLE ?= tests/cases/pins_1.0.1.tsv
+views-pins: views-source
+	$(PYTHON_EXE) scripts/lef_pins.py $(VIEWS_OUTPUT)/$(VIEWS_DESIGN).lef --compare $(VIEWS_PINS_TABLE)
+
+views-pins-bad: views-source
+	@sed -e '0,/^pin\tclk\t/s/^\(pin\tclk\t[^\t]*\t[^\t]*\t[^\t]*\t\)[0-9.]*/\163.1200/' $(VIEWS_PINS_TABLE) \
+	  > $(VIEWS_OUTPUT)/work/pins_bad.tsv
+	@if cmp -s $(VIEWS_PINS_TABLE) $(VIEWS_OUTPUT)/work/pins_bad.tsv; then echo "views: FAIL no pin moved in the bad table"; exit 1; fi
+	@if $(PYTHON_EXE) scripts/lef_pins.py $(VIEWS_OUTPUT)/$(VIEWS_DESIGN).lef --compare $(VIEWS_OUTPUT)/work/pins_bad.tsv; then \
+	  echo "views: FAIL the pin comparison passed a moved clk pin"; exit 1; fi
+	@echo "views: pin comparison failed on the moved clk pin, as it should"
