@@ -40,6 +40,39 @@ proc mean_arrival {sinks} {
   return [expr {$count ? $total / $count : ""}]
 }
 
+# Corrections measured on an extraction
+# The balance runs on placement estimates, and the routed regions came out up to 26 ps apart
+# from them (clock_corrections.tsv, written by scripts/clock_corrections.py from a region table
+# on the clock-tree database and one on the extraction of the same tree routed). Each region's
+# SS correction is added to its estimated mean, so that the regions are levelled as they will
+# be routed. Without the file every correction is zero.
+if {![info exists ::clock_corrections]} {
+  set ::clock_corrections [dict create]
+  set path [file join $::env(FLOW_SCRIPTS) clock_corrections.tsv]
+  if {[file exists $path]} {
+    set handle [open $path]
+    foreach line [split [read $handle] "\n"] {
+      if {[string match "#*" $line] || [string trim $line] eq ""} {
+        continue
+      }
+      if {![regexp {^(\d+_\d+_\d+)\t([-+]?[\d.]+)\t[-+]?[\d.]+\t[-+]?[\d.]+$} $line -> region ss]} {
+        close $handle
+        utl::error FLW 956 "clock_balance: unread line in $path: $line"
+      }
+      dict set ::clock_corrections $region $ss
+    }
+    close $handle
+    puts "clock_balance: [dict size $::clock_corrections] region corrections from $path"
+  }
+}
+proc clock_correction {tap} {
+  if {[regexp {^clock_tap_(\d+_\d+_\d+)$} [$tap getName] -> region]
+      && [dict exists $::clock_corrections $region]} {
+    return [dict get $::clock_corrections $region]
+  }
+  return 0.0
+}
+
 # Delay the early regions
 # Each region's tree is built alone, so a region with fewer registers or a shorter spread has
 # fewer levels and arrives early. BUFx4 delay buffers go ahead of its tap in rounds, never more
@@ -55,6 +88,10 @@ if {!$taps} {
 set tolerance 8.0
 set step 20.0
 set added 0
+# Buffer names count on across runs, since post_cts.tcl balances again after the gate trim
+if {![info exists ::clock_delay_names]} {
+  set ::clock_delay_names 0
+}
 set previous [dict create]
 set counts [dict create]
 for {set round 1} {$round <= 6} {incr round} {
@@ -64,7 +101,7 @@ for {set round 1} {$round <= 6} {incr round} {
     if {[regexp {^clock_tap_\d+_\d+_\d+$} [$inst getName]]} {
       set time [mean_arrival [region_sinks [[$inst findITerm Y] getNet]]]
       if {$time ne ""} {
-        dict set arrivals $inst $time
+        dict set arrivals $inst [expr {$time + [clock_correction $inst]}]
       }
     }
   }
@@ -97,7 +134,8 @@ for {set round 1} {$round <= 6} {incr round} {
     set upper [$input getNet]
     lassign [$tap getLocation] x y
     for {set k 0} {$k < $count} {incr k} {
-      set name "clock_delay_[incr added]"
+      set name "clock_delay_[incr ::clock_delay_names]"
+      incr added
       set buffer [odb::dbInst_create $block $delay_master $name]
       [$buffer findITerm VDD] connect [$block findNet VDD]
       [$buffer findITerm VSS] connect [$block findNet VSS]
@@ -146,14 +184,16 @@ proc balance_best_tap {tap sinks latest sizes best best_gap} {
 set trimmed 0
 set fine 0
 dict for {tap time} $arrivals {
-  if {$latest - $time <= $tolerance} {
+  if {$latest - $time <= $fine_tolerance} {
     continue
   }
   set sinks [region_sinks [[$tap findITerm Y] getNet]]
-  lassign [balance_best_tap $tap $sinks $latest $sizes [$tap getMaster] [expr {abs($latest - $time)}]] \
+  set own_latest [expr {$latest - [clock_correction $tap]}]
+  lassign [balance_best_tap $tap $sinks $own_latest $sizes [$tap getMaster] [expr {abs($latest - $time)}]] \
     best best_gap
   if {$best_gap > $fine_tolerance} {
-    set name "clock_delay_[incr added]"
+    set name "clock_delay_[incr ::clock_delay_names]"
+    incr added
     set buffer [odb::dbInst_create $block [$db findMaster [lindex $fine_sizes 0]] $name]
     [$buffer findITerm VDD] connect [$block findNet VDD]
     [$buffer findITerm VSS] connect [$block findNet VSS]
@@ -173,7 +213,7 @@ dict for {tap time} $arrivals {
     set fine_gap $best_gap
     foreach fine_name $fine_sizes {
       $buffer swapMaster [$db findMaster $fine_name]
-      lassign [balance_best_tap $tap $sinks $latest $sizes [$tap getMaster] 1e9] tap_master gap
+      lassign [balance_best_tap $tap $sinks $own_latest $sizes [$tap getMaster] 1e9] tap_master gap
       if {$gap < $fine_gap} {
         set fine_best [list $fine_name $tap_master]
         set fine_gap $gap
@@ -186,6 +226,7 @@ dict for {tap time} $arrivals {
       $input connect $upper
       $tap swapMaster $best
       incr added -1
+      incr ::clock_delay_names -1
       estimate_parasitics -placement
     } else {
       $buffer swapMaster [$db findMaster [lindex $fine_best 0]]

@@ -12,8 +12,13 @@ read_sdc $::env(RMP_SDC_FILE)
 source $::env(FLOW_SCRIPTS)/clock_leaf_sinks.tcl
 source $::env(FLOW_SCRIPTS)/register_gates_on.tcl
 
-# Balance the region trees
+# Balance the region trees, trim the register gates to the registers on leaves, and balance again
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+source $::env(FLOW_SCRIPTS)/register_gates_trim.tcl
+source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+
+# Order each scan chain by clock net
+source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
 estimate_parasitics -placement
 
 # Repair slew and load

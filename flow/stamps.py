@@ -18,7 +18,7 @@ STAGES = [
     ("place", "3_", ["flow/spares.tcl", "flow/scan_stitch.tcl", "flow/scan_enable_tree.tcl"],
      ["Placement", "Scan and spares"]),
     ("cts", "4_", ["flow/bank_clocks_off.tcl", "flow/bank_clocks_on.tcl", "flow/register_gates_*.tcl",
-                   "flow/post_cts.tcl", "flow/clock_*.tcl",
+                   "flow/post_cts.tcl", "flow/clock_*.tcl", "flow/scan_reorder.tcl", "flow/clock_corrections.tsv",
                    "constraints/*.sdc"], ["Clock tree", "Repair margins"]),
     ("route", "5_", ["flow/route_*.tcl"], ["Routing"]),
     ("finish", "6_", ["flow/layer_rc.tcl", "flow/final_*.tcl"], ["Final report"]),
