@@ -22,8 +22,9 @@ variable                 use                                         default
 ``ECO_VARIANT``          flow variant that receives the results      ``eco``
 ``ECO_SLACK_TOLERANCE``  loss of worst slack allowed, in ps          0
 ``ECO_SLACK_FLOOR``      worst slack the result must reach, in ps    none
-``ECO_REROUTE_ALL``      route every signal net again (1) or only    1
-                         the changed nets (0)
+``ECO_REROUTE_ALL``      leave every signal net but the clock nets   1
+                         free to the router (1), or route only the
+                         changed nets among held wires (0)
 =======================  ==========================================  ==========================
 
 For example, a timing round on four threads is run with
@@ -70,8 +71,8 @@ each register.
 Cells that the edits added or resized are legalized while every other cell is
 locked. Each net whose pins changed or moved loses its wire, the incremental
 global route gives it new guides, and the detailed router routes it among the
-kept wires. With ``ECO_REROUTE_ALL=1`` every other signal wire is destroyed
-too, and the router routes the whole block again from the guides. The fill cells are placed again and the supplies connected. The
+kept wires, as described under Timing edits. The fill cells are placed again
+and the supplies connected. The
 database is written as ``6_1_fill.odb`` before the result is extracted and
 timed.
 
@@ -125,9 +126,40 @@ parasitics in this order:
    included, up to an SLVT share of ``ECO_SLVT_SHARE`` percent of the cells
    (default 20; the specification allows 25). Cells that drive a clock net
    and clock gates keep their Vt, so the tree is left alone;
-4. ``repair_timing -setup`` again with the SDFH sizes opened, since the flow
-   keeps scan flops out of all its repairs;
-5. ``repair_timing -hold``.
+4. ``repair_timing -hold``.
+
+Registers keep their size. Release 1.0.1 opened the SDFH sizes for one more
+setup repair, but a larger flop has its clock pin elsewhere, and the round
+keeps every clock wire, so registers change only their Vt in the sweep.
+
+The timing edits end by sourcing ``flow/respin_route.tcl`` (below), whose
+reroute replaces the one of ``flow/eco_route.tcl``. With ``ECO_REROUTE_ALL=1``
+(the default) it runs in its whole-block mode: pin access runs for the new and
+resized cells, the changed nets get guides from the incremental global route,
+and the scratch route holds every clock net as a special net with all its
+shapes while every other signal net is free to it, the changed ones without a
+wire and the rest with their present wires, which it may rip up and route
+again. All of them are read back. The router's own check then runs over the
+whole die in 25 um tiles with every net ordinary; a marker between a free net
+and a clock wire becomes a blockage, and that net is routed again in the next
+round, up to ten rounds. A marker between two free nets is left to the
+router, and sign-off's routing check judges the result. Every clock net's wire
+is compared, opcode for opcode, with the input's at the end, and an edit that
+changes a clock net's pins stops the round. With ``ECO_REROUTE_ALL=0`` the
+changed nets are routed alone among every other wire held, as in the respin.
+
+This mode has not yet run to the end: on route-4's database (run record
+eco-5) its first round routed clean, the check found 44 markers against clock
+wires and then 2, and a blockage next to a port pin then left a short in two
+rounds; a blockage within 1 um of a rerouted net's pin is now left out, which
+has not been run. When the router stops with DRT-1231 in a scratch route, the
+named cell's free wires are destroyed and the round runs again, at most twice.
+
+Two other ways were tried (eco-5) and dropped. Destroying every signal wire
+around the held clock nets (on the clock-tree attempt F of cts-9) left about
+1,100 corner-spacing markers against them, since the router does not check
+corner spacing against special wires, and holding every other wire as well (on
+route-4) took the scratch route past 33 GB, when the machine has 47.
 
 The kit's LVT, RVT and SLVT twins differ only in their Vt layers, so a Vt swap
 alone moves no pin: the round counts a cell as changed only when its footprint

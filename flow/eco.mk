@@ -4,7 +4,8 @@ ECO_VARIANT ?= eco
 ECO_RESULTS = $(dir $(FLOW_RESULTS))$(ECO_VARIANT)
 ECO_INPUT ?= $(FLOW_RESULTS)/6_final.odb
 ECO_EDITS ?= $(FLOW_SOURCE)/eco_timing.tcl
-# The timing ECO routes every signal net again from its guides (see eco_route.tcl).
+# The timing ECO holds the clock nets and leaves every other signal net free to the router
+# (whole-block mode, see eco_timing.tcl).
 ECO_REROUTE_ALL ?= 1
 # Further scripts that the edits source, kept in the round's stamp with them
 ECO_STAMP_FILES ?=
@@ -36,6 +37,7 @@ eco: finish
 	@test "$(ECO_VARIANT)" != base || { echo "flow: ECO_VARIANT may not be base"; exit 1; }
 	@mkdir -p $(ECO_RESULTS)
 	@stamp=$$( (cat $(ECO_INPUT) $(FLOW_SOURCE)/eco*.tcl $(ECO_EDITS) $(FLOW_SOURCE)/config.mk $(ECO_STAMP_FILES) \
+	  $(RESPIN_ROUTE_FILES) \
 	  $(if $(filter 1,$(ECO_LEAKAGE)),$(FLOW_SOURCE)/leakage_recovery.tcl); echo $(ECO_REROUTE_ALL)) | sha256sum | cut -c1-32); \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/eco.stamp 2>/dev/null)" = "$$stamp" ]; then \
 	  echo "flow: ECO of $(ECO_INPUT) kept in $(ECO_RESULTS)"; exit 0; fi; \

@@ -103,18 +103,30 @@ if {[env_var_exists_and_non_empty ECO_SLVT_SHARE]} {
 eco_slvt_sweep $::env(SETUP_SLACK_MARGIN) $share_limit
 eco_slack "after the SLVT sweep"
 
-# Size the registers that the failing paths still start or end on
-# The flow keeps scan flops out of its repairs (they are swapped in by odb, and synthesis must not
-# map to them), so no register was sized before this. Only SDFH sizes are opened, and only here.
-unset_dont_use [get_lib_cells {SDFH*x*}]
-log_cmd repair_timing -setup \
-  -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose
-set_dont_use [get_lib_cells {SDFH*x*}]
-eco_slack "after register sizing"
+# Registers keep their size
+# Release 1.0.1 sized the registers of the paths that still failed (SDFH sizes opened here
+# alone). A larger flop has its clock pin elsewhere, so its leaf net would be routed again, and
+# the clock nets keep their wires through this stage: registers change only their Vt, in the
+# SLVT sweep above.
 
 log_cmd repair_timing -hold \
   -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 
 eco_slack "after repair, unrouted"
+
+# Route with the clock nets held
+# The reroute of eco.tcl is replaced by the respin's (respin_route.tcl). With ECO_REROUTE_ALL=1
+# (the default) it runs in its whole-block mode: the clock nets are held as special nets with all
+# their shapes, so that the stage changes no clock wire, and every other signal net is free to
+# the router, the changed ones routed anew and the rest from their present wires. Checked rounds
+# then move the nets that meet a clock wire. Two other ways failed (eco-5): on cts-9's attempt F,
+# every signal wire destroyed around the held clock nets left about 1,100 corner-spacing markers
+# against them, which the router does not see against special wires (24 in one checked tile of
+# 48); on route-4, every other wire held as well took the scratch route past 33 GB. With
+# ECO_REROUTE_ALL=0 the changed nets are routed alone among every other wire held, as in the
+# respin. A changed clock net stops the stage.
+source [file join [file dirname [info script]] respin_route.tcl]
+set ::respin_route_all [env_var_equals ECO_REROUTE_ALL 1]
+set ::respin_route_pin_access 1
+set ::respin_route_rounds 10

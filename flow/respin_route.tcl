@@ -29,6 +29,22 @@
 
 set ::respin_route_dir [file dirname [file normalize [info script]]]
 
+# Whole-block mode, for the timing ECO (eco_timing.tcl sets it)
+# Only the clock nets are held, as special nets with all their shapes, so that no clock wire
+# changes. Every other signal net is free to the router: the changed nets have lost their wires,
+# and the rest keep theirs as ordinary wires that the router may rip up and route again, so all
+# of them are read back from the scratch route. The router's check runs over the whole die in
+# tiles, and only a marker against a clock wire counts there: one between two free nets is the
+# router's own to mend, and sign-off's routing check judges it.
+if {![info exists ::respin_route_all]} {
+  set ::respin_route_all 0
+}
+# The timing ECO's new and resized cells have no access points of their own yet, so its reroute
+# runs pin access first (eco_timing.tcl sets this); a respin changes no master.
+if {![info exists ::respin_route_pin_access]} {
+  set ::respin_route_pin_access 0
+}
+
 # The tech layer of each layer number, for the opcodes' layer field
 proc respin_layers_by_number {} {
   set layers [dict create]
@@ -117,6 +133,10 @@ proc respin_bin_size {} {
 }
 
 proc respin_route_bins {nets margin_um} {
+  if {$::respin_route_all} {
+    puts "respin: every shape of the held nets is copied (whole-block mode)"
+    return all
+  }
   set margin [expr {round($margin_um * [[ord::get_db_block] getDefUnits])}]
   set size [respin_bin_size]
   set bins [dict create]
@@ -142,6 +162,9 @@ proc respin_route_bins {nets margin_um} {
 }
 
 proc respin_in_bins {bins x0 y0 x1 y1} {
+  if {$bins eq "all"} {
+    return 1
+  }
   set size [respin_bin_size]
   for {set i [expr {$x0 / $size}]} {$i <= $x1 / $size} {incr i} {
     for {set j [expr {$y0 / $size}]} {$j <= $y1 / $size} {incr j} {
@@ -301,43 +324,69 @@ proc respin_scratch_route {nets round} {
   set def_in $results/6_0_respin_route_${round}_in.def
   set guides $results/6_0_respin_route_${round}_in.guide
   set def_out $results/6_0_respin_route_${round}_out.def
-  file delete -force $def_in $guides $def_out
 
   set rerouted [dict create]
   foreach net $nets {
     dict set rerouted [$net getName] 1
   }
-  set held [respin_hold_wires $rerouted [respin_route_bins $nets $::respin_route_margin_um]]
-  set keepouts [respin_place_keepouts]
-  if {[llength $keepouts] > 0} {
-    puts "respin: [llength $keepouts] blockages keep the rerouted nets off clock wires"
-  }
-  set status [catch {
-    log_cmd write_def $def_in
-    log_cmd write_guides $guides
-  } message]
-  respin_remove_keepouts $keepouts
-  respin_release_wires $held
-  if {$status} {
-    error "respin: the held state was not written: $message"
-  }
 
-  set log $::env(LOG_DIR)/6_0_respin_route_${round}.log
-  set ::env(RESPIN_ROUTE_DEF_IN) $def_in
-  set ::env(RESPIN_ROUTE_GUIDES) $guides
-  set ::env(RESPIN_ROUTE_DEF_OUT) $def_out
-  set openroad openroad
-  if {[env_var_exists_and_non_empty OPENROAD_EXE]} {
-    set openroad $::env(OPENROAD_EXE)
+  # In the whole-block mode the router can stop with DRT-1231 (a pin without an access point) on
+  # a free net's pin, as the timing ECO's incremental route did on route-3 and on route-4's
+  # database here. The named cell's free nets then lose their wires and the round is routed
+  # again, at most twice.
+  for {set attempt 1} {1} {incr attempt} {
+    file delete -force $def_in $guides $def_out
+    set held [respin_hold_wires $rerouted [respin_route_bins $nets $::respin_route_margin_um]]
+    set keepouts [respin_place_keepouts]
+    if {[llength $keepouts] > 0} {
+      puts "respin: [llength $keepouts] blockages keep the rerouted nets off clock wires"
+    }
+    set status [catch {
+      log_cmd write_def $def_in
+      log_cmd write_guides $guides
+    } message]
+    respin_remove_keepouts $keepouts
+    respin_release_wires $held
+    if {$status} {
+      error "respin: the held state was not written: $message"
+    }
+
+    set log $::env(LOG_DIR)/6_0_respin_route_${round}[expr {$attempt > 1 ? "_$attempt" : ""}].log
+    set ::env(RESPIN_ROUTE_DEF_IN) $def_in
+    set ::env(RESPIN_ROUTE_GUIDES) $guides
+    set ::env(RESPIN_ROUTE_DEF_OUT) $def_out
+    set openroad openroad
+    if {[env_var_exists_and_non_empty OPENROAD_EXE]} {
+      set openroad $::env(OPENROAD_EXE)
+    }
+    puts "respin: round $round routes [llength $nets] nets in a scratch session, log $log"
+    set failed [catch {exec $openroad -exit -no_init -threads [thread_count] \
+      $::respin_route_dir/respin_route_scratch.tcl >& $log} message]
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    if {!$failed} {
+      break
+    }
+    if {!$::respin_route_all || $attempt == 3
+        || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+      error "respin: the scratch route failed ($message), see $log"
+    }
+    set iterm [[ord::get_db_block] findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "respin: the scratch route stopped with DRT-1231 at $pin, which the database lacks"
+    }
+    set destroyed 0
+    foreach other [[$iterm getInst] getITerms] {
+      set net [$other getNet]
+      if {$net ne "NULL" && [dict exists $rerouted [$net getName]] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts "respin: round $round stopped with DRT-1231 at $pin, $destroyed wires of its cell destroyed,\
+      routing again"
   }
-  puts "respin: round $round routes [llength $nets] nets in a scratch session, log $log"
-  if {[catch {exec $openroad -exit -no_init -threads [thread_count] \
-      $::respin_route_dir/respin_route_scratch.tcl >& $log} message]} {
-    error "respin: the scratch route failed ($message), see $log"
-  }
-  set handle [open $log]
-  set text [read $handle]
-  close $handle
   if {![regexp {respin_route_scratch: (\d+) violations} $text -> violations]} {
     error "respin: the scratch route's log $log has no violation count"
   }
@@ -368,7 +417,7 @@ proc respin_check {nets round} {
   foreach net $nets {
     dict set rerouted [$net getName] 1
     set wire [$net getWire]
-    if {$wire eq "NULL"} {
+    if {$wire eq "NULL" || $::respin_route_all} {
       continue
     }
     lassign [respin_wire_box $wire] x0 y0 x1 y1
@@ -402,6 +451,26 @@ proc respin_check {nets round} {
     }
     set boxes $result
   }
+  if {$::respin_route_all} {
+    set die [$block getDieArea]
+    set boxes [list [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
+  }
+
+  # Cut large boxes into tiles
+  # The checker's memory follows its box: over the whole die it was killed at 42 GB, while a
+  # 21 x 25 um tile took 3.2 GB and 11 s. Markers that a tile's edge cuts are single-net ones,
+  # which are left alone below.
+  set tile [expr {25 * $units}]
+  set tiled {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    for {set x $x0} {$x < $x1} {incr x $tile} {
+      for {set y $y0} {$y < $y1} {incr y $tile} {
+        lappend tiled [list $x $y [expr {min($x + $tile, $x1)}] [expr {min($y + $tile, $y1)}]]
+      }
+    }
+  }
+  set boxes $tiled
   puts "respin: round $round checks [llength $boxes] boxes around [llength $nets] rerouted nets"
 
   # Check in a session of its own, on the database as it stands
@@ -490,14 +559,35 @@ proc respin_check {nets round} {
         continue
       }
       set clocks [lmap name $names {expr {[respin_clock_net [$block findNet $name]] ? $name : [continue]}}]
+      if {$::respin_route_all && [llength $clocks] == 0} {
+        incr others
+        continue
+      }
       if {[llength $clocks] > 0} {
         incr clocked
-        respin_add_keepout $layer $bx0 $by0 $bx1 $by1
+        # A blockage within a micron of a rerouted net's pin can close its only way in: on
+        # route-4's database one left a short against ret_tag[29] next to its pin (eco-5). There
+        # the net is routed again without a blockage.
+        set near_pin 0
+        foreach name $ours {
+          set net [$block findNet $name]
+          foreach box [concat [lmap iterm [$net getITerms] {eco_box [$iterm getBBox]}] \
+                         [lmap bterm [$net getBTerms] {eco_box [$bterm getBBox]}]] {
+            lassign $box px0 py0 px1 py1
+            if {$px0 <= ($bx1 + 1.0) * $units && $px1 >= ($bx0 - 1.0) * $units
+                && $py0 <= ($by1 + 1.0) * $units && $py1 >= ($by0 - 1.0) * $units} {
+              set near_pin 1
+            }
+          }
+        }
+        if {!$near_pin} {
+          respin_add_keepout $layer $bx0 $by0 $bx1 $by1
+        }
         foreach name $ours {
           dict set moved $name 1
         }
         puts "respin: marker $type on $layer of [join $names { and }] at $bx0 $by0, clock wire kept,\
-          blockage added"
+          [expr {$near_pin ? "no blockage (next to a pin)" : "blockage added"}]"
         continue
       }
       set mendable 0
@@ -661,7 +751,15 @@ proc eco_reroute {nets} {
 
   set clocks [lmap net $nets {expr {[respin_clock_net $net] ? [$net getName] : [continue]}}]
   if {[llength $clocks] > 0} {
-    error "eco: the edits changed clock nets [join $clocks {, }], which a respin keeps as they are"
+    error "eco: the edits changed clock nets [join $clocks {, }], which are kept as they are"
+  }
+
+  if {$::respin_route_pin_access} {
+    set arguments {}
+    append_env_var arguments dbProcessNode -db_process_node 1
+    append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    log_cmd pin_access {*}$arguments
   }
 
   set destroyed 0
@@ -707,6 +805,26 @@ proc eco_reroute {nets} {
     error "eco: $unguided changed nets have no guide to a pin, detailed route not started"
   }
   puts "eco: every changed net has guides to its pins"
+
+  # Whole-block mode: every signal net but the clock nets is free to the router
+  if {$::respin_route_all} {
+    set changed [dict create]
+    foreach net $nets {
+      dict set changed [$net getName] 1
+    }
+    set free 0
+    foreach net [$block getNets] {
+      if {![eco_signal_net $net] || [respin_clock_net $net] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      if {![dict exists $changed [$net getName]]} {
+        lappend nets $net
+        incr free
+      }
+    }
+    puts "eco: whole-block mode, $free more signal nets free to the router with their wires,\
+      [llength $nets] nets in all, clock nets held"
+  }
 
   # Route the changed nets among the held wires, and reroute the held nets that they meet
   set rerouted $nets
