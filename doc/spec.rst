@@ -283,9 +283,11 @@ each tap that is still early is given the buffer size that brings its region
 nearest the latest one. Where no size comes within 3 ps, one small delay
 buffer (BUFx2 to BUFx5) is tried ahead of the tap with every tap size, since a
 gap smaller than one delay buffer was left to the tap sizing alone before.
-The tree is built and balanced with its wires estimated on M4 and M5, and the
-clock nets are routed on M4 and M5, the six trunk nets at double spacing, so
-that the extraction sees the wires that the tree was built for. A register
+Each tap that is more than 3 ps from the latest region is trimmed so. The
+tree is built and balanced with its wires estimated on M4 and M5. The clock
+nets that drive buffers or gates are routed on M4 and M5, the six trunk nets at
+double spacing; the router takes the nets that drive registers as signal nets
+(M2 to M7), which the corrections below account for. A register
 that the builder hangs on a net that also drives clock buffers is moved to
 the nearest leaf buffer.
 
@@ -303,7 +305,20 @@ place (all gates of one register are alike), because a slice of bits is not
 placed together. After the tree, each gate takes its flops back and stands in
 for their leaf buffer: it is joined to the leaf's input net, or one level
 higher, with the size whose flops arrive nearest to where they arrived on the
-leaves, and leaves left without a load are removed.
+leaves, and leaves left without a load are removed. After the regions are
+balanced, each gate is chosen again against one target, the median arrival of
+the registers on leaves: its net, the nets one and two levels up or the
+nearest net below, seven sizes, and a small delay buffer ahead of a gate that
+is still early. The regions are then balanced once more.
+
+The tree is balanced on placement estimates, and the extraction of a routed
+tree moves each region's mean by its own amount (route-4: -4.0 to +22.2 ps at
+SS, while the trunk buffers stayed within 7 ps). The balance and the gate trim
+therefore add to each region's estimate the difference that an earlier build
+measured between its extraction and its estimate
+(``flow/clock_corrections.tsv``, written by ``scripts/clock_corrections.py``
+from the two region tables), so that the regions are levelled as they will be
+routed. The table is measured again when the tree or the floorplan changes.
 
 The goals below are for the ``clk`` registers, taken from the clock report
 (``make clock-report``) on the extracted database at each corner. Sign-off
@@ -316,6 +331,15 @@ goal                        SS         TT         FF
 insertion delay, mean       360 ps     270 ps     220 ps
 register skew               40 ps      30 ps      25 ps
 ==========================  =========  =========  =========
+
+Release 1.1's first routed tree (route-4, before the gate trim and the
+corrections) spread 87.4, 69.2 and 60.3 ps at SS, TT and FF on the extraction:
+the clock layer range held for every clock net that drives buffers or gates
+(94% of their wire on M4 and M5), the global router routes the nets that drive
+registers as signal nets (on M2 and M3), the gated registers' flops lay up to
+37 ps from the target, and the regions moved from the estimate as above. The
+tree with the trim and the corrections is predicted at 47.7, 35.4 and 29.3 ps
+from its estimate (cts-9) and has not been routed yet.
 
 Release 1.0 misses the skew goals. On the extraction its registers spread
 65.8, 59.2 and 55.3 ps at SS, TT and FF, and 58.4, 52.6 and 49.1 ps of that is
@@ -570,6 +594,17 @@ Test and spares
 Every flop is a scan flop (SDFH), swapped after floorplan and stitched after
 global placement by location into eight chains: chains 0 to 6 on ``clk`` and
 chain 7 on ``pclk``. No chain ends on the first stage of a synchronizer.
+
+Once every register is on its final clock net (after the tree and the register
+gates), each chain is ordered again by clock net: the flops that share a leaf
+or a register gate follow one another, the clock nets in the order in which
+the placement order met them, and within a clock net a nearest-neighbour
+path. A shift hop is a flop's QN straight into the next SI, so a hop between
+two flops on one clock net sees no skew. Each chain keeps its ports, its flops
+and the synchronizer rule. On release 1.1's tree this took the hops between
+clock nets from 4,923 to 1,012 and the hold buffers of the clock-tree stage
+from 8,650 to 5,648, for 36 mm of chain wire in place of 17 mm (run record
+cts-9).
 
 Spare clusters (NAND2, NOR2, XOR2, AOI22, MUX2, an inverter and a scan flop on
 a clock leaf and a chain, inputs tied) are placed after global placement, with

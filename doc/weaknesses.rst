@@ -99,3 +99,31 @@ The ECO session loads two corners, so the port budgets of the SDC that it
 writes follow a register chosen across them. The stage tightens each budget
 by that register's offset from each corner's mean. Its hold read 1.8 ps below
 sign-off's before the edits and equal to it after them.
+
+Release 1.1 in work
+-------------------
+
+Found by the runs of release 1.1 so far (route-4, cts-9, eco-5):
+
+- The global router applies the clock layer range only to clock nets that
+  drive buffers or gates; leaf and register-gate nets are routed as signal
+  nets, 98% and 91% on M2 and M3, while the tree is estimated with every clock
+  wire on M4 and M5. The region corrections take the difference up, but only
+  as measured on an earlier build.
+- The region corrections come from one routed build of a tree that differs
+  from the present one (attempt E against G2); how far the next routed tree
+  lands from the prediction is not yet measured.
+- The register gate trim reads estimates that leave out the wire to a gate on
+  a net that it joins and the nets of a new delay buffer (10 ps on one gate);
+  the second balance makes up for it, not the trim itself.
+- The hold repair at the tree of the present flow (cts-9, G2) inserted 1,307
+  buffers for 4.0% more area, against 5,648 for 3.2% in F; which sizes it took,
+  and what they cost in power, was not counted.
+- The scan chains ordered by clock net take about 36 mm of wire against 17 mm.
+- The detailed router stops with DRT-1231 (a pin without an access point) in
+  incremental routes on this design: on route-3 (release 1.0) and on route-4's
+  database in the ECO stage's scratch route, at an SI pin each time.
+- Against wires held as special nets the router checks no corner spacing: on
+  route-4's database about 1,100 such markers against the clock wires after a
+  full reroute around them (eco-5). The ECO stage that keeps every clock wire
+  has not yet run to the end.

@@ -2,10 +2,13 @@ Scan order, gate trim and extraction corrections at the clock tree (cts-9)
 =========================================================================
 
 The release 1.1 RTL from synthesis through placement in build/flow (8
-threads, commit d516d5f's flow with the changes below), then five clock-tree
-attempts on that placement, each in a scratch build of its own on 4 threads
-(attempt F in build/flow on 8). Every clock figure here is a placement
-estimate; route-4 and route-5 give the extraction.
+threads, the flow of commit d516d5f with the changes below, which were
+committed as 08f5f8f), then five clock-tree attempts on that placement, each in
+a scratch build of its own on 4 threads (attempt F in build/flow on 8). Every
+clock figure here is a placement estimate. Route-4 gives the extraction of
+attempt E. F was routed (48.5 minutes, no violation, 25.5 GB) for the ECO
+trials of eco-5, and its results were then cleared by the stage stamps when
+the clock-tree scripts changed; no later attempt was routed.
 
 Synthesis and placement repeat cts-8: 55,628 cells, 10,413 flops, 154 clock
 gates, placed utilization 51.3%. Placed density (``make place-density`` on the

@@ -21,12 +21,12 @@ Power figures are estimates on the banks' typical-only view.
 
 | target | specification | release 1.0.1 (run) | release 1.1 target | release 1.1 (run) |
 |---|---|---|---|---|
-| standard-cell power, workload at TT (`power_mw` less `macro_power_mw`) | reported | 31.85 mW (signoff-10) | at most 27.1 mW (15% less) | not built |
-| clock network, sequential and leakage power | reported | 14.43, 14.42 and 2.22 mW (signoff-10) | reported | not built |
-| register clock spread on the extraction, SS, TT, FF | 40, 30 and 25 ps (goals) | 65.8, 59.2 and 55.3 ps (signoff-10) | within the goals | not built |
-| every locked limit and mission target, both revisions | SIGNOFF PASS | SIGNOFF PASS (signoff-10) | SIGNOFF PASS | not built |
-| cells at synthesis | about 48,000 planned; about 55,700 corrected (specification, Size) | 62,043 (signoff-10) | reported against the corrected planned size | 55,628 (cts-8) |
-| DRC windows checked | 55 of 273 a run | base 5 draws 60.8%, respin 13 draws 79.5% (drc-1) | at least 79.5% on each revision, the respin's changed-wire windows included | not built |
+| standard-cell power, workload at TT (`power_mw` less `macro_power_mw`) | reported | 31.85 mW (signoff-10) | at most 27.1 mW (15% less) | 25.51 mW before the ECO stage (route-4) |
+| clock network, sequential and leakage power | reported | 14.43, 14.42 and 2.22 mW (signoff-10) | reported | 13.24, 9.68 and 2.17 mW before the ECO stage (route-4) |
+| register clock spread on the extraction, SS, TT, FF | 40, 30 and 25 ps (goals) | 65.8, 59.2 and 55.3 ps (signoff-10) | within the goals | 87.4, 69.2 and 60.3 ps (route-4, first tree); the flow's present tree 47.7, 35.4 and 29.3 ps predicted from estimates (cts-9), not routed |
+| every locked limit and mission target, both revisions | SIGNOFF PASS | SIGNOFF PASS (signoff-10) | SIGNOFF PASS | not run |
+| cells at synthesis | about 48,000 planned; about 55,700 corrected (specification, Size) | 62,043 (signoff-10) | reported against the corrected planned size | 55,628 (cts-8, cts-9) |
+| DRC windows checked | 55 of 273 a run | base 5 draws 60.8%, respin 13 draws 79.5% (drc-1) | at least 79.5% on each revision, the respin's changed-wire windows included | not run |
 
 Other figures of release 1.0.1 (blank where a revision was not measured):
 
@@ -59,35 +59,45 @@ To rebuild release 1.0.1, clone the repository, check out 57552fb, link
 build/ to an empty folder outside the checkout and run `make signoff` (about
 2.5 hours on the build machine, signoff-10).
 
-Release 1.1 is in work at this commit and is neither routed nor signed off:
-the figures above and the signed-off release are 1.0.1's, and the layout
-picture is 1.0.1's. What stands so far:
+Release 1.1 is in work at this commit and is not signed off: the signed-off
+release and the layout picture are 1.0.1's. The 1.1 figures above are from
+run records of this release's RTL and flow, and power figures are estimates.
+What stands so far:
 
 - The RTL gates the clocks of 3,754 flops in nine registers through
   `rmp_gated_register`, frozen at commit d4b6081 (specification, Register clock
-  gating, with the expected saving, 31.85 to about 23.9 mW). The bench passes
-  on it, coverage passes, and mutants read 30 of 30 and 19 of 20 with one
-  survivor argued equivalent (mutants-2). The change was reviewed once
-  (design review, rows 16 to 21).
-- The interface states what a second reply to one element does, and the proof
-  of mutant 108 of seed 11 no longer assumes a rule on replies (mutants-1).
-- The flow builds the tree for the gated flops and hangs each gate above its
-  flops' leaf, balances the regions with a finer delay step, buffers
-  `scan_en` as a tree (scan-enable-1) and derates the banks' setup and hold
-  checks by 10%. Its first run to global route (cts-8) met the flow's setup
-  and hold margins with 8,650 hold buffers, but the clock spread on the
-  estimate is 74.3 ps at SS and the clock layer range did not hold in the
-  global route.
+  gating). The bench passes, coverage passes, mutants read 30 of 30 and 19 of
+  20 with one survivor argued equivalent (mutants-2), and the change was
+  reviewed once (design review, rows 16 to 21).
+- The first routed tree (route-4) measured 25.51 mW in standard cells before
+  the ECO stage, under the 27.1 mW goal, with the register groups' flops down
+  from 5.65 to 0.95 mW. Its clock spread on the extraction, 87.4 ps at SS,
+  misses the goal: the register gates' flops lay up to 37 ps from the rest, and
+  the routed regions moved from the estimate by -4 to +22 ps.
+- The flow now orders the scan chains by clock net after the tree (hold
+  buffers at the tree 8,650 to 5,648), chooses each register gate again after
+  the balance, and levels the regions with corrections measured on route-4's
+  extraction (cts-9: 47.7, 35.4 and 29.3 ps predicted at SS, TT and FF, not
+  yet routed).
+- The ECO stage holds every clock net as a special net and leaves the other
+  signal nets to the router, with checked rounds that move nets off the clock
+  wires (eco-5). On route-4's database its first round routed clean and the
+  markers against clock wires fell from 44 to 2, but a blockage next to a port
+  pin then left a short; it has not yet run to the end.
+- The clock layer range holds for the clock nets that drive buffers and gates
+  (94% on M4 and M5); the router takes nets that drive registers as signal nets.
+- The stray-flag patch is rebased (the hash patch applies as it was); the
+  respin's bench passes on both patches and on each alone. The pin comparison
+  with 1.0.1's abstract is part of `make views` (`views-pins`).
 
-Open for 1.1: the clock nets on M4 and M5 through the detailed route, the
-west regions' balance, the hold buffer count, an ECO stage and respin that
-keep every clock wire, the respin's patches rebased, the SLVT swap-back in the
-ECO stage (off; leakage-1 tried it on 1.0.1's database and saved 0.06 mW), a
-routed and signed-off build of both revisions, power, clock spread and DRC
-draws measured on it, the views and the integration notes. The 98 compare
-points that the rtl check leaves to random runs are context bits that the
-copies without reset hold at zero when N = 2, and no synthesis naming
-decides them (rtl-points-1).
+Open for 1.1: the ECO stage run to the end, a routed build of the present tree
+with its spread measured on the extraction, the respin's spare-cell steps on
+the new base, one clean `make signoff` of both revisions, DRC draws, the
+views (with the pin comparison) and the integration notes. The SLVT swap-back
+(`ECO_LEAKAGE=1`, leakage-1) is to run in the ECO stage. The 98 compare points
+that the rtl check leaves to random runs are context bits that the copies
+without reset hold at zero when N = 2, and no synthesis naming decides them
+(rtl-points-1).
 
 ## Use
 
