@@ -113,3 +113,27 @@ to 2.43 mW in other logic, 0.12 to 0.31 mW in clock gates and 0.12 to
 
 The standard-cell power lies under the 27.1 mW goal before the ECO stage; the
 ECO stage's hold buffers and SLVT swaps come on top.
+
+Scan enable
+-----------
+
+``scripts/scan_enable_report.tcl`` at each corner on the routed database and
+the flow's own extraction (``6_final.spef``), run by hand with the variables
+that ``make scan-enable-report`` sets, since that target builds the ECO stage
+first (the tree and the worst slew as the TT session gives them)::
+
+   scan_enable_report: tree: depth 8, 387 buffers, 388 nets, largest fanout 32
+   scan_enable_report: sinks: 10664 (10510 SDFHx1/SE, 50 ICGx4/SE, 17 ICGx5/SE, 37 ICGx2/SE, 50 ICGx3/SE)
+   scan_enable_report: worst slew 167.57 ps at u_agu.u_next.slice[17].u_gate/SE, limit 320.00, slack 152.43
+
+======  ==========================================  =============  ==============
+corner  latest arrival                              of the 10 ns   setup slack
+                                                    shift period   at that sink
+======  ==========================================  =============  ==============
+SS      476.2 ps at ``u_agu.u_next.slice[17]``      4.8%           9,690.7 ps
+TT      362.6 ps                                    3.6%           9,766.9 ps
+FF      298.8 ps                                    3.0%           9,806.7 ps
+======  ==========================================  =============  ==============
+
+The worst slew at SS is 215.05 ps against the 320 ps limit. The latest sink is
+a register gate's test enable; all three corners pass.
