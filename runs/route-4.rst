@@ -137,3 +137,23 @@ FF      298.8 ps                                    3.0%           9,806.7 ps
 
 The worst slew at SS is 215.05 ps against the 320 ps limit. The latest sink is
 a register gate's test enable; all three corners pass.
+
+North-west corner
+-----------------
+
+``make place-density`` on the routed database (boxes of floorplan-1), and the
+fill there split by kind with a one-off query (not committed):
+
+==========  ==========  =============  =====================  ===========
+box         sites, um2  logic, spares  decap cells (stock     density
+                                       fill), um2
+==========  ==========  =============  =====================  ===========
+core        19,207.1    9,575.0 um2                           49.9%
+north_west  1,522.2     248.9 um2      1,238.0                16.3%
+west_strip  1,176.9     65.6 um2       1,094.8                5.6%
+==========  ==========  =============  =====================  ===========
+
+The corner keeps the pins of release 1.0.1, so no pin draws logic into it. The
+flow's fill puts decap cells in 81% of its sites (93% over the west strip),
+which is the corner's use in this release; the logic density there is stated
+above, against 12.7% and 2.2% in release 1.0 (floorplan-1).
