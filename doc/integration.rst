@@ -37,6 +37,25 @@ north  M5     98     APB, ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_en``
 ``VDD`` and ``VSS`` are the block's M9 straps (20 and 21 of them), which run
 north to south over the whole block.
 
+Release 1.1 (in work)
+---------------------
+
+Release 1.1 gates the clocks of nine registers and rebuilds the clock tree;
+it keeps the outline, every pin and the supply straps of release 1.0.1, by
+design, so the top is to take it in place of 1.0.1 with no change of its own.
+``make views`` compares the abstract's outline and pin shapes with 1.0.1's
+(``views-pins``, against ``tests/cases/pins_1.0.1.tsv``); it has not yet run on
+a 1.1 abstract. What the top will have to change is its clock balance: on the
+first routed 1.1 tree (run route-4, its own extraction, before the ECO stage)
+the mean arrival of ``clk`` at the registers is 374.6, 285.9 and 235.6 ps at SS,
+TT and FF (``make clock-regions``; the latest arrival at each register, as the
+clock report that gives 1.0.1's figures below takes it), about 42, 34 and 29 ps
+later than 1.0.1's, and the present
+flow's tree is about 393 ps at SS on its estimate (cts-9). The figures of the
+release will come from its sign-off build. Its standard cells drew 25.51 mW at
+TT on the workload before the ECO stage (route-4, an estimate), against
+31.85 mW.
+
 Clocks and resets
 -----------------
 
