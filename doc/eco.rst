@@ -151,8 +151,9 @@ changed nets are routed alone among every other wire held, as in the respin.
 This mode has not yet run to the end: on route-4's database (run record
 eco-5) its first round routed clean, the check found 44 markers against clock
 wires and then 2, and a blockage next to a port pin then left a short in two
-rounds; a blockage within 1 um of a rerouted net's pin is now left out, which
-has not been run. When the router stops with DRT-1231 in a scratch route, the
+rounds. With no blockage within 1 um of a rerouted net's pin (trial 5) the
+second round routed clean with 12 markers against clock wires left, and the
+trial was stopped in its third round. When the router stops with DRT-1231 in a scratch route, the
 named cell's free wires are destroyed and the round runs again, at most twice.
 
 Two other ways were tried (eco-5) and dropped. Destroying every signal wire

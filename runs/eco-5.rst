@@ -89,7 +89,22 @@ thus close a net's only way. Round 3 met it again (two shorts of
 ``ret_tag[29]`` against blockages at the same place), so the trial was stopped
 during round 4's check; each round took about 12 minutes and its check about 4.
 The round's code now adds no blockage within 1 um of a rerouted net's pin and
-routes that net again without one; that change has not been run.
+routes that net again without one.
+
+Trial 5 ran that code (commit 9837537) on route-4's database, ``make eco``
+without the SLVT swap-back::
+
+   respin: round 1 stopped with DRT-1231 at u_drain.output_beat\[139\]$_DFFE_PP_/SI, 4 wires of its cell destroyed, routing again
+   respin: round 1 check found ..., 44 markers against clock nets, ...   (25 next to a pin, 19 blockages)
+   eco: round 2 detailed route left 0 violations
+   respin: round 2 check found 0 held nets against the rerouted ones, 12 markers against clock nets, 0 markers that no held net mends, 505 single-net markers and 77 markers of held nets alone
+
+The short was gone, and the markers against clock wires fell from 44 to 12,
+most of them corner spacing on M3 next to a pin, where the net is now routed
+again without a blockage. The trial was stopped by hand in round 3, at the end
+of the session's time: the stage has still not run to the end, and whether the
+rounds close within ten is not known. Each round took about 12 minutes and
+its check about 4.
 
 Each round's scratch route took about 25 GB on 14 threads, and each check
 about 3 GB. The SLVT swap-back (``ECO_LEAKAGE=1``) was not reached, and no

@@ -81,9 +81,9 @@ What stands so far:
   yet routed).
 - The ECO stage holds every clock net as a special net and leaves the other
   signal nets to the router, with checked rounds that move nets off the clock
-  wires (eco-5). On route-4's database its first round routed clean and the
-  markers against clock wires fell from 44 to 2, but a blockage next to a port
-  pin then left a short; it has not yet run to the end.
+  wires (eco-5). On route-4's database the rounds routed clean and cut the
+  markers against clock wires from 44 to 12 by the second round; it has not yet
+  run to the end.
 - The clock layer range holds for the clock nets that drive buffers and gates
   (94% on M4 and M5); the router takes nets that drive registers as signal nets.
 - The stray-flag patch is rebased (the hash patch applies as it was); the
