@@ -15,8 +15,8 @@ ECO_THREADS ?= 14
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT=$(ECO_INPUT) ECO_EDITS=$(ECO_EDITS) \
 	ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) NUM_CORES=$(ECO_THREADS)
 
-# Leakage recovery after the timing round, off unless ECO_LEAKAGE=1 (run leakage-1)
-ECO_LEAKAGE ?= 0
+# Leakage recovery after the timing round (run leakage-1), on from release 1.1; ECO_LEAKAGE=0 leaves it out
+ECO_LEAKAGE ?= 1
 LEAKAGE_RUN = $(ECO_ORFS) RUN_SCRIPT=$(FLOW_SOURCE)/leakage_recovery.tcl \
 	LEAKAGE_INPUT=$(ECO_RESULTS)/6_1_eco.odb LEAKAGE_SPEF=$(ECO_RESULTS)/6_0_eco_after.spef \
 	LEAKAGE_SWAPS=$(ECO_RESULTS)/6_0_leakage_swaps.tsv

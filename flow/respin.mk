@@ -30,17 +30,18 @@ respin-synth: $(RESPIN_COPY)
 # Sign-off of the respin judges the result. Each step routes its changed nets alone, with every
 # other signal wire held as fixed metal (respin_route.tcl, named in the step's stamp), so that no
 # wire changes that the edits do not need. Routing every net again from its guides, as the timing
-# ECO does, took 71 minutes a step and moved wires all over the block.
+# ECO once did, took 71 minutes a step and moved wires all over the block. A Vt swap changes a
+# cell's layers below M1, so the leakage recovery is left out of both steps (ECO_LEAKAGE=0).
 respin-eco: eco respin-synth
 	@test -f $(RESPIN_BASE_ODB) || { echo "flow: no routed base at $(RESPIN_BASE_ODB)"; exit 1; }
 	@echo "flow: respin hash step"
 	$(MAKE) --no-print-directory eco ECO_VARIANT=respin_hash ECO_INPUT=$(RESPIN_BASE_ODB) \
 		ECO_EDITS=$(FLOW_SOURCE)/respin_hash.tcl ECO_SLACK_TOLERANCE=2 ECO_SLACK_FLOOR=0 \
-		ECO_STAMP_FILES='$(RESPIN_ROUTE_FILES)' ECO_REROUTE_ALL=0
+		ECO_STAMP_FILES='$(RESPIN_ROUTE_FILES)' ECO_REROUTE_ALL=0 ECO_LEAKAGE=0
 	@echo "flow: respin stray flag step"
 	$(MAKE) --no-print-directory eco ECO_VARIANT=respin ECO_INPUT=$(RESPIN_HASH_RESULTS)/6_final.odb \
 		ECO_EDITS=$(FLOW_SOURCE)/respin_stray.tcl ECO_SLACK_TOLERANCE=2 ECO_SLACK_FLOOR=0 \
-		ECO_STAMP_FILES='$(RESPIN_ROUTE_FILES)' ECO_REROUTE_ALL=0
+		ECO_STAMP_FILES='$(RESPIN_ROUTE_FILES)' ECO_REROUTE_ALL=0 ECO_LEAKAGE=0
 	$(MAKE) --no-print-directory respin-gates BASE_ODB=$(RESPIN_BASE_ODB) \
 		HASH_ODB=$(RESPIN_HASH_RESULTS)/6_final.odb STRAY_ODB=$(RESPIN_FINAL_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory clock-wires BASE_ODB=$(RESPIN_BASE_ODB) \

@@ -39,6 +39,9 @@ set ::respin_route_dir [file dirname [file normalize [info script]]]
 if {![info exists ::respin_route_all]} {
   set ::respin_route_all 0
 }
+# Set when the reroute began in the whole-block mode; its later rounds route fewer nets (see
+# eco_reroute) and keep the retry on DRT-1231
+set ::respin_route_whole 0
 # The timing ECO's new and resized cells have no access points of their own yet, so its reroute
 # runs pin access first (eco_timing.tcl sets this); a respin changes no master.
 if {![info exists ::respin_route_pin_access]} {
@@ -274,8 +277,10 @@ proc respin_release_wires {held} {
   puts "respin: [expr {[llength $held] / 4}] held nets given back their wires and guides"
 }
 
-# Blockages that keep rerouted nets off clock wires, as {layer x0 y0 x1 y1} in database units
+# Blockages that keep rerouted nets off clock wires, as {layer x0 y0 x1 y1} in database units,
+# and the nets that have had a clock net's own shapes as blockages next to their pins
 set ::respin_keepouts {}
+set ::respin_exact_nets [dict create]
 
 proc respin_clock_net {net} {
   return [expr {[$net getSigType] eq "CLOCK"}]
@@ -293,6 +298,108 @@ proc respin_add_keepout {layer_name bx0 by0 bx1 by1} {
   lappend ::respin_keepouts [list $layer_name \
     [expr {round($bx0 * $units) - $pitch}] [expr {round($by0 * $units) - $pitch}] \
     [expr {round($bx1 * $units) + $pitch}] [expr {round($by1 * $units) + $pitch}]]
+}
+
+# Add the clock net's own shapes on a marker's layer that touch the marker, as they are, to the
+# keep-outs. Used next to a rerouted net's pin, where a blockage widened by a pitch can close the
+# net's only way in (eco-5, ret_tag[29]). The router does not check corner spacing against a
+# special wire, but it does against a blockage: on round 2 of eco-5's fifth trial, the clock wires
+# of four boxes of 8 um made blockages showed each marker that the check had found there, which
+# the special wires had hidden (and some at the seams of the copied rectangles, which a blockage
+# does not merge with its neighbours; those are counted apart, see respin_scratch_violations).
+proc respin_add_exact_keepout {net layer_name bx0 by0 bx1 by1} {
+  set block [ord::get_db_block]
+  set units [$block getDefUnits]
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    error "respin: a marker names an unknown layer $layer_name"
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    error "respin: clock net [$net getName] in a marker has no wire"
+  }
+  set margin [expr {round(0.05 * $units)}]
+  set mx0 [expr {round($bx0 * $units) - $margin}]
+  set my0 [expr {round($by0 * $units) - $margin}]
+  set mx1 [expr {round($bx1 * $units) + $margin}]
+  set my1 [expr {round($by1 * $units) + $margin}]
+  set boxes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        foreach box [$via getBoxes] {
+          if {[$box getTechLayer] eq $layer} {
+            lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          }
+        }
+      } elseif {[$shape getTechLayer] eq $layer} {
+        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  set added 0
+  foreach box [lsort -unique $boxes] {
+    lassign $box x0 y0 x1 y1
+    if {$x0 <= $mx1 && $x1 >= $mx0 && $y0 <= $my1 && $y1 >= $my0} {
+      lappend ::respin_keepouts [list $layer_name $x0 $y0 $x1 $y1]
+      incr added
+    }
+  }
+  if {$added == 0} {
+    error "respin: clock net [$net getName] has no shape on $layer_name at the marker $bx0 $by0"
+  }
+  return $added
+}
+
+# The scratch route's violations, less those of one net against blockages alone
+# The blockages exist only in the scratch route. The router's check of the round, with every net
+# ordinary and no blockage, judges those places. Reads the router's report of the scratch route
+# (every line parsed); returns the count that stands and the count set apart.
+proc respin_scratch_violations {report} {
+  if {![file exists $report]} {
+    error "respin: the scratch route wrote no report $report"
+  }
+  set handle [open $report]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set counted 0
+  set apart 0
+  set count [llength $lines]
+  for {set line 0} {$line < $count} {incr line} {
+    set text [string trim [lindex $lines $line]]
+    if {$text eq ""} {
+      continue
+    }
+    if {![regexp {^violation type: (.+)$} $text -> type]} {
+      error "respin: unread line in $report: $text"
+    }
+    set sources [string trim [lindex $lines [incr line]]]
+    set where [string trim [lindex $lines [incr line]]]
+    if {![regexp {^srcs:(.*)$} $sources -> sources] || ![string match "bbox = *" $where]} {
+      error "respin: unread marker in $report: $text / $sources / $where"
+    }
+    set nets [llength [regexp -all -inline {net:\S+} $sources]]
+    set blockages [llength [regexp -all -inline {obstruction:} $sources]]
+    set others [expr {[llength [regexp -all -inline {\S+} $sources]] - $nets - $blockages}]
+    if {$blockages > 0 && $nets <= 1 && $others == 0} {
+      incr apart
+      puts "respin: scratch marker against blockages only, left to the check: $type $where"
+    } else {
+      incr counted
+    }
+  }
+  return [list $counted $apart]
 }
 
 # Create the keep-outs as routing blockages, returning them so that they can be removed again
@@ -333,7 +440,9 @@ proc respin_scratch_route {nets round} {
   # In the whole-block mode the router can stop with DRT-1231 (a pin without an access point) on
   # a free net's pin, as the timing ECO's incremental route did on route-3 and on route-4's
   # database here. The named cell's free nets then lose their wires and the round is routed
-  # again, at most twice.
+  # again, at most four times. On route-5's database the first round stopped so twice, each time
+  # in the router's third iteration (about ten minutes in) at another flop's pin, and the third
+  # attempt routed clean.
   for {set attempt 1} {1} {incr attempt} {
     file delete -force $def_in $guides $def_out
     set held [respin_hold_wires $rerouted [respin_route_bins $nets $::respin_route_margin_um]]
@@ -368,7 +477,7 @@ proc respin_scratch_route {nets round} {
     if {!$failed} {
       break
     }
-    if {!$::respin_route_all || $attempt == 3
+    if {!($::respin_route_all || $::respin_route_whole) || $attempt == 5
         || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
       error "respin: the scratch route failed ($message), see $log"
     }
@@ -389,6 +498,17 @@ proc respin_scratch_route {nets round} {
   }
   if {![regexp {respin_route_scratch: (\d+) violations} $text -> violations]} {
     error "respin: the scratch route's log $log has no violation count"
+  }
+  if {$violations > 0} {
+    lassign [respin_scratch_violations $::env(REPORTS_DIR)/6_0_eco_drc.rpt] counted apart
+    if {$counted + $apart != $violations} {
+      error "respin: the scratch route's report lists [expr {$counted + $apart}] markers, its log $violations"
+    }
+    if {$apart > 0} {
+      puts "respin: round $round scratch route left $violations violations, $apart of them of one net\
+        against blockages alone"
+    }
+    set violations $counted
   }
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
@@ -580,14 +700,32 @@ proc respin_check {nets round} {
             }
           }
         }
-        if {!$near_pin} {
+        # Next to a pin the clock net's own shapes there become blockages first. A net that meets
+        # a clock wire next to its pin again gets the widened blockage after all: on round 2 of
+        # the whole-block ECO on route-5, the router came back to the same corner against the
+        # copied shapes (a via's enclosure 16 nm below a clock wire's end), which it does not check
+        # while routing.
+        set again 0
+        foreach name $ours {
+          if {[dict exists $::respin_exact_nets $name]} {
+            set again 1
+          }
+        }
+        if {!$near_pin || $again} {
           respin_add_keepout $layer $bx0 $by0 $bx1 $by1
+        } else {
+          foreach name $clocks {
+            respin_add_exact_keepout [$block findNet $name] $layer $bx0 $by0 $bx1 $by1
+          }
+          foreach name $ours {
+            dict set ::respin_exact_nets $name 1
+          }
         }
         foreach name $ours {
           dict set moved $name 1
         }
         puts "respin: marker $type on $layer of [join $names { and }] at $bx0 $by0, clock wire kept,\
-          [expr {$near_pin ? "no blockage (next to a pin)" : "blockage added"}]"
+          [expr {$near_pin && !$again ? "its shapes there made blockages (next to a pin)" : "blockage added"}]"
         continue
       }
       set mendable 0
@@ -838,6 +976,23 @@ proc eco_reroute {nets} {
     lassign [respin_check $rerouted $round] conflicts unmended clocked away
     if {([llength $conflicts] == 0 && $clocked == 0) || $round == $::respin_route_rounds} {
       break
+    }
+
+    # After the whole-block round, only the nets that met a clock wire are routed again, among
+    # every other wire held as in a respin: a second whole-block round took as long as the first
+    # (about 12 minutes on 14 threads, and 4 for its check over the whole die) to move a dozen
+    # nets, and left most of the same markers (eco-5). From here the rounds are the respin's,
+    # so a held net that the moved nets meet joins them. A whole-block round that left violations
+    # of its own is followed by another, since later rounds would hold those wires.
+    if {$::respin_route_all && $violations == 0} {
+      set ::respin_route_all 0
+      set ::respin_route_whole 1
+      set rerouted {}
+      foreach name $away {
+        lappend rerouted [$block findNet $name]
+      }
+      puts "eco: whole-block round done; [llength $rerouted] nets that met a clock wire are routed again\
+        from round [expr {$round + 1}], every other wire held"
     }
 
     # Route the nets that met a clock wire again from their guides, around the new blockages
