@@ -140,21 +140,39 @@ and the scratch route holds every clock net as a special net with all its
 shapes while every other signal net is free to it, the changed ones without a
 wire and the rest with their present wires, which it may rip up and route
 again. All of them are read back. The router's own check then runs over the
-whole die in 25 um tiles with every net ordinary; a marker between a free net
-and a clock wire becomes a blockage, and that net is routed again in the next
-round, up to ten rounds. A marker between two free nets is left to the
-router, and sign-off's routing check judges the result. Every clock net's wire
-is compared, opcode for opcode, with the input's at the end, and an edit that
+whole die in 25 um tiles with every net ordinary. A marker between two free
+nets is left to the router, and sign-off's routing check judges the result. A
+marker between a free net and a clock wire sends that net to the next round,
+with a blockage: the marker's box widened by one pitch on its layer, or, within
+1 um of the net's pin (where a widened box can close the net's only way in),
+the clock net's own shapes on that layer that touch the marker. A net that
+meets a clock wire next to its pin a second time gets the widened box after
+all. After that first round, if the router left no violation, the later rounds
+are the respin's: only the nets that met a clock wire are routed again, with
+every other wire held as fixed metal near them, and a held net that they meet
+joins them in the next round, up to ten rounds. Every clock net's wire is
+compared, opcode for opcode, with the input's at the end, and an edit that
 changes a clock net's pins stops the round. With ``ECO_REROUTE_ALL=0`` the
-changed nets are routed alone among every other wire held, as in the respin.
+changed nets are routed alone among every other wire held from the first
+round, as in the respin.
 
-This mode has not yet run to the end: on route-4's database (run record
-eco-5) its first round routed clean, the check found 44 markers against clock
-wires and then 2, and a blockage next to a port pin then left a short in two
-rounds. With no blockage within 1 um of a rerouted net's pin (trial 5) the
-second round routed clean with 12 markers against clock wires left, and the
-trial was stopped in its third round. When the router stops with DRT-1231 in a scratch route, the
-named cell's free wires are destroyed and the round runs again, at most twice.
+Against special wires the router's checker reports neither corner spacing
+nor end-of-line keep-outs. Against blockages it reports corner spacing: in four
+8 um boxes of the second round of eco-5's fifth trial, with the clock wires made
+blockages, it showed every marker that the round's check had found there, and
+some more at the seams of the copied rectangles, which a blockage does not
+merge with its neighbours. The blockages exist only in the scratch route, so a
+marker of the scratch route between one net and blockages alone is set apart
+from its count and left to the round's check, which reads the database
+without them. When the router stops with DRT-1231 in a
+whole-block scratch route, the named cell's free wires are destroyed and the
+round runs again, at most four more times.
+
+On route-4's database (run record eco-5) the whole-block rounds alone did not
+end: the first routed clean with 44 markers against clock wires, a second
+whole-block round took as long as the first and left 12, most of them next to
+a pin, and a blockage next to a port pin left a short. Route-5's database is
+recorded in eco-6.
 
 Two other ways were tried (eco-5) and dropped. Destroying every signal wire
 around the held clock nets (on the clock-tree attempt F of cts-9) left about
