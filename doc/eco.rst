@@ -171,8 +171,11 @@ round runs again, at most four more times.
 On route-4's database (run record eco-5) the whole-block rounds alone did not
 end: the first routed clean with 44 markers against clock wires, a second
 whole-block round took as long as the first and left 12, most of them next to
-a pin, and a blockage next to a port pin left a short. Route-5's database is
-recorded in eco-6.
+a pin, and a blockage next to a port pin left a short. On route-5's database
+(eco-6) the stage ran to the end: the whole-block round routed clean after two
+DRT-1231 retries and left 38 markers against clock wires, and seven respin
+rounds took those to 2, 0, 1, 0, 2, 0 and 0 while the held signal nets that
+the moved nets met went 18, 12, 8, 6, 9, 1 and 0; the route ended clean.
 
 Two other ways were tried (eco-5) and dropped. Destroying every signal wire
 around the held clock nets (on the clock-tree attempt F of cts-9) left about

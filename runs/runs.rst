@@ -64,6 +64,7 @@ route-4              route                                     0         0      
 cts-9 (attempts)     clock tree  +20.2               +15.0                                   scan order by clock net, gate trim, corrections: 47.7 ps predicted (G2)
 eco-5 (trials)       ECO         +19.6 *             +15.0 *                                 clock nets held; not run to the end
 route-5              route       -0.6 *              -12.9 *   0         0                   release 1.1 tree G2 routed: spread 60.7 / 49.3 / 48.7 ps (extraction)
+eco-6                ECO         +16.7 *             +10.9 *   0         0                   ECO stage to the end on route-5: whole-block round, 7 respin rounds, SLVT 7.06% to 2.11%
 ===================  ==========  ========  ========  ========  ========  =======  =========  ==========================
 
 Records: sizing.rst, place-1.rst, place-2.rst, cts-1.rst, cts-2.rst (cts-2 to
@@ -73,7 +74,8 @@ eco-2.rst, place-4.rst, route-3.rst (cts-7 and route-3), signoff-4.rst,
 eco-3.rst, eco-4.rst, signoff-5.rst, respin-1.rst, respin-2.rst, signoff-6.rst, respin-3.rst, respin-4.rst, signoff-7.rst,
 respin-5.rst, signoff-8.rst, signoff-9.rst, clock-1.rst, floorplan-1.rst, respin-6.rst, ir-1.rst,
 mutants-1.rst, drc-1.rst, signoff-10.rst, scan-enable-1.rst, leakage-1.rst,
-rtl-points-1.rst, mutants-2.rst, cts-8.rst, route-4.rst, cts-9.rst, eco-5.rst, route-5.rst.
+rtl-points-1.rst, mutants-2.rst, cts-8.rst, route-4.rst, cts-9.rst, eco-5.rst, route-5.rst,
+eco-6.rst.
 Figures
 marked * are the ECO session's own, on the input's extraction before
 rerouting (respin-1 to respin-3: on the result's extraction). The
