@@ -309,7 +309,15 @@ leaves, and leaves left without a load are removed. After the regions are
 balanced, each gate is chosen again against one target, the median arrival of
 the registers on leaves: its net, the nets one and two levels up or the
 nearest net below, seven sizes, and a small delay buffer ahead of a gate that
-is still early. The regions are then balanced once more.
+is still early. A gate's own insertion delay keeps some gated groups later
+than their region's leaves whatever net and size they get, and a region's
+balance levels only its mean. So in each region whose gated registers arrive
+more than 5 ps after its leaves, every leaf (a net that drives registers and
+no buffer) whose registers arrive more than 4 ps before the gated mean gets a
+delay buffer (BUFx2 to BUFx6f) ahead of its leaf buffer, or behind it for the
+registers alone where the leaf net also clocks a register gate. Each is sized
+twice on a new estimate and removed where it brings the leaf no nearer. The
+regions are then balanced once more.
 
 The tree is balanced on placement estimates, and the extraction of a routed
 tree moves each region's mean by its own amount (route-4: -4.0 to +22.2 ps at
@@ -318,7 +326,9 @@ therefore add to each region's estimate the difference that an earlier build
 measured between its extraction and its estimate
 (``flow/clock_corrections.tsv``, written by ``scripts/clock_corrections.py``
 from the two region tables), so that the regions are levelled as they will be
-routed. The table is measured again when the tree or the floorplan changes.
+routed. The table is measured again when the tree or the floorplan changes;
+the present one is the tree of cts-9's attempt G2, estimated and extracted
+(route-5).
 
 The goals below are for the ``clk`` registers, taken from the clock report
 (``make clock-report``) on the extracted database at each corner. Sign-off
@@ -338,8 +348,13 @@ the clock layer range held for every clock net that drives buffers or gates
 (94% of their wire on M4 and M5), the global router routes the nets that drive
 registers as signal nets (on M2 and M3), the gated registers' flops lay up to
 37 ps from the target, and the regions moved from the estimate as above. The
-tree with the trim and the corrections is predicted at 47.7, 35.4 and 29.3 ps
-from its estimate (cts-9) and has not been routed yet.
+second, with the gate trim and route-4's corrections (G2 of cts-9), spread
+60.7, 49.3 and 48.7 ps on the extraction (route-5): the corrections from
+route-4 missed G2's regions by 3.6 to 24.5 ps at SS, and in region 0,2,1 the gated
+registers arrived 24.6 ps after the leaves' on the estimate already. The
+third, with the leaf trim and G2's own corrections (A3c of cts-10), is
+predicted at 32.7, 27.0 and 31.6 ps from its estimate; at FF the regions'
+means stay 18.5 ps apart, since the balance reads SS alone.
 
 Release 1.0 misses the skew goals. On the extraction its registers spread
 65.8, 59.2 and 55.3 ps at SS, TT and FF, and 58.4, 52.6 and 49.1 ps of that is

@@ -103,7 +103,8 @@ sign-off's before the edits and equal to it after them.
 Release 1.1 in work
 -------------------
 
-Found by the runs of release 1.1 so far (route-4, cts-9, eco-5):
+Found by the runs of release 1.1 so far (route-4, cts-9, eco-5, route-5,
+eco-6, cts-10):
 
 - The global router applies the clock layer range only to clock nets that
   drive buffers or gates; leaf and register-gate nets are routed as signal
@@ -111,19 +112,36 @@ Found by the runs of release 1.1 so far (route-4, cts-9, eco-5):
   wire on M4 and M5. The region corrections take the difference up, but only
   as measured on an earlier build.
 - The region corrections come from one routed build of a tree that differs
-  from the present one (attempt E against G2); how far the next routed tree
-  lands from the prediction is not yet measured.
+  from the present one. Route-4's corrections missed G2's routed regions by
+  3.6 to 24.5 ps at SS (route-5), mostly in the trunk wires. The present
+  corrections come from G2 and are applied to A3c (cts-10); how far they carry
+  is not yet measured.
+- The region balance reads SS alone. On A3c's estimate with the corrections
+  the region means lie 6.7 ps apart at SS and 18.5 ps at FF, and the FF
+  prediction (31.6 ps) misses the 25 ps goal.
+- The leaf trim's smallest delay buffer is a larger step than some of the
+  gaps that it closes; four regions grew 4.0 to 9.9 ps wider on A3c's
+  estimate (cts-10). Its branch for a leaf net that also clocks register
+  gates has not run on this design, since no such net was found.
 - The register gate trim reads estimates that leave out the wire to a gate on
   a net that it joins and the nets of a new delay buffer (10 ps on one gate);
-  the second balance makes up for it, not the trim itself.
-- The hold repair at the tree of the present flow (cts-9, G2) inserted 1,307
-  buffers for 4.0% more area, against 5,648 for 3.2% in F; which sizes it took,
-  and what they cost in power, was not counted.
+  the second balance makes up for it, not the trim itself. Its target, the
+  median of the registers on leaves, also reads the ``pclk`` tree's registers.
+- The hold repair at the tree added 3.3 to 4.0% of area on G2 and A3c (1,307
+  and 5,748 buffers by the repair's own count); which sizes it took, and what
+  they cost in power, was not counted.
 - The scan chains ordered by clock net take about 36 mm of wire against 17 mm.
 - The detailed router stops with DRT-1231 (a pin without an access point) in
-  incremental routes on this design: on route-3 (release 1.0) and on route-4's
-  database in the ECO stage's scratch route, at an SI pin each time.
-- Against wires held as special nets the router checks no corner spacing: on
-  route-4's database about 1,100 such markers against the clock wires after a
-  full reroute around them (eco-5). The ECO stage that keeps every clock wire
-  has not yet run to the end.
+  incremental routes on this design: on route-3 (release 1.0), on route-4's
+  database in the ECO stage's scratch route, and twice in eco-6's whole-block
+  round, each time on a pin that had an access point when the router's pin
+  access ran alone. The stage destroys the wires at the cell and routes
+  again (up to five attempts); each attempt of the whole-block round costs
+  about 12 minutes.
+- Against wires held as special nets the router checks no corner spacing, so
+  each respin round's moved nets met a few held nets again (eco-6: 18, 12, 8,
+  6, 9, 1 and 0 in rounds 2 to 8) and the route took about 1 hour 50
+  minutes. The rounds ended clean, but the count did not fall steadily.
+- The ECO stage's summary line counted its nets wrongly in the whole-block
+  mode in eco-6; it is rewritten to count the first round's nets, the changed
+  ones among them, and the nets routed again later.

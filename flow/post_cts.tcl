@@ -12,9 +12,11 @@ read_sdc $::env(RMP_SDC_FILE)
 source $::env(FLOW_SCRIPTS)/clock_leaf_sinks.tcl
 source $::env(FLOW_SCRIPTS)/register_gates_on.tcl
 
-# Balance the region trees, trim the register gates to the registers on leaves, and balance again
+# Balance the region trees, trim the register gates to the registers on leaves, delay the leaves
+# that are early on their region's gated registers, and balance again
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 source $::env(FLOW_SCRIPTS)/register_gates_trim.tcl
+source $::env(FLOW_SCRIPTS)/clock_leaf_trim.tcl
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 
 # Order each scan chain by clock net

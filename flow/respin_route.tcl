@@ -945,6 +945,7 @@ proc eco_reroute {nets} {
   puts "eco: every changed net has guides to its pins"
 
   # Whole-block mode: every signal net but the clock nets is free to the router
+  set changed_count [llength $nets]
   if {$::respin_route_all} {
     set changed [dict create]
     foreach net $nets {
@@ -970,6 +971,7 @@ proc eco_reroute {nets} {
   foreach net $nets {
     dict set routed [$net getName] 1
   }
+  set later [dict create]
   for {set round 1} {1} {incr round} {
     set violations [respin_scratch_route $rerouted $round]
     puts "eco: round $round detailed route left $violations violations"
@@ -999,6 +1001,7 @@ proc eco_reroute {nets} {
     foreach name $away {
       set net [$block findNet $name]
       puts "eco: rerouted net $name routed again away from a clock wire from round [expr {$round + 1}]"
+      dict set later $name 1
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
@@ -1008,6 +1011,7 @@ proc eco_reroute {nets} {
       puts "eco: held net $name rerouted from round [expr {$round + 1}]"
       odb::dbWire_destroy [$net getWire]
       dict set routed $name 1
+      dict set later $name 1
       lappend rerouted $net
     }
   }
@@ -1015,6 +1019,7 @@ proc eco_reroute {nets} {
 
   # Every held wire is as it was
   set moved 0
+  set unchanged 0
   dict for {name signature} $kept {
     if {[dict exists $routed $name]} {
       continue
@@ -1022,14 +1027,17 @@ proc eco_reroute {nets} {
     if {$signature ne [eco_wire_signature [$block findNet $name]]} {
       puts "eco: held net changed: $name"
       incr moved
+    } else {
+      incr unchanged
     }
   }
   if {$moved > 0} {
     error "eco: $moved held nets changed in the route"
   }
-  puts "eco: router routed [llength $nets] changed nets and rerouted [expr {[llength $rerouted] - [llength $nets]}]\
-    held nets in $round rounds; the other [expr {[dict size $kept] - [llength $rerouted] + [llength $nets]}]\
-    kept nets are unchanged"
+  # In the whole-block mode the first round's nets are every signal net with a wire, of which
+  # changed_count are the changed ones; the later rounds' nets are counted once each
+  puts "eco: router routed [llength $nets] nets in round 1 ($changed_count changed nets) and [dict size $later]\
+    nets again in later rounds, $round rounds in all; the other $unchanged kept nets are unchanged"
 
   log_cmd filler_placement $::env(FILL_CELLS)
   check_placement -verbose
