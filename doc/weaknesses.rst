@@ -145,3 +145,8 @@ eco-6, cts-10):
 - The ECO stage's summary line counted its nets wrongly in the whole-block
   mode in eco-6; it is rewritten to count the first round's nets, the changed
   ones among them, and the nets routed again later.
+- The leakage recovery runs after the route has placed the fillers, and the
+  respin's steps place them again: in signoff-11, 4,281 fillers changed
+  flavour in the respin. The leakage step now places the fillers again
+  before it writes the base; a one-off comparison on that build matched the
+  respin's fillers exactly, but the repaired stage has not yet run in a build.

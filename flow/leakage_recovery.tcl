@@ -435,7 +435,20 @@ if {[llength $failed] > 0} {
 }
 
 # Write the database
+# The fillers were placed by the route before the swaps. The respin's steps take the fillers out
+# and place them again on this database, and in the first 1.1 build (run record signoff-11) 4,281
+# of them came out with another flavour (SLVT in the base, LVT or RVT in the respin), a change
+# below M1 that the respin's gate check failed. So the fillers are placed again here, by the same
+# commands as the ECO stage's route; on that build this gave the hash step's 87,764 fillers
+# exactly.
 if {$output ne ""} {
+  if {![info exists ::env(FILL_CELLS)]} {
+    error "leakage: FILL_CELLS is not set, the fillers cannot be placed again"
+  }
+  remove_fillers
+  log_cmd filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  global_connect
   log_cmd write_db $output
   puts "leakage: wrote $output"
 }

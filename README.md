@@ -23,8 +23,8 @@ Power figures are estimates on the banks' typical-only view.
 |---|---|---|---|---|
 | standard-cell power, workload at TT (`power_mw` less `macro_power_mw`) | reported | 31.85 mW (signoff-10) | at most 27.1 mW (15% less) | 25.51 mW before the ECO stage (route-4) |
 | clock network, sequential and leakage power | reported | 14.43, 14.42 and 2.22 mW (signoff-10) | reported | 13.24, 9.68 and 2.17 mW before the ECO stage (route-4) |
-| register clock spread on the extraction, SS, TT, FF | 40, 30 and 25 ps (goals) | 65.8, 59.2 and 55.3 ps (signoff-10) | within the goals | 87.4, 69.2 and 60.3 ps (route-4, first tree); the flow's present tree 47.7, 35.4 and 29.3 ps predicted from estimates (cts-9), not routed |
-| every locked limit and mission target, both revisions | SIGNOFF PASS | SIGNOFF PASS (signoff-10) | SIGNOFF PASS | not run |
+| register clock spread on the extraction, SS, TT, FF | 40, 30 and 25 ps (goals) | 65.8, 59.2 and 55.3 ps (signoff-10) | within the goals | attempts 1 and 2 on the extraction: 87.4, 69.2, 60.3 ps (route-4) and 60.7, 49.3, 48.7 ps (route-5); attempt 3, the flow's present tree, 32.7, 27.0, 31.6 ps predicted from estimates (cts-10), not routed |
+| every locked limit and mission target, both revisions | SIGNOFF PASS | SIGNOFF PASS (signoff-10) | SIGNOFF PASS | not reached: the first full build stopped in the respin's gate check (signoff-11) |
 | cells at synthesis | about 48,000 planned; about 55,700 corrected (specification, Size) | 62,043 (signoff-10) | reported against the corrected planned size | 55,628 (cts-8, cts-9) |
 | DRC windows checked | 55 of 273 a run | base 5 draws 60.8%, respin 13 draws 79.5% (drc-1) | at least 79.5% on each revision, the respin's changed-wire windows included | not run |
 
@@ -69,35 +69,33 @@ What stands so far:
   gating). The bench passes, coverage passes, mutants read 30 of 30 and 19 of
   20 with one survivor argued equivalent (mutants-2), and the change was
   reviewed once (design review, rows 16 to 21).
-- The first routed tree (route-4) measured 25.51 mW in standard cells before
-  the ECO stage, under the 27.1 mW goal, with the register groups' flops down
-  from 5.65 to 0.95 mW. Its clock spread on the extraction, 87.4 ps at SS,
-  misses the goal: the register gates' flops lay up to 37 ps from the rest, and
-  the routed regions moved from the estimate by -4 to +22 ps.
-- The flow now orders the scan chains by clock net after the tree (hold
-  buffers at the tree 8,650 to 5,648), chooses each register gate again after
-  the balance, and levels the regions with corrections measured on route-4's
-  extraction (cts-9: 47.7, 35.4 and 29.3 ps predicted at SS, TT and FF, not
-  yet routed).
-- The ECO stage holds every clock net as a special net and leaves the other
-  signal nets to the router, with checked rounds that move nets off the clock
-  wires (eco-5). On route-4's database the rounds routed clean and cut the
-  markers against clock wires from 44 to 12 by the second round; it has not yet
-  run to the end.
-- The clock layer range holds for the clock nets that drive buffers and gates
-  (94% on M4 and M5); the router takes nets that drive registers as signal nets.
+- The first full build (signoff-11, at commit 6795318's flow, tree G2) ran
+  from an empty folder through the ECO stage and both respin steps, and
+  repeated route-5 and eco-6 exactly. Its ECO stage routed clean (setup
+  +16.70, hold +10.92 ps on its own extraction) and swapped SLVT from 7.06% to
+  2.11%. The respin's gate check then failed on 4,281 fillers whose flavour
+  changed, because the leakage recovery ran after the fillers were placed;
+  the leakage step now places the fillers again, which on that build gave
+  the respin's fillers exactly, but has not yet run in a build. The base was
+  signed off alone from that build (figures in signoff-11).
+- The clock tree: attempt 1 (route-4) and attempt 2 (route-5) miss the goals
+  on the extraction. Attempt 3, in the flow from this commit, delays the
+  leaves of each region to its register gates' mean and uses corrections
+  measured on attempt 2 itself (cts-10: 32.7, 27.0 and 31.6 ps predicted at
+  SS, TT and FF). The FF prediction already misses the 25 ps goal, since the
+  balance reads SS alone.
 - The stray-flag patch is rebased (the hash patch applies as it was); the
   respin's bench passes on both patches and on each alone. The pin comparison
   with 1.0.1's abstract is part of `make views` (`views-pins`).
 
-Open for 1.1: the ECO stage run to the end, a routed build of the present tree
-with its spread measured on the extraction, the respin's spare-cell steps on
-the new base, one clean `make signoff` of both revisions, DRC draws, the
-views (with the pin comparison) and the integration notes. The SLVT swap-back
-(`ECO_LEAKAGE=1`, leakage-1) is to run in the ECO stage. The 98 compare points
-that the rtl check leaves to random runs are context bits that the copies
-without reset hold at zero when N = 2, and no synthesis naming decides them
-(rtl-points-1).
+Open for 1.1: one clean `make signoff` of both revisions with attempt 3 of
+the tree and the filler repair (about five hours on the build machine, from
+signoff-11's stage times), its spread measured on the extraction, DRC draws,
+the release runs, the views (with the pin comparison) and the integration
+notes. The 98 compare points that the rtl check leaves to random runs are
+context bits that the copies without reset hold at zero when N = 2, and no
+synthesis naming decides them (rtl-points-1). Known weaknesses of 1.1 so far
+are listed in the [known weaknesses](doc/weaknesses.rst).
 
 ## Use
 
