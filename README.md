@@ -76,8 +76,9 @@ What stands so far:
   2.11%. The respin's gate check then failed on 4,281 fillers whose flavour
   changed, because the leakage recovery ran after the fillers were placed;
   the leakage step now places the fillers again, which on that build gave
-  the respin's fillers exactly, but has not yet run in a build. The base was
-  signed off alone from that build (figures in signoff-11).
+  the respin's fillers exactly, but has not yet run in a build. A sign-off of
+  the base alone from that build passed every group that ended before the
+  session stopped, and did not finish (signoff-11).
 - The clock tree: attempt 1 (route-4) and attempt 2 (route-5) miss the goals
   on the extraction. Attempt 3, in the flow from this commit, delays the
   leaves of each region to its register gates' mean and uses corrections
