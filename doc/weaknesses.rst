@@ -150,3 +150,6 @@ eco-6, cts-10):
   flavour in the respin. The leakage step now places the fillers again
   before it writes the base; a one-off comparison on that build matched the
   respin's fillers exactly, but the repaired stage has not yet run in a build.
+- Sign-off's clock slew check at TT failed on signoff-11's base: 2,088 of
+  10,510 register clock pins over 60 ps, up to 179.5 ps, in both modes, with
+  SS and FF passing. The cause has not been read.

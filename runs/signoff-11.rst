@@ -62,9 +62,20 @@ Base sign-off
 
 ``signoff run signoff/rmp.toml -j 10`` on this build's ECO database (with
 the lock; no record written).
-Every group that ended before the stop passed: lock, design, bench, size,
-placement, structure, grid, crossings, coverage, equiv, parasitics,
-electrical, slack, corners, lvs, macros, power, ir, gatesim, drc, routing,
-rtl and mutants. The timing audits at SS (functional and shift mode) were
-still running after 20 minutes when the session had to stop, so the run gave
-no SIGNOFF line and its power figures were not read; it is not a sign-off.
+The run ended with SIGNOFF FAIL for rmp: 27 groups passed, and two failed::
+
+   FAIL  clocks       14 of 16 items passed, 1961 s
+           fail slew/func/TT: 179.47 ps (at most 60), u_drain.skid[1].u_beat.slice[4].value[29]$_DFF_P_/CLK; 2088 of 10510 pins over
+           fail slew/shift/TT: 179.47 ps (at most 60), u_drain.skid[1].u_beat.slice[4].value[29]$_DFF_P_/CLK; 2088 of 10510 pins over
+   FAIL  record       14 of 19 items passed, 0 s   (runs/signoff.csv is release 1.0.1's; no --record was given)
+   figures: synth_cells=55612 cell_area_um2=9597.6 power_mw=70.823 std_cell_power_mw=25.712
+            setup_slack_ns=0.019052 hold_slack_ns=0.010918 wire_length_um=5.3901e+05
+
+Standard-cell power at TT on the workload is 25.71 mW (goal 27.1; release
+1.0.1: 31.85), an estimate on the banks' typical-only view. The clock slew
+at TT fails at 2,088 register clock pins, up to 179.5 ps against 60, in both
+modes, while the same check at SS and FF passed; the cause was not read
+before the stop (the pin named is a gated register's). This is the first
+sign-off of a 1.1 routed tree, so route-4 and route-5 were not judged by it
+either. The figure of 55,612 cells is sign-off's count; the flow's was
+55,628 (cts-8).

@@ -21,7 +21,7 @@ Power figures are estimates on the banks' typical-only view.
 
 | target | specification | release 1.0.1 (run) | release 1.1 target | release 1.1 (run) |
 |---|---|---|---|---|
-| standard-cell power, workload at TT (`power_mw` less `macro_power_mw`) | reported | 31.85 mW (signoff-10) | at most 27.1 mW (15% less) | 25.51 mW before the ECO stage (route-4) |
+| standard-cell power, workload at TT (`power_mw` less `macro_power_mw`) | reported | 31.85 mW (signoff-10) | at most 27.1 mW (15% less) | 25.71 mW after the ECO stage, base sign-off that failed the TT clock slew (signoff-11) |
 | clock network, sequential and leakage power | reported | 14.43, 14.42 and 2.22 mW (signoff-10) | reported | 13.24, 9.68 and 2.17 mW before the ECO stage (route-4) |
 | register clock spread on the extraction, SS, TT, FF | 40, 30 and 25 ps (goals) | 65.8, 59.2 and 55.3 ps (signoff-10) | within the goals | attempts 1 and 2 on the extraction: 87.4, 69.2, 60.3 ps (route-4) and 60.7, 49.3, 48.7 ps (route-5); attempt 3, the flow's present tree, 32.7, 27.0, 31.6 ps predicted from estimates (cts-10), not routed |
 | every locked limit and mission target, both revisions | SIGNOFF PASS | SIGNOFF PASS (signoff-10) | SIGNOFF PASS | not reached: the first full build stopped in the respin's gate check (signoff-11) |
@@ -77,8 +77,9 @@ What stands so far:
   changed, because the leakage recovery ran after the fillers were placed;
   the leakage step now places the fillers again, which on that build gave
   the respin's fillers exactly, but has not yet run in a build. A sign-off of
-  the base alone from that build passed every group that ended before the
-  session stopped, and did not finish (signoff-11).
+  the base alone from that build measured 25.71 mW in standard cells (goal
+  27.1) and failed the clock slew at TT: 2,088 register clock pins up to
+  179.5 ps against 60, cause not yet read (signoff-11).
 - The clock tree: attempt 1 (route-4) and attempt 2 (route-5) miss the goals
   on the extraction. Attempt 3, in the flow from this commit, delays the
   leaves of each region to its register gates' mean and uses corrections
