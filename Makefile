@@ -173,13 +173,15 @@ signoff-respin: respin-eco
 	echo "make: respin checks exit $$own, sign-off exit $$status"; \
 	[ $$own -eq 0 ] && [ $$status -eq 0 ]
 
-# The test command: RTL checks beside the flow to placement
+# The test command: RTL checks and the respin's bench beside the flow to placement
 ci:
 	@$(MAKE) --no-print-directory -j 2 ci-rtl ci-flow
 
-# Each half runs its targets in order; the platform's makefile is not safe in parallel.
+# Each half runs its targets in order; the platform's makefile is not safe in parallel. The RTL
+# half ends with the respin: its patched copy, the marker check's planted failures, and the lock,
+# design and bench of both changes.
 ci-rtl:
-	@$(MAKE) -j1 --no-print-directory bench coverage mutants
+	@$(MAKE) -j1 --no-print-directory bench coverage mutants respin-ci
 
 # The checks of the placed database only read it, so they run side by side, each one's output
 # kept together.

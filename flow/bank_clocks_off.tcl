@@ -3,7 +3,7 @@
 # Take the bank clock gates off the clock
 # The tree builder treats each gate as a macro sink and pads its branch with delay buffers to the
 # register tree's latency, which left the banks 500 ps after their flops. The gates go back on the
-# built tree afterwards, one level above the flops (bank_clocks_on.tcl).
+# built tree afterwards, two levels above the nearest leaf buffer (bank_clocks_on.tcl).
 set block [ord::get_db_block]
 set ::bank_clock_gates {}
 foreach inst [$block getInsts] {

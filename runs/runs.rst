@@ -67,6 +67,7 @@ route-5              route       -0.6 *              -12.9 *   0         0      
 eco-6                ECO         +16.7 *             +10.9 *   0         0                   ECO stage to the end on route-5: whole-block round, 7 respin rounds, SLVT 7.06% to 2.11%
 cts-10 (trials)      clock tree  +20.0               +15.0                                   leaf trim, G2's own corrections: 32.7 / 27.0 / 31.6 ps predicted (A3c)
 signoff-11           full build  +16.7 *             +10.9 *   0         0                   first 1.1 build from empty: repeats route-5/eco-6; respin gate check failed on 4,281 fillers
+respin-copy-1        check                                                                   patches skipped inside the checkout; marker check and respin bench in CI
 ===================  ==========  ========  ========  ========  ========  =======  =========  ==========================
 
 Records: sizing.rst, place-1.rst, place-2.rst, cts-1.rst, cts-2.rst (cts-2 to
@@ -77,7 +78,8 @@ eco-3.rst, eco-4.rst, signoff-5.rst, respin-1.rst, respin-2.rst, signoff-6.rst, 
 respin-5.rst, signoff-8.rst, signoff-9.rst, clock-1.rst, floorplan-1.rst, respin-6.rst, ir-1.rst,
 mutants-1.rst, drc-1.rst, signoff-10.rst, scan-enable-1.rst, leakage-1.rst,
 rtl-points-1.rst, mutants-2.rst, cts-8.rst, route-4.rst, cts-9.rst, eco-5.rst, route-5.rst,
-eco-6.rst, cts-10.rst (region tables in tables/), signoff-11.rst.
+eco-6.rst, cts-10.rst (region tables in tables/), signoff-11.rst,
+respin-copy-1.rst.
 Figures
 marked * are the ECO session's own, on the input's extraction before
 rerouting (respin-1 to respin-3: on the result's extraction). The

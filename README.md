@@ -107,7 +107,7 @@ KLayout, Python 3.11 and `rumur` (Debian package) for the protocol models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run`), RTL checks beside the flow to placement |
+| `make ci` | the test command (`.ci/run`): the base's lock, design, bench, coverage and mutants, then the respin's patched copy, its marker check's planted failures and the respin's lock, design and bench (`make respin-ci`), beside the flow to placement with the early sign-off, the placed-design check with its planted faults and the clock report's planted failure |
 | `make bench` | sign-off's lock, design and bench checks |
 | `make place`, `make cts`, `make route`, `make finish` | the flow in build/flow, synthesis to GDS |
 | `make ir-quick` | static drop on the placed database, estimated |
@@ -115,7 +115,7 @@ KLayout, Python 3.11 and `rumur` (Debian package) for the protocol models.
 | `make signoff` | both revisions built and signed off, with the own and respin checks (`SIGNOFF_FLAGS=--release` for the release bars, `SIGNOFF_JOBS` 6, `FLOW_THREADS` 8, `ECO_THREADS` 14) |
 | `make own-checks` | final-design check, clock report, reset simulation and scan flush |
 | `make views` | hand-off views of `VIEWS_VARIANT` (default `eco`), each read back |
-| `make respin`, `make respin-bench` | the respin's patched sources and bench |
+| `make respin`, `make respin-bench` | the respin's patched copies in build/respin (`hash`, `stray`, `both`) and their bench; a copy takes the tracked files of the work tree, uncommitted changes included and untracked files left out, and fails unless it holds a marker of each patch (`make respin-markers-bad` plants copies without) |
 | `make respin-synth`, `make respin-eco` | patched RTL's synthesis and the two spare-cell ECO steps |
 | `make respin-gates`, `make clock-wires`, `make gds-xor` | respin gates, clock wires against the base's, XOR below M1 (`-bad` targets plant faults) |
 | `make port-latency`, `make port-latency-compare` | port-register clock latency by corner, and a compare of two tables |
