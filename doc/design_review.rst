@@ -10,8 +10,8 @@ and checks by their script.
 no.    failing case                 severity  fix                              test or run
 =====  ===========================  ========  ===============================  ===============================
 1      With about 7 port cycles     high      The round trip of the            ``test=workload`` at a memory
-       between issue and drain, a             requirements is defined as the   round trip of 32·N − p = 56
-       memory round trip of 127               slot cycle (issue to the next    prints
+       between issue and drain, a             requirements is defined as the   round trip of 56, one below
+       memory round trip of 127               slot cycle (issue to the next    32·N − p = 57, prints
        cycles holds a slot 134                possible issue into the slot,    ``drain_cycles_per_vector`` (at
        cycles, 33.5 cycles per                at most 32·N), and the memory    most 32); ``test=rt127`` prints
        vector.                                round trip it allows is stated   its figure, reported in the
@@ -29,12 +29,12 @@ no.    failing case                 severity  fix                              t
 4      node = addr[6:3] lets        high      Node field in its own kept       placed-design check (node flops
        synthesis merge node and               flops in every lane-queue entry  and kept buffers present, no
        address flops; the respin              and in N2; the respin's XORs     shared logic); respin gate count
-       then needs 32 gates inside             land ahead of the queue.         (not run yet)
+       then needs 32 gates inside             land ahead of the queue.         (16 and 16 gates, signoff-10)
        the grant loop.
 5      The reserved status bit's    high      Clear by writing one beside      placed-design check (read-path
        read-path flops are swept,             ``misaligned``; reserved         flops and idle bits present);
-       one of them on ``pclk``,               read-path flops kept tied low;   respin gate count (not run yet)
-       and every spare flop is on             eight idle-context bits
+       one of them on ``pclk``,               read-path flops kept tied low;   respin gate count (16 and 16
+       and every spare flop is on             eight idle-context bits          gates, signoff-10)
        ``clk``.                               registered in R1; a spare flop
                                               on ``pclk`` near ``rmp_apb``.
 6      Scan flops have no reset,    medium    Handshake outputs forced low     ``test=reset_clk`` asserts
@@ -76,7 +76,8 @@ no.    failing case                 severity  fix                              t
        the respin within 30 gates:            bits pass through kept buffers   shared between the node path
        synthesis can share the                that feed only the node field.   after the buffers and the
        gate ahead of the node and                                              address flops); respin gate
-       address flops.                                                          count (not run yet)
+       address flops.                                                          count (16 and 16 gates,
+                                                                               signoff-10)
 14     An asynchronously asserted   medium    Reset assertion is synchronized  ``test=reset_clk`` checks that
        reset drops ``req_valid``              too; the synchronized reset      every output changes only at a
        inside the router's setup              clears the state and forces the  ``clk`` edge when ``rst_n``

@@ -119,7 +119,9 @@ The stride counts elements and may be zero or negative. An index is a byte
 offset. The base and every index must be multiples of 8. When the address of
 an enabled element has any of bits 2:0 set, the port sends the address with
 those bits cleared and sets the sticky ``misaligned`` bit of ``STATUS``.
-Addresses of disabled elements are never formed and never set the bit.
+Addresses of disabled elements are never formed and never set the bit. The bit
+is set before the element's request is on the pins, and a set at the ``clk``
+edge that executes a clearing write wins.
 
 The node of a request is ``addr[6:3]`` (16 word-interleaved nodes).
 
@@ -128,11 +130,13 @@ Index channel
 
 An indexed vector takes exactly G index beats, in group order, whatever its
 mask. Beat g carries the index of element 8g+k in ``idx_data[32k+31:32k]``.
-Beats are consumed in the order of the indexed vectors that they belong to,
-and strided vectors take none. A beat may be offered before or after its
-descriptor. The port does not check that the load unit sends the right number
-of beats: a missing beat stalls the port, and an extra one is taken by the next
-indexed vector.
+Beats are consumed in the order of the indexed vectors that they belong to, and
+strided vectors take none. A beat may be offered before or after its
+descriptor. The port takes at most two beats ahead of their use, so the load
+unit must not hold a descriptor back until more of its beats are taken. The
+port does not check that the load unit sends the right number of beats: a
+missing beat stalls the port, and an extra one is taken by the next indexed
+vector.
 
 Requests
 ~~~~~~~~
@@ -163,17 +167,18 @@ update take one cycle, so several requests to one node in consecutive cycles
 are possible while credits last. Counts saturate at 0 and at 127, which only a
 misbehaving memory system can reach.
 
-The credit limits reset to 0, so no request is sent after a ``clk`` reset
-until firmware has written the limits. This protects a node whose limit was
-lowered from being overrun after a reset of the port alone. A limit written
-while requests are outstanding takes effect for the grant in the cycle after
-the write completes on the ``clk`` side. A limit below the current count stops
+The credit limits reset to 0, so no request is sent after a ``clk`` reset until
+firmware has written the limits. This protects a node whose limit was lowered
+from being overrun after a reset of the port alone. A limit written while
+requests are outstanding takes effect for the grant in the second cycle after
+the ``clk`` edge that executes the write. A limit below the current count stops
 grants to that node until enough replies have returned, and nothing already
 sent is withdrawn.
 
 With unit stride and a memory round trip of M cycles, each node holds about
-M / 2 requests, so full rate at M = 56 needs a limit of at least 29. Any limit
-of 64 or more covers every round trip that the buffer sustains at full rate.
+M / 2 requests, so full rate at M = 56 needs a limit of at least 29, and more
+where consecutive vectors' bases are unrelated. Any limit of 64 or more covers
+every round trip that the buffer sustains at full rate.
 
 Replies and drain
 ~~~~~~~~~~~~~~~~~
@@ -237,12 +242,15 @@ drained                                     system; the slot's group is busy
                                             again only for the next occupant,
                                             whose replies cannot come earlier
 an APB write of a credit limit while        the new limit applies to grants
-requests are outstanding                    from the next cycle on; outstanding
-                                            requests keep their credits
+requests are outstanding                    from the second cycle after the
+                                            write on; outstanding requests keep
+                                            their credits
 a descriptor offered during the quiet       not accepted: ``desc_ready`` is low
 window                                      until the window ends
-an index beat offered with no indexed       held at the index channel until an
-vector waiting                              indexed vector takes it
+an index beat offered with no indexed       up to two beats are taken into the
+vector waiting                              input buffer and used by the next
+                                            indexed vectors in order; a further
+                                            beat is held at the index channel
 two APB accesses                            one at a time; APB has one access
                                             in flight
 ==========================================  ===================================
@@ -325,8 +333,10 @@ bits     field           access  description
 =======  ==============  ======  ================================================
 
 A vector holds a record from shortly before its first group is issued until
-its last beat is taken. Up to three accepted descriptors can wait in the input
-buffer without a record and are not counted in ``vectors``.
+the drain reads its last group, at least two cycles before its last beat is on
+the drain pins. Up to four accepted descriptors can wait without a record (two
+in the input buffer and two in address generation) and are not counted in
+``vectors``.
 
 The counters and ``STATUS`` are in the ``clk`` domain and are cleared by a
 ``clk`` reset. A read returns their value at one ``clk`` edge during the access.
@@ -338,8 +348,11 @@ The slave is APB3 without ``pprot`` and ``pstrb``. An access starts with
 ``apb_sel`` high and ``apb_enable`` low, continues with both high, and ends at
 the ``pclk`` edge at which ``apb_ready`` is high. The access crosses into the
 ``clk`` domain and back, so ``apb_ready`` follows the access phase after about
-four to six ``pclk`` cycles. ``apb_rdata`` and ``apb_slverr`` are valid in the
-cycle in which ``apb_ready`` is high, and ``apb_rdata`` is 0 on a write.
+four to six ``pclk`` cycles. Reads and writes cross in the same way, so a read
+and a write started at the same point of both clocks are executed at the same
+``clk`` edge. ``apb_rdata`` and ``apb_slverr`` are valid in the cycle in which
+``apb_ready`` is high, and ``apb_rdata`` is 0 on a write and whenever
+``apb_slverr`` is high.
 
 Resets
 ------
@@ -376,7 +389,9 @@ end of the quiet window                the port accepts descriptors and index
 A ``clk`` reset discards every vector and index beat in the port and clears the
 credit limits, the outstanding counts, ``STATUS`` and the counters. The memory
 system may still hold requests from before the reset. Their replies are
-dropped, because the memory round trip is below the quiet window.
+dropped, because the memory round trip is below the quiet window. The port
+judges a reply in the cycle after it is on the return pins, so a reply on the
+pins in the last cycle of the quiet window is the first that counts.
 
 A ``pclk`` reset (``presetn``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -394,7 +409,10 @@ The crossing's ``clk`` side is cleared only while both resets are asserted.
 For an access during a reset of one domain alone, the ``clk`` side decides at
 one ``clk`` edge whether the access is executed or refused with
 ``apb_slverr``, and returns that decision with its acknowledge, so the two
-sides never disagree.
+sides never disagree. When ``rst_n`` is released four or more ``pclk`` cycles
+after ``presetn`` falls, no access that the ``pclk`` reset abandoned is
+executed after the ``clk`` reset. After a shorter ``rst_n`` such an access can
+still be executed, so firmware writes every limit again after any reset.
 
 Scan
 ----

@@ -109,20 +109,21 @@ port's own cycles p:
 segment                                    cycles
 =========================================  ======
 A1 register to request pin (A2, N1, N2)    3
-reply pin to the drain of its group        5
-drain to the next issue into the slot      0
-p                                          8
+reply pin to the read of its group         3
+read to the next issue into the slot       1
+p                                          7
 =========================================  ======
 
-So M = 64 − p = 56 cycles sustains full rate at N = 2, and the workload of the
-testbench runs at that round trip. A memory round trip of 127 cycles gives a
-slot cycle of 135 and about 135 / 64 x 32 = 67.5 cycles per vector, which the
-testbench reports.
+So M = 64 − p = 57 cycles sustains full rate at N = 2, and the workload of the
+testbench runs at a memory round trip of 56. A memory round trip of 127 cycles
+gives a slot cycle of 134 and about 134 / 64 x 32 = 67 cycles per vector, which
+the testbench reports.
 
-The credits must not limit the rate either. With unit stride each node
-receives one request every two cycles, so it holds about M / 2 = 28 requests.
-A limit of 64 leaves margin for any round trip that the buffer can sustain,
-and the largest limit, 127, is there for slower memory.
+The credits must not limit the rate either. With unit stride each node receives
+one request every two cycles, so at the workload's memory round trip of 56 it
+holds about 56 / 2 = 28 requests. A limit of 64 leaves margin for any round
+trip that the buffer can sustain, and the largest limit, 127, is there for
+slower memory.
 
 The quiet window after a ``clk`` reset is 512 cycles, more than four times the
 round trip that the buffer sustains, so a memory system that keeps its round
@@ -564,8 +565,9 @@ west inputs and outputs                     355 ps     registered at the pin
 east inputs and outputs                     445 ps     registered at the pin
 APB                                         4.5 ns     registered ports
 APB crossing                                one clock  ``set_max_delay`` of
-                                            period     the destination's
-                                                       period
+                                            period     one ``clk`` period
+                                                       (888.888 ps) in both
+                                                       directions
 ==========================================  =========  =====================
 
 The flow repairs setup with a margin of 20 ps and hold with 15 ps, at the slow

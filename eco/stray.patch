@@ -1,4 +1,4 @@
-From e84b2595e3f4efbc32f68cfad91a673e3669de6c Mon Sep 17 00:00:00 2001
+From 9deb6b51f90d03104b452f70a2e947426268d294 Mon Sep 17 00:00:00 2001
 From: Eresma-RMP maintainers <maintainers@users.noreply.eresma-rmp.example>
 Date: Sun, 20 Dec 2026 11:03:58 +0000
 Subject: [PATCH] Add the sticky stray flag as STATUS bit 1
@@ -33,12 +33,12 @@ a stalled drain and to every slot name idle contexts, so they set the flag
 too. The interface document gives the flag's rule and timing.
 ---
  design.json          |   6 +-
- doc/interface.rst    |  27 +++-
+ doc/interface.rst    |  22 ++-
  doc/spec.rst         |  12 +-
  rtl/rmp_regs.sv      |  22 +--
  rtl/rmp_return_in.sv |   3 +-
  tb/rmp_tb.sv         | 358 ++++++++++++++++++++++++++++++++++++++++---
- 6 files changed, 386 insertions(+), 42 deletions(-)
+ 6 files changed, 381 insertions(+), 42 deletions(-)
 
 diff --git a/design.json b/design.json
 index 1ff5534..a4ec4a6 100644
@@ -58,10 +58,10 @@ index 1ff5534..a4ec4a6 100644
      ]
    },
 diff --git a/doc/interface.rst b/doc/interface.rst
-index f44c063..9bc44cd 100644
+index 3df9125..99a8c36 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -182,8 +182,9 @@ A reply is written into the buffer slot that its tag names if the group that
+@@ -187,8 +187,9 @@ A reply is written into the buffer slot that its tag names if the group that
  holds the element is busy, that is, issued and not yet drained. A reply to a
  group that is not busy (a stray reply, for example one whose context is idle
  or at or above N) is dropped without a buffer write, its credit is still
@@ -73,8 +73,8 @@ index f44c063..9bc44cd 100644
  ``tag[2:0]`` differs from k is written as element ``{tag[7:3], k}``. A second
  reply to one element is covered under Second replies below.
  
-@@ -245,6 +246,9 @@ an index beat offered with no indexed       held at the index channel until an
- vector waiting                              indexed vector takes it
+@@ -253,6 +254,9 @@ vector waiting                              input buffer and used by the next
+                                             beat is held at the index channel
  two APB accesses                            one at a time; APB has one access
                                              in flight
 +a stray reply that sets ``STATUS.stray``    the flag stays set
@@ -83,7 +83,7 @@ index f44c063..9bc44cd 100644
  ==========================================  ===================================
  
  Second replies
-@@ -317,7 +321,7 @@ address        name                 access  reset  description
+@@ -325,7 +329,7 @@ address        name                 access  reset  description
  bits     field           access  description
  =======  ==============  ======  ================================================
  0        ``misaligned``  W1C     an enabled element's address had bits 2:0 set
@@ -92,35 +92,30 @@ index f44c063..9bc44cd 100644
  2        ``quiet``       RO      the quiet window after a ``clk`` reset is running
  15:8     ``busy``        RO      bit c is set while context c holds a busy group
  18:16    ``vectors``     RO      vectors that hold a vector record, 0 to N+1
-@@ -328,6 +332,23 @@ A vector holds a record from shortly before its first group is issued until
- its last beat is taken. Up to three accepted descriptors can wait in the input
- buffer without a record and are not counted in ``vectors``.
+@@ -338,6 +342,18 @@ the drain pins. Up to four accepted descriptors can wait without a record (two
+ in the input buffer and two in address generation) and are not counted in
+ ``vectors``.
  
 +``stray`` is set by a reply whose tag names an idle context, which is a
 +context that holds no busy group, or a context at or above N. A reply to a
 +group that is not busy in a context that holds other busy groups is dropped
-+and counted in ``DROP_COUNT``, but leaves the flag as it is. The port judges a
-+reply in the cycle after it is on the return pins. A reply judged during a
-+``clk`` reset or the quiet window sets nothing, counts nothing and returns no
-+credit, so a reply on the pins in the last cycle of the window is the first
-+that counts. A reply on the pins in cycle t sets the flag at the end of cycle
-+t+2.
++and counted in ``DROP_COUNT``, but leaves the flag as it is. A reply that is
++dropped during a ``clk`` reset or the quiet window does not set the flag. A
++reply on the pins in cycle t sets the flag at the end of cycle t+2.
 +
 +Writing 1 to bit 1 clears the flag at the ``clk`` edge that executes the
-+write. Reads and writes cross in the same way, so a read started at the same
-+point of both clocks is executed at that same edge and returns the value from
-+before it. A reply that sets the flag at the clearing edge wins, so the flag
-+stays set. A ``clk`` reset clears the flag, and a ``pclk`` reset leaves it as
-+it is.
++write. A read executed at that edge returns the flag from before it. A reply
++that sets the flag at the clearing edge wins, so the flag stays set. A ``clk``
++reset clears the flag, and a ``pclk`` reset leaves it as it is.
 +
  The counters and ``STATUS`` are in the ``clk`` domain and are cleared by a
  ``clk`` reset. A read returns their value at one ``clk`` edge during the access.
  
 diff --git a/doc/spec.rst b/doc/spec.rst
-index 6a2074c..adc9bdf 100644
+index 5dae85d..8187688 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -591,7 +591,17 @@ with placement, the clock tree and the layers below M1 unchanged:
+@@ -643,7 +643,17 @@ with placement, the clock tree and the layers below M1 unchanged:
    as bit 1 of ``STATUS`` and cleared by writing one, like ``misaligned``. It
    ORs the eight idle-context bits that R1 registers in the base. The read-path
    flops of bit 1 (``clk``-side holding register and ``pclk`` read data) are in
