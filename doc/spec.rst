@@ -711,7 +711,10 @@ The bench checks the round-robin rule exactly (a waiting lane sees at most
 seven other grants at its node, and no lane that waits between the last grant
 and the next one is passed over) and measures the credit turnaround at every
 node at a limit of 1. Coverage of the RTL must stay at 90% of lines and
-branches, which CI checks with ``signoff``.
+branches, which CI checks with ``signoff``. CI also builds the respin's copy
+with both patches, checks a marker of each, and runs the respin's lock, design
+and bench checks; the respin's coverage and mutants run in its sign-off
+(``make signoff``) only.
 
 Some mutants that ``signoff`` plants change no output, but its own proof does
 not settle them within its time limit. ``make proofs`` proves these with
