@@ -73,5 +73,5 @@ tests, now fails its landing.
 ``.ci/run`` on a clean clone of commit e0bbd42 with build/ an ordinary folder
 inside the checkout, an empty HOME and ``env -i``: exit 0 in 8 min 32 s. Its
 respin part: the three copies with their markers, the planted copies 4 passed
-and 0 failed, and the respin's design 14 of 14 and bench 16 of 16 (the lock is
-not applicable outside the project's own folder, as for the base's bench).
+and 0 failed, and the respin's design 14 of 14 and bench 16 of 16 (sign-off
+reported the lock not applicable in the clone, as for the base's bench).
