@@ -83,8 +83,9 @@ Firmware
 
 The credit limits reset to 0, so the port sends no request after a ``clk``
 reset until firmware writes ``CREDIT_LIMIT[n]`` for every node. Firmware writes
-each limit to what its node accepts; 64 or more keeps unit-stride traffic at
-full rate at every memory round trip that the buffer sustains.
+each limit to what its node accepts; 64 or more (127 where N is above 2) keeps
+unit-stride traffic at full rate at every memory round trip that the buffer
+sustains.
 ``STATUS.quiet`` shows the quiet window of 512 cycles after a ``clk`` reset,
 during which APB accesses already work.
 

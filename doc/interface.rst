@@ -177,8 +177,9 @@ sent is withdrawn.
 
 With unit stride and a memory round trip of M cycles, each node holds about
 M / 2 requests, so full rate at M = 56 needs a limit of at least 29, and more
-where consecutive vectors' bases are unrelated. Any limit of 64 or more covers
-every round trip that the buffer sustains at full rate.
+where consecutive vectors' bases are unrelated. At N = 2 any limit of 64 or
+more covers every round trip that the buffer sustains at full rate, and at
+larger N a limit of 127 does.
 
 Replies and drain
 ~~~~~~~~~~~~~~~~~
