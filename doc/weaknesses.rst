@@ -100,6 +100,24 @@ writes follow a register chosen across them. The stage tightens each budget
 by that register's offset from each corner's mean. Its hold read 1.8 ps below
 sign-off's before the edits and equal to it after them.
 
+Unit stride with unrelated bases
+--------------------------------
+
+Consecutive unit-stride vectors whose bases are unrelated do not always drain
+at 32 cycles a vector. Where a vector's first node lies 9 to 15 nodes after
+the previous vector's (modulo 16), two lanes can want one node at the
+boundary, one lane falls a cycle behind the others, and once its lane queue
+is full the address generator loses an issue cycle. A probe simulation with
+24 draws of 40 vectors on random 8-byte-aligned bases measured up to 32.63
+cycles a vector at the round trip 32·N − 8 at N = 2, 3 and 4, every draw
+above 32, and fewer misses at 32·N − 7. A constant step of 9 to 15 nodes
+gives 33.00, whatever the credit limit (run credits-1). The bench's workload
+uses 128-byte-aligned bases and passes at 32.00, so the sign-off figure does
+not cover this traffic, and no bench test for it is in the suite. The
+signed-off release 1.0.1 has it too: its RTL and bench give the same figures
+on the four draws run on both. The RTL has not been changed, and the
+interface's Throughput section does not yet state the case.
+
 Release 1.1 in work
 -------------------
 

@@ -99,6 +99,11 @@ context bits that the copies without reset hold at zero when N = 2, and no
 synthesis naming decides them (rtl-points-1). Known weaknesses of 1.1 so far
 are listed in the [known weaknesses](doc/weaknesses.rst).
 
+Open in both releases: consecutive unit-stride vectors on unrelated bases
+drain at up to 32.63 cycles a vector in a probe simulation, against 32, while
+the bench's workload, on 128-byte-aligned bases, drains at 32.00 (credits-1).
+The RTL is unchanged and the case is listed in the known weaknesses.
+
 ## Use
 
 You need `signoff`, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7
