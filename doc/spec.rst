@@ -122,10 +122,10 @@ the testbench reports.
 The credits must not limit the rate either. With unit stride each node receives
 one request every two cycles, so at the workload's memory round trip of 56 it
 holds about 56 / 2 = 28 requests. At N = 2 a limit of 64 leaves margin for any
-round trip that the buffer can sustain. At larger N a node can hold close to 64
-requests at the longest such round trip, (32·N − p) / 2, about 60 at N = 4 and
-more than 64 at N = 5 and 6, so firmware uses 127. That largest limit is also
-there for slower memory.
+round trip that the buffer can sustain. At larger N a node holds about
+(32·N − p) / 2 requests at the longest such round trip, about 44 at N = 3, 60
+at N = 4 and more than 64 at N = 5 and 6, so firmware uses 127 wherever N is
+above 2. That largest limit is also there for slower memory.
 
 The quiet window after a ``clk`` reset is 512 cycles, more than four times the
 round trip that the buffer sustains, so a memory system that keeps its round

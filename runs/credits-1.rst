@@ -17,12 +17,12 @@ N     longest sustained round trip  requests per node
 6     185                           about 92
 ====  ============================  ==================
 
-The statement holds at N = 2 only. At N = 4 a limit of 64 leaves a margin of
-three or four requests, which the overlap of two vectors' requests at a
-boundary can use up, and at N = 5 and 6 a node needs more than 64. The
-documents now give 64 at N = 2 and 127 at larger N (Interface, Credits;
-Integration notes, Firmware; Specification, Throughput and the round trip).
-The RTL is unchanged.
+The statement holds with margin at N = 2 and 3. At N = 4 a limit of 64
+leaves a margin of three or four requests, which the overlap of two vectors'
+requests at a boundary can use up, and at N = 5 and 6 a node needs more than
+64. The documents now give 64 at N = 2 and 127 at any larger N, one rule for
+every N above 2 (Interface, Credits; Integration notes, Firmware;
+Specification, Throughput and the round trip). The RTL is unchanged.
 
 Probe simulation
 ----------------
