@@ -127,9 +127,9 @@ round trip that the buffer can sustain. At larger N a node holds about
 at N = 4 and more than 64 at N = 5 and 6, so firmware uses 127 wherever N is
 above 2. That largest limit is also there for slower memory.
 
-The quiet window after a ``clk`` reset is 512 cycles, more than four times the
-round trip that the buffer sustains, so a memory system that keeps its round
-trip below 512 cycles can return every stale reply inside the window.
+The quiet window after a ``clk`` reset is 512 cycles, so a memory system that
+keeps its round trip below 512 cycles can return every stale reply inside the
+window.
 
 Size
 ~~~~
