@@ -106,6 +106,10 @@ module rmp_agu #(
   logic [CANDIDATES-1:0]   candidate_free;
   logic                    slot_free;
   logic [LANES-1:0]        lane_room;
+  logic [LANES-1:0]        lane_level;
+  logic                    group_room;
+  logic                    group_level;
+  logic                    leveling;
   logic [LANES-1:0][47:0]  lane_address;
   logic [LANES-1:0]        lane_misaligned;
   logic                    issue;
@@ -253,15 +257,36 @@ module rmp_agu #(
 
   // Check slot, queue room and index beat
   // Room counts the group still in A2 and ignores this cycle's pops, so that the grant loop
-  // stays out of A1.
+  // stays out of A1. A lane is level when it holds at most one element, counting the group in A2.
   for (genvar j = 0; j < LANES; j++) begin : room
-    logic pending;
+    logic       pending;
+    logic [3:0] held;
 
     assign pending = group_valid & group_enable[j];
-    assign lane_room[j] = {1'b0, queue_level[3*j +: 3]} + 4'(pending) < 4'(QUEUE_ENTRIES);
+    assign held = {1'b0, queue_level[3*j +: 3]} + 4'(pending);
+    assign lane_room[j] = held < 4'(QUEUE_ENTRIES);
+    assign lane_level[j] = held < 4'd2;
   end
 
-  assign issue = current_valid & slot_free & &(lane_room | ~current_enable) & (index_valid | ~current_indexed);
+  assign group_room = &(lane_room | ~current_enable);
+  assign group_level = &(lane_level | ~current_enable);
+
+  // Level the lanes after a wait for room
+  // Each lane sends at most one element a cycle, and each issue adds one to every enabled lane,
+  // so a lane that loses a grant stays behind the others for as long as issue runs every cycle.
+  // A lane one group behind can meet the next vector's first group at a node, and if it loses
+  // there as well, the next group waits for room. From a wait for room, no group issues until
+  // each of its lanes is level, so the lanes leave the wait in step. A lane that credits alone
+  // leave one group behind keeps issue running.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      leveling <= 1'b0;
+    end else begin
+      leveling <= current_valid & ~group_room | leveling & ~group_level;
+    end
+  end
+
+  assign issue = current_valid & slot_free & group_room & (group_level | ~leveling) & (index_valid | ~current_indexed);
   assign last_issue = issue & (current_group == current_last_group);
   assign index_ready = issue & current_indexed;
 

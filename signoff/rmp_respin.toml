@@ -98,6 +98,12 @@ what = "unread_input"
 names = ["apb_addr[0]", "apb_addr[1]", "apb_wdata[7]", "apb_wdata[8]", "apb_wdata[9]", "apb_wdata[10]", "apb_wdata[11]", "apb_wdata[12]", "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
 reason = "registers are word-aligned and every writable field lies in bits 6 to 0"
 
+# Unit-stride streams after contention at the nodes, each held to 32 cycles a vector
+[[extra_bench]]
+top = "rmp_stream_tb"
+files = ["tb/rmp_stream_tb.sv"]
+plusargs = ["+test=stepped", "+test=unrelated +latency=56", "+test=indexed", "+test=late", "+test=continuing +latency=56"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
