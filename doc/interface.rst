@@ -219,6 +219,12 @@ sustains one group per cycle while this slot cycle is at most N x 32 cycles
 cycles p, so the memory round trip that sustains full rate is 32·N - p, with p
 given in the specification.
 
+A vector whose lanes meet at a node, or a node held at its credit limit, slows
+the vectors behind it only until the lanes are level again. The 256-element
+unit-stride vectors that follow, strided or indexed with unit offsets, then
+drain in 32 cycles each on any bases, while the memory keeps up and the credit
+limits cover its round trip (Credits).
+
 Order where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -253,4 +253,7 @@ no figures yet. It is to add register clock gating to cut standard-cell
 power, a clock tree balanced on the extraction, a cell-check derate on the
 banks, a buffer tree for ``scan_en`` and a swap back from SLVT after the ECO
 stage. The respin is to be rebased onto it, and the interface is to gain a
-rule for two replies meeting on one element.
+rule for two replies meeting on one element. Its address generator levels
+the lanes after a wait for queue room, so unit-stride vectors that follow
+contention at the nodes drain at 32 cycles a vector; release 1.0.1 loses up
+to about a cycle a vector there (runs credits-1 and stream-1).

@@ -61,7 +61,16 @@ D2     ``rmp_drain``           read mux per lane, drain registers at the west
 =====  ======================  ===============================================
 
 A lane queue holds four elements. A group is issued only when every lane queue
-has room for it, so the AGU never has to split a group.
+that it writes has room for it, counting the group in A2 and not this cycle's
+grants, so the AGU never has to split a group. Each lane sends at most one
+element a cycle and each issue adds one to every lane that it writes, so a
+lane that loses a grant stays behind the others while issue runs every cycle,
+and a lane one group behind can meet the next vector's first group at a node.
+So once a group has waited for room, the AGU issues again only when every lane
+that the group writes holds at most one element, counting the group in A2, and
+the lanes leave the wait level. A lane that credits alone leave one group
+behind keeps issue running. The node stage's round robin is the same in every
+case.
 
 The node field of each request is kept in its own flops in every lane-queue
 entry and in the N2 registers, and the two node bits that the respin changes
@@ -126,6 +135,16 @@ round trip that the buffer can sustain. At larger N a node holds about
 (32·N − p) / 2 requests at the longest such round trip, about 44 at N = 3, 60
 at N = 4 and more than 64 at N = 5 and 6, so firmware uses 127 wherever N is
 above 2. That largest limit is also there for slower memory.
+
+A vector whose lanes meet at a node runs at that node's rate and leaves lanes
+behind, and so does a node held at its credit limit. The next wait for room
+levels them, so the 256-element unit-stride vectors that follow drain in 32
+cycles each again, on any bases, strided or indexed with unit offsets (run
+stream-1, by the stream bench). Where the limits are short of the round trip,
+the waits for room come from credits, and each one holds issue until the lanes
+are level: at M = 56 and limits of 29, unit-stride vectors on unrelated bases
+drained at 32.87 to 33.03 cycles a vector, against 32.65 to 32.87 without the
+leveling, and at 32.00 with limits of 30 (run stream-1).
 
 The quiet window after a ``clk`` reset is 512 cycles, so a memory system that
 keeps its round trip below 512 cycles can return every stale reply inside the
@@ -717,6 +736,23 @@ branches, which CI checks with ``signoff``. CI also builds the respin's copy
 with both patches, checks a marker of each, and runs the respin's lock, design
 and bench checks; the respin's coverage and mutants run in its sign-off
 (``make signoff``) only.
+
+A second bench, tb/rmp_stream_tb.sv, sends one descriptor stream a run at a
+fixed memory round trip with ``drain_ready`` held high, compares every beat,
+and holds each run of 256-element unit-stride vectors to 32 cycles a vector
+between last beats: twelve vectors whose first nodes step by 9 after a
+stride-16 vector (``test=stepped``), forty on unrelated bases after one
+(``test=unrelated``, at a round trip of 56), forty indexed ones with unit
+offsets after one (``test=indexed``), forty offered while the limits are 0
+(``test=late``) and forty that continue one another's addresses at limits of 29
+and a round trip of 56 (``test=continuing``). A sixth run gives the continuing
+stream limits of 12 at nodes 3 and 11 and holds it to within 4% of their credit
+rate, 16·(M + 2) / 12 cycles a vector (``test=throttled``); it catches a room
+check that counts a group in A2 that is not there. It is a second bench of
+``rmp`` in both sign-off configurations, so sign-off's coverage and mutant
+checks run it, and a failing run fails them; the bench check and a release run
+do not run it. Sign-off's lock holds the first bench as it stands, so these
+runs are a bench of their own.
 
 Some mutants that ``signoff`` plants change no output, but its own proof does
 not settle them within its time limit. ``make proofs`` proves these with

@@ -100,24 +100,6 @@ writes follow a register chosen across them. The stage tightens each budget
 by that register's offset from each corner's mean. Its hold read 1.8 ps below
 sign-off's before the edits and equal to it after them.
 
-Unit stride with unrelated bases
---------------------------------
-
-Consecutive unit-stride vectors whose bases are unrelated do not always drain
-at 32 cycles a vector. Where a vector's first node lies 9 to 15 nodes after
-the previous vector's (modulo 16), two lanes can want one node at the
-boundary, one lane falls a cycle behind the others, and once its lane queue
-is full the address generator loses an issue cycle. A probe simulation with
-24 draws of 40 vectors on random 8-byte-aligned bases measured up to 32.63
-cycles a vector at the round trip 32·N − 8 at N = 2, 3 and 4, every draw
-above 32, and fewer misses at 32·N − 7. A constant step of 9 to 15 nodes
-gives 33.00, whatever the credit limit (run credits-1). The bench's workload
-uses 128-byte-aligned bases and passes at 32.00, so the sign-off figure does
-not cover this traffic, and no bench test for it is in the suite. The
-signed-off release 1.0.1 has it too: its RTL and bench give the same figures
-on the four draws run on both. The RTL has not been changed, and the
-interface's Throughput section does not yet state the case.
-
 Release 1.1 in work
 -------------------
 
@@ -171,3 +153,15 @@ eco-6, cts-10):
 - Sign-off's clock slew check at TT failed on signoff-11's base: 2,088 of
   10,510 register clock pins over 60 ps, up to 179.5 ps, in both modes, with
   SS and FF passing. The cause has not been read.
+- After a wait for queue room the address generator holds issue until every
+  lane of the waiting group is level. Where the waits come from credit limits
+  short of the round trip, each one costs up to two cycles more than before:
+  at a round trip of 56 and limits of 29, unrelated bases drained at 32.87 to
+  33.03 cycles a vector (32.65 to 32.87 without the leveling), and one
+  continuing stream at 57 at 32.81 (32.58); at limits that cover the round
+  trip the figures are 32.00 (run stream-1).
+- The stream bench that holds unit-stride streams after contention to 32
+  cycles a vector runs in sign-off's coverage and mutant checks only, as a
+  second bench; the bench check and a release run do not run it (run
+  stream-1). It runs at N = 2, the RTL's setting; N = 4 was run once by a
+  probe outside the project's checks.

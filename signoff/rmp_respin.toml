@@ -102,7 +102,7 @@ reason = "registers are word-aligned and every writable field lies in bits 6 to 
 [[extra_bench]]
 top = "rmp_stream_tb"
 files = ["tb/rmp_stream_tb.sv"]
-plusargs = ["+test=stepped", "+test=unrelated +latency=56", "+test=indexed", "+test=late", "+test=continuing +latency=56"]
+plusargs = ["+test=stepped", "+test=unrelated +latency=56", "+test=indexed", "+test=late", "+test=continuing +latency=56", "+test=throttled"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -15,6 +15,10 @@
 //                     limits are still 0, which are then written one node at a time
 //   +test=continuing  forty unit-stride vectors that continue one another's addresses, with
 //                     every credit limit at 29
+//   +test=throttled   the same with limits of 127, but 12 at nodes 3 and 11, held to within 4%
+//                     of those nodes' credit rate: each takes a request every 2 cycles of a
+//                     vector, and a credit comes back 2 cycles after its reply, so a vector
+//                     takes at least 16·(M + 2) / 12 cycles (34.67 at M = 24)
 //
 // +latency=M sets the round trip (24 by default), +limit=L the credit limit (127 by default, 29
 // for test=continuing) and +seed=S another draw of the unrelated bases.
@@ -28,6 +32,7 @@ module rmp_stream_tb;
   localparam int MAX_VECTORS = 64;
   localparam int WHEEL = 1024;
   localparam real PCLK_DRIVE = 2.5;
+  localparam int THROTTLE_LIMIT = 12;
 
   // ports
   logic clk = 1'b0;
@@ -130,6 +135,7 @@ module rmp_stream_tb;
   int limit = 127;
   int max_cycles = 20000;
   int seed = 0;
+  real bound = 32.0;
 
   int cycle = 0;
   int errors = 0;
@@ -417,8 +423,9 @@ module rmp_stream_tb;
           mean = real'(last_beat_cycle[last] - last_beat_cycle[first]) / real'(last - first);
           progress($sformatf("%0.2f cycles per vector between the last beats of vectors %0d and %0d, memory round trip %0d, credit limit %0d",
                              mean, first, last, latency, limit));
-          if (mean > 32.0)
-            fail($sformatf("%0.2f cycles per 256-element vector over vectors %0d to %0d, limit 32", mean, first, last));
+          if (mean > bound)
+            fail($sformatf("%0.2f cycles per 256-element vector over vectors %0d to %0d, limit %0.2f", mean, first,
+                           last, bound));
           runs++;
         end
       end
@@ -457,10 +464,12 @@ module rmp_stream_tb;
           add_vector(random_base(8), 32'd1, 1'b0, 1'b1);
         limits_first = 1'b0;
       end
-      "continuing": begin
+      "continuing", "throttled": begin
         add_vector(random_base(128), 32'd1, 1'b0, 1'b1);
         for (int i = 1; i < 40; i++)
           add_vector(vector_base[0] + 48'(2048 * i), 32'd1, 1'b0, 1'b1);
+        if (test_name == "throttled")
+          bound = 1.04 * 16.0 * real'(latency + 2) / real'(THROTTLE_LIMIT);
       end
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
@@ -480,6 +489,10 @@ module rmp_stream_tb;
     repeat (QUIET + 4) @(posedge clk);
     if (limits_first) begin
       write_limits(limit);
+      if (test_name == "throttled") begin
+        reg_write(8'(4 * 3), 32'(THROTTLE_LIMIT));
+        reg_write(8'(4 * 11), 32'(THROTTLE_LIMIT));
+      end
       desc_enable = 1'b1;
     end else begin
       desc_enable = 1'b1;

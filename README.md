@@ -86,6 +86,15 @@ What stands so far:
   measured on attempt 2 itself (cts-10: 32.7, 27.0 and 31.6 ps predicted at
   SS, TT and FF). The FF prediction already misses the 25 ps goal, since the
   balance reads SS alone.
+- The AGU holds issue after a wait for queue room until every lane of the
+  waiting group is level (commit b7665d9; specification, Pipeline), so
+  unit-stride vectors that follow contention at the nodes drain at 32.00
+  cycles a vector, where the RTL before read up to 32.91. A second bench,
+  tb/rmp_stream_tb.sv, holds six such streams to their bounds; sign-off's
+  coverage and mutant checks run it, the bench check and a release run do
+  not (stream-1). The first bench passes unchanged with the same figures.
+  Where credit limits are short of the round trip the leveling costs up to
+  0.55 cycles a vector more than before (known weaknesses).
 - The stray-flag patch is rebased (the hash patch applies as it was); the
   respin's bench passes on both patches and on each alone. The pin comparison
   with 1.0.1's abstract is part of `make views` (`views-pins`).
@@ -99,10 +108,9 @@ context bits that the copies without reset hold at zero when N = 2, and no
 synthesis naming decides them (rtl-points-1). Known weaknesses of 1.1 so far
 are listed in the [known weaknesses](doc/weaknesses.rst).
 
-Open in both releases: consecutive unit-stride vectors on unrelated bases
-drain at up to 32.63 cycles a vector in a probe simulation, against 32, while
-the bench's workload, on 128-byte-aligned bases, drains at 32.00 (credits-1).
-The RTL is unchanged and the case is listed in the known weaknesses.
+Release 1.0.1 keeps what release 1.1 mends: its RTL and bench drained
+unit-stride vectors on unrelated bases at up to 32.58 cycles a vector on the
+four draws run on it (credits-1), against 32.
 
 ## Use
 
@@ -112,7 +120,7 @@ KLayout, Python 3.11 and `rumur` (Debian package) for the protocol models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run`): the base's lock, design, bench, coverage and mutants, then the respin's patched copy, its marker check's planted failures and the respin's lock, design and bench (`make respin-ci`), beside the flow to placement with the early sign-off, the placed-design check with its planted faults and the clock report's planted failure |
+| `make ci` | the test command (`.ci/run`): the base's lock, design, bench, coverage and mutants (the last two with the stream bench too), then the respin's patched copy, its marker check's planted failures and the respin's lock, design and bench (`make respin-ci`), beside the flow to placement with the early sign-off, the placed-design check with its planted faults and the clock report's planted failure |
 | `make bench` | sign-off's lock, design and bench checks |
 | `make place`, `make cts`, `make route`, `make finish` | the flow in build/flow, synthesis to GDS |
 | `make ir-quick` | static drop on the placed database, estimated |
