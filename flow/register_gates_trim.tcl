@@ -27,8 +27,13 @@ proc trim_master {name} {
   }
   return $master
 }
-set trim_sizes [lmap name {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
-  ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L} {trim_master $name}]
+# A gate drives its 31 or so flops directly, and sign-off holds their clock pins to 60 ps of slew
+# at TT. On the clock-tree database of signoff-12 (placement estimate, TT) the flops behind an
+# ICGx1 saw up to 118.7 ps, behind an ICGx2 61.4 and behind an ICGx3 42.9, against 33.7 behind
+# an ICGx4; sign-off of the routed signoff-11 read up to 179.5 ps, 1.5 times the worst of such an
+# estimate. So the trim takes ICGx4 and larger, and a delay buffer where a gate is still early.
+set trim_sizes [lmap name {ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L} \
+  {trim_master $name}]
 set trim_delays [lmap name {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L} \
   {trim_master $name}]
 
@@ -196,6 +201,10 @@ foreach gate $gates {
     lappend candidates $child
   }
   set start [$gate getMaster]
+  if {[lsearch -exact $trim_sizes $start] < 0} {
+    set start [lindex $trim_sizes 0]
+    $gate swapMaster $start
+  }
   set choice [list $home $start [expr {abs([trim_mean $pins] - $own_target)}]]
   foreach net $candidates {
     $clock disconnect
