@@ -163,7 +163,7 @@ scoreboard flops                              3 x 8 x N·32 = 1,536
 lane queue entries                            8 x 4
 vector records                                N + 1 = 3
 credit limit and count width                  7 bits
-standard cells at synthesis                   55,628 (N = 2, release 1.1);
+standard cells at synthesis                   55,150 (N = 2, release 1.1);
                                               62,043 in release 1.0.1
 ============================================  =================================
 
@@ -182,9 +182,11 @@ The plan's size is corrected for the registers that keep their multiplexer.
 Release 1.1 gates 3,675 of those enable flops (Register clock gating), and
 2,940 keep a multiplexer, about 5,100 cells at 1.74 a flop. With every enable
 gated the frozen RTL came to 50,547 cells, so the corrected planned size is
-about 55,700 cells. The release 1.1 RTL (frozen at commit d4b6081) gives
-55,628 cells at synthesis. The floorplan keeps release 1.0.1's outline, and no
-cell was added or cut to meet a count.
+about 55,700 cells. The release 1.1 RTL gave 55,628 cells at synthesis when
+it was frozen at commit d4b6081 (run record cts-8), and 55,150 with the lane
+leveling of commit b7665d9, which adds one flop (the flow's synthesis report
+in signoff-12). The floorplan keeps release 1.0.1's outline, and no cell was
+added or cut to meet a count.
 
 Clocking
 --------
@@ -330,8 +332,10 @@ higher, with the size whose flops arrive nearest to where they arrived on the
 leaves, and leaves left without a load are removed. After the regions are
 balanced, each gate is chosen again against one target, the median arrival of
 the registers on leaves: its net, the nets one and two levels up or the
-nearest net below, seven sizes, and a small delay buffer ahead of a gate that
-is still early. A gate's own insertion delay keeps some gated groups later
+nearest net below, four sizes from ICGx4 up, and a small delay buffer ahead of
+a gate that is still early. Smaller gates are left out because each gate
+drives its flops directly and sign-off holds their clock pins to 60 ps of slew
+at TT (signoff-11 read up to 179.5 ps). A gate's own insertion delay keeps some gated groups later
 than their region's leaves whatever net and size they get, and a region's
 balance levels only its mean. So in each region whose gated registers arrive
 more than 5 ps after its leaves, every leaf (a net that drives registers and
@@ -432,10 +436,11 @@ core     122.040 x 197.640 um
 Later RTL changes need a reason from a report, a review finding or a failing
 test. The flow takes the outline from these figures (``DIE_AREA`` and
 ``CORE_AREA``), and the floorplan check fails on any other die. Release 1.1
-changes the RTL for the power report (register clock gating) and is frozen at
-commit d4b6081. It keeps the outline, the pins and the supply straps, so its
-netlist (55,628 cells) fills the core less: 51.3% after placement against
-53.9% (run record cts-8).
+changes the RTL for the power report (register clock gating, frozen at commit
+d4b6081) and for a failing stream test (the lane leveling, commit b7665d9). It
+keeps the outline, the pins and the supply straps, so its netlist (55,628
+cells at d4b6081) fills the core less: 51.3% after placement against 53.9%
+(run record cts-8).
 
 The floorplan follows the data flow in three bands.
 

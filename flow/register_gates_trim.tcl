@@ -1,21 +1,21 @@
 # Register gates trimmed to one target
 #
-# Sourced by post_cts.tcl after clock_balance.tcl. register_gates_on.tcl hangs each gate where
-# its flops come nearest the mean that they had on the leaves, with four sizes at two levels,
-# before the regions are balanced. On the clock-tree database of cts-9 (placement estimate, SS)
-# the gated flops still arrived at 340 to 414 ps, each gate's flops within a few ps of one
-# another, while the registers on leaves arrived at 355 to 401 ps, most of them at 367 to 379:
-# a gate's 31 loads make its delay depend steeply on its size and level, and the steps between
-# the choices were 15 to 40 ps. So each gate is chosen again here against one target, the median
-# arrival of the registers on leaves (each with its region's correction for the extraction, read
-# by clock_balance.tcl), from its net, the nets one and two levels up and the net below it
-# nearest to it (never above its region's tap), seven sizes, and for a gate that is still early,
-# a small delay buffer ahead of its clock pin. The trials use the nets' estimates as they stand,
-# which leave out the wire to a gate on a net that it joins and the nets of a new delay buffer
-# (10 ps on one gate); a second pass after a new estimate sizes each gate again where it hangs,
-# and post_cts.tcl then balances the regions again. Two variants that only sized the gates where
-# they hung, with no second balance (the later one with the design estimated again after each
-# delay buffer was added), left the regions further apart (run record cts-9, attempts G3, G4).
+# Sourced by post_cts.tcl after clock_balance.tcl. register_gates_on.tcl hangs each gate where its
+# flops come nearest the mean that they had on the leaves, with four sizes at two levels, before the
+# regions are balanced. On the clock-tree database of cts-9 (placement estimate, SS) the gated flops
+# still arrived at 340 to 414 ps, each gate's flops within a few ps of one another, while the
+# registers on leaves arrived at 355 to 401 ps, most of them at 367 to 379: a gate's 31 loads make
+# its delay depend steeply on its size and level, and the steps between the choices were 15 to 40
+# ps. So each gate is chosen again here against one target, the median arrival of the registers on
+# leaves (each with its region's correction for the extraction, read by clock_balance.tcl), from its
+# net, the nets one and two levels up and the net below it nearest to it (never above its region's
+# tap), four sizes from ICGx4 up, and for a gate that is still early, a small delay buffer ahead of
+# its clock pin. The trials use the nets' estimates as they stand, which leave out the wire to a
+# gate on a net that it joins and the nets of a new delay buffer (10 ps on one gate); a second pass
+# after a new estimate sizes each gate again where it hangs, and post_cts.tcl then balances the
+# regions again. Two variants that only sized the gates where they hung, with no second balance (the
+# later one with the design estimated again after each delay buffer was added), left the regions
+# further apart (run record cts-9, attempts G3, G4).
 
 set block [ord::get_db_block]
 set db [ord::get_db]

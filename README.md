@@ -25,7 +25,7 @@ Power figures are estimates on the banks' typical-only view.
 | clock network, sequential and leakage power | reported | 14.43, 14.42 and 2.22 mW (signoff-10) | reported | 13.24, 9.68 and 2.17 mW before the ECO stage (route-4) |
 | register clock spread on the extraction, SS, TT, FF | 40, 30 and 25 ps (goals) | 65.8, 59.2 and 55.3 ps (signoff-10) | within the goals | attempts 1 and 2 on the extraction: 87.4, 69.2, 60.3 ps (route-4) and 60.7, 49.3, 48.7 ps (route-5); attempt 3, the flow's present tree, 32.7, 27.0, 31.6 ps predicted from estimates (cts-10), not routed |
 | every locked limit and mission target, both revisions | SIGNOFF PASS | SIGNOFF PASS (signoff-10) | SIGNOFF PASS | not reached: the first full build stopped in the respin's gate check (signoff-11) |
-| cells at synthesis | about 48,000 planned; about 55,700 corrected (specification, Size) | 62,043 (signoff-10) | reported against the corrected planned size | 55,628 (cts-8, cts-9) |
+| cells at synthesis | about 48,000 planned; about 55,700 corrected (specification, Size) | 62,043 (signoff-10) | reported against the corrected planned size | 55,150 (signoff-12; 55,628 before the lane leveling, cts-8) |
 | DRC windows checked | 55 of 273 a run | base 5 draws 60.8%, respin 13 draws 79.5% (drc-1) | at least 79.5% on each revision, the respin's changed-wire windows included | not run |
 
 Other figures of release 1.0.1 (blank where a revision was not measured):
