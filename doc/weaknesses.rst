@@ -100,6 +100,15 @@ writes follow a register chosen across them. The stage tightens each budget
 by that register's offset from each corner's mean. Its hold read 1.8 ps below
 sign-off's before the edits and equal to it after them.
 
+Proof script before 10:00
+-------------------------
+
+``formal/prove.sh`` reads each task's result from SymbiYosys's log lines,
+whose time of day has a leading space before 10:00 (``SBY  2:46:42``). Its
+pattern allows one space, so before 10:00 it finds no result and fails a
+proof that passed (run stream-1, where the verdicts were read from the logs).
+It never passes a proof that failed.
+
 Release 1.1 in work
 -------------------
 

@@ -140,3 +140,17 @@ branches by the first bench alone; mutants 30 of 30 (mutant 2 caught by
 control logic, the survivor being the one argued equivalent in mutants-2
 (``grant_enable`` stuck at 1). Sign-off notes that the first bench alone
 catches 96.7% and 90.0%, which is what binds at a release.
+
+Proofs
+------
+
+The AGU's proofs (``formal/prove.sh`` with ``formal/agu.sby``, as ``make
+proofs`` and ``make proofs-bad`` run them, outside CI) were run on commit
+b7665d9's ``rtl/rmp_agu.sv``: SymbiYosys proved the step lookup's mutant
+equivalent (PASS, 243 s) and found the planted fault (FAIL), as before the
+change. The script itself printed "0 of 1 tasks done, result none" and
+FAILED for both, because the runs were made at 02:4x: SymbiYosys pads an hour
+below 10 with a space (``SBY  2:46:42``) and the script's pattern allows one
+space only, so it reads no result before 10:00. The verdicts above are read
+from each run's sby.log. The script is unchanged (known weaknesses).
+

@@ -79,7 +79,11 @@ What stands so far:
   the respin's fillers exactly, but has not yet run in a build. A sign-off of
   the base alone from that build measured 25.71 mW in standard cells (goal
   27.1) and failed the clock slew at TT: 2,088 register clock pins up to
-  179.5 ps against 60, cause not yet read (signoff-11).
+  179.5 ps against 60 (signoff-11). The cause is the register gates: the
+  gate trim chose ICGx1 to ICGx3 to delay early gates, and each drives its
+  flops directly. The trim now takes ICGx4 and larger (commit a1474ee); on
+  the next build's clock-tree estimate at TT no pin is over 60 ps, the worst
+  33.6 ps (signoff-12).
 - The clock tree: attempt 1 (route-4) and attempt 2 (route-5) miss the goals
   on the extraction. Attempt 3, in the flow from this commit, delays the
   leaves of each region to its register gates' mean and uses corrections
