@@ -161,7 +161,14 @@ eco-6, cts-10):
   respin's fillers exactly, but the repaired stage has not yet run in a build.
 - Sign-off's clock slew check at TT failed on signoff-11's base: 2,088 of
   10,510 register clock pins over 60 ps, up to 179.5 ps, in both modes, with
-  SS and FF passing. The cause has not been read.
+  SS and FF passing. The flops behind ICGx1 to ICGx3 register gates were the
+  slow ones, and the gate trim now takes ICGx4 and larger; on signoff-12's
+  clock-tree estimate at TT the worst pin read 33.6 ps. No routed database
+  with these gates has been signed off.
+- The ECO stage's whole-block route did not converge on signoff-12: two nets
+  of its hold repair, each to a scan input under a register gate's held M2
+  clock wire, shorted against that wire in every round, and a round with
+  violations of its own repeats the whole block (about 25 minutes a round).
 - After a wait for queue room the address generator holds issue until every
   lane of the waiting group is level. Where the waits come from credit limits
   short of the round trip, each one costs up to two cycles more than before:

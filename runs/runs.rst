@@ -70,6 +70,7 @@ signoff-11           full build  +16.7 *             +10.9 *   0         0      
 respin-copy-1        check                                                                   patches skipped inside the checkout; marker check and respin bench in CI
 credits-1            probe                                                                   limit 64 only at N = 2; unrelated bases drain at up to 32.63 cycles a vector
 stream-1             RTL                                                                     lanes leveled after a wait for room: streams after contention 32.91 to 32.00
+signoff-12           full build  +5.99 *             -2.11 *   0         0        55,150     leveling RTL, gates from ICGx4: TT gate slew 33.6 ps (estimate); ECO stopped, 2 shorts in every round
 ===================  ==========  ========  ========  ========  ========  =======  =========  ==========================
 
 Records: sizing.rst, place-1.rst, place-2.rst, cts-1.rst, cts-2.rst (cts-2 to
@@ -81,7 +82,8 @@ respin-5.rst, signoff-8.rst, signoff-9.rst, clock-1.rst, floorplan-1.rst, respin
 mutants-1.rst, drc-1.rst, signoff-10.rst, scan-enable-1.rst, leakage-1.rst,
 rtl-points-1.rst, mutants-2.rst, cts-8.rst, route-4.rst, cts-9.rst, eco-5.rst, route-5.rst,
 eco-6.rst, cts-10.rst (region tables in tables/), signoff-11.rst,
-respin-copy-1.rst, credits-1.rst, stream-1.rst.
+respin-copy-1.rst, credits-1.rst, stream-1.rst, signoff-12.rst (region
+table in tables/).
 Figures
 marked * are the ECO session's own, on the input's extraction before
 rerouting (respin-1 to respin-3: on the result's extraction). The

@@ -24,7 +24,7 @@ Power figures are estimates on the banks' typical-only view.
 | standard-cell power, workload at TT (`power_mw` less `macro_power_mw`) | reported | 31.85 mW (signoff-10) | at most 27.1 mW (15% less) | 25.71 mW after the ECO stage, base sign-off that failed the TT clock slew (signoff-11) |
 | clock network, sequential and leakage power | reported | 14.43, 14.42 and 2.22 mW (signoff-10) | reported | 13.24, 9.68 and 2.17 mW before the ECO stage (route-4) |
 | register clock spread on the extraction, SS, TT, FF | 40, 30 and 25 ps (goals) | 65.8, 59.2 and 55.3 ps (signoff-10) | within the goals | attempts 1 and 2 on the extraction: 87.4, 69.2, 60.3 ps (route-4) and 60.7, 49.3, 48.7 ps (route-5); attempt 3, the flow's present tree, 32.7, 27.0, 31.6 ps predicted from estimates (cts-10), not routed |
-| every locked limit and mission target, both revisions | SIGNOFF PASS | SIGNOFF PASS (signoff-10) | SIGNOFF PASS | not reached: the first full build stopped in the respin's gate check (signoff-11) |
+| every locked limit and mission target, both revisions | SIGNOFF PASS | SIGNOFF PASS (signoff-10) | SIGNOFF PASS | not reached: the first full build stopped in the respin's gate check (signoff-11), the second in the ECO stage (signoff-12) |
 | cells at synthesis | about 48,000 planned; about 55,700 corrected (specification, Size) | 62,043 (signoff-10) | reported against the corrected planned size | 55,150 (signoff-12; 55,628 before the lane leveling, cts-8) |
 | DRC windows checked | 55 of 273 a run | base 5 draws 60.8%, respin 13 draws 79.5% (drc-1) | at least 79.5% on each revision, the respin's changed-wire windows included | not run |
 
@@ -103,9 +103,19 @@ What stands so far:
   respin's bench passes on both patches and on each alone. The pin comparison
   with 1.0.1's abstract is part of `make views` (`views-pins`).
 
-Open for 1.1: one clean `make signoff` of both revisions with attempt 3 of
-the tree and the filler repair (about five hours on the build machine, from
-signoff-11's stage times), its spread measured on the extraction, DRC draws,
+The second full build (signoff-12, at commit 0a3bc71: the lane leveling and
+the gate trim from ICGx4) routed clean (0 violations, global overflow 0), but
+its ECO stage did not converge: from the first whole-block round on, two nets
+of the ECO's hold repair, each to a scan input whose access lies under a
+register gate's held M2 clock wire, shorted against that wire, and every
+round routed the whole block again (four rounds, about 25 minutes each). The
+run was stopped; the respin steps and sign-off did not run.
+
+Open for 1.1: the ECO stage's shorts at scan inputs under held clock wires
+(signoff-12), then one clean `make signoff` of both revisions with attempt 3
+of the tree, the gates from ICGx4 and the filler repair (about five hours on
+the build machine, from signoff-11's stage times), sign-off's clock slew at TT
+on the routed gates, its spread measured on the extraction, DRC draws,
 the release runs, the views (with the pin comparison) and the integration
 notes. The 98 compare points that the rtl check leaves to random runs are
 context bits that the copies without reset hold at zero when N = 2, and no
