@@ -132,7 +132,273 @@ proc eco_place {snapshot} {
   if {$status} {
     error "eco: detailed placement failed: $message"
   }
+  eco_clear_clock_pins [eco_changed_cells $snapshot]
   check_placement -verbose
+}
+
+# Keep new and moved cells' pins out from under clock wires
+# The clock nets keep their wires through the ECO, and the placer does not see wires. A cell
+# that it puts under a clock net's M2 wire can have its pin's only on-grid access there: on
+# signoff-12's database two hold buffers (BUFx2, output stub under a register gate's leaf wire)
+# were left with one M2 short each in every whole-block round, four rounds running. Each changed
+# cell with a signal pin's M1 shape under a clock net's M2 shape is moved to the nearest free
+# place, within three rows and forty sites, where no pin is under one.
+proc eco_clock_m2_bands {height} {
+  set block [ord::get_db_block]
+  set m2 [[[ord::get_db] getTech] findLayer M2]
+  set bands [dict create]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set boxes {}
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set paths [odb::dbWirePathItr]
+      set path [odb::dbWirePath]
+      set path_shape [odb::dbWirePathShape]
+      $paths begin $wire
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+          set shape [$path_shape cget -shape]
+          if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+              set via [$shape getVia]
+            }
+            lassign [$shape getViaXY] x y
+            foreach box [$via getBoxes] {
+              if {[$box getTechLayer] eq $m2} {
+                lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                  [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+              }
+            }
+          } elseif {[$shape getTechLayer] eq $m2} {
+            lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          lassign [$sbox getViaXY] x y
+          foreach box [$via getBoxes] {
+            if {[$box getTechLayer] eq $m2} {
+              lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+          }
+        } elseif {[$sbox getTechLayer] eq $m2} {
+          lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+      }
+    }
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      for {set band [expr {$y0 / $height}]} {$band <= $y1 / $height} {incr band} {
+        dict lappend bands $band $box
+      }
+      incr count
+    }
+  }
+  puts "eco: $count M2 shapes of clock nets read"
+  return $bands
+}
+
+# A master's signal pins' M1 shapes, placed with their lower left corner at x y in an orientation,
+# but for the pins named in skip
+proc eco_pin_boxes {master x y orient skip} {
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set boxes {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND} || [$mterm getName] in $skip} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ne "M1"} {
+          continue
+        }
+        set bx0 [$box xMin]
+        set by0 [$box yMin]
+        set bx1 [$box xMax]
+        set by1 [$box yMax]
+        switch $orient {
+          R0 { set box [list [expr {$x + $bx0}] [expr {$y + $by0}] [expr {$x + $bx1}] [expr {$y + $by1}]] }
+          MX { set box [list [expr {$x + $bx0}] [expr {$y + $height - $by1}] [expr {$x + $bx1}] [expr {$y + $height - $by0}]] }
+          MY { set box [list [expr {$x + $width - $bx1}] [expr {$y + $by0}] [expr {$x + $width - $bx0}] [expr {$y + $by1}]] }
+          R180 { set box [list [expr {$x + $width - $bx1}] [expr {$y + $height - $by1}] [expr {$x + $width - $bx0}] [expr {$y + $height - $by0}]] }
+          default { error "eco: no pin transform for orientation $orient" }
+        }
+        lappend boxes [list [$mterm getName] {*}$box]
+      }
+    }
+  }
+  return $boxes
+}
+
+# The first pin of a placed master that lies under a clock net's M2 shape, or ""
+proc eco_pin_under_clock {bands height master x y orient skip} {
+  foreach pin [eco_pin_boxes $master $x $y $orient $skip] {
+    lassign $pin name px0 py0 px1 py1
+    for {set band [expr {$py0 / $height}]} {$band <= $py1 / $height} {incr band} {
+      if {![dict exists $bands $band]} {
+        continue
+      }
+      foreach box [dict get $bands $band] {
+        lassign $box cx0 cy0 cx1 cy1
+        if {$px0 < $cx1 && $cx0 < $px1 && $py0 < $cy1 && $cy0 < $py1} {
+          return $name
+        }
+      }
+    }
+  }
+  return ""
+}
+
+proc eco_clear_clock_pins {cells} {
+  set block [ord::get_db_block]
+  set rows [$block getRows]
+  if {[llength $rows] == 0} {
+    error "eco: the block has no rows"
+  }
+  set height [[[lindex $rows 0] getSite] getHeight]
+  set bands [eco_clock_m2_bands $height]
+
+  # A pin on a clock net meets that net's own wire, and is left out
+  set blocked {}
+  set skips [dict create]
+  foreach inst $cells {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set skip {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        lappend skip [[$iterm getMTerm] getName]
+      }
+    }
+    dict set skips [$inst getName] $skip
+    set box [$inst getBBox]
+    set pin [eco_pin_under_clock $bands $height [$inst getMaster] [$box xMin] [$box yMin] [$inst getOrient] $skip]
+    if {$pin ne ""} {
+      lappend blocked $inst
+      puts "eco: [$inst getName]/$pin lies under a clock wire on M2"
+    }
+  }
+  puts "eco: [llength $blocked] of [llength $cells] changed cells have a pin under a clock wire on M2"
+  if {[llength $blocked] == 0} {
+    return
+  }
+
+  # Every placed cell's span in each row band
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set band [expr {[$box yMin] / $height}]} {$band < ([$box yMax] + $height - 1) / $height} {incr band} {
+      dict lappend taken $band [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+  }
+  set rows_by_band [dict create]
+  foreach row $rows {
+    set origin [$row getOrigin]
+    dict lappend rows_by_band [expr {[lindex $origin 1] / $height}] $row
+  }
+
+  set sites 40
+  set row_span 3
+  set moved 0
+  set left {}
+  foreach inst $blocked {
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set band [expr {$y / $height}]
+    set name [$inst getName]
+    set best {}
+    for {set row_band [expr {$band - $row_span}]} {$row_band <= $band + $row_span} {incr row_band} {
+      if {![dict exists $rows_by_band $row_band]} {
+        continue
+      }
+      set spans {}
+      if {[dict exists $taken $row_band]} {
+        set spans [dict get $taken $row_band]
+      }
+      foreach row [dict get $rows_by_band $row_band] {
+        lassign [$row getOrigin] row_x row_y
+        set step [$row getSpacing]
+        set count [$row getSiteCount]
+        set orient [$row getOrient]
+        set first [expr {($x - $row_x) / $step - $sites}]
+        for {set site [expr {max(0, $first)}]} {$site <= min($count - 1, $first + 2 * $sites)} {incr site} {
+          set cx [expr {$row_x + $site * $step}]
+          if {$cx + $width > $row_x + $count * $step} {
+            break
+          }
+          set cost [expr {abs($cx - $x) + abs($row_y - $y)}]
+          if {[llength $best] > 0 && $cost >= [lindex $best 0]} {
+            continue
+          }
+          set free 1
+          foreach span $spans {
+            lassign $span sx0 sx1 owner
+            if {$owner ne $name && $cx < $sx1 && $sx0 < $cx + $width} {
+              set free 0
+              break
+            }
+          }
+          if {!$free || [eco_pin_under_clock $bands $height $master $cx $row_y $orient \
+                           [dict get $skips $name]] ne ""} {
+            continue
+          }
+          set best [list $cost $cx $row_y $orient]
+        }
+      }
+    }
+    if {[llength $best] == 0} {
+      lappend left $name
+      puts "eco: $name left in place, no free place within $row_span rows and $sites sites keeps its pins\
+        from under clock wires"
+      continue
+    }
+    lassign $best cost cx cy orient
+    # Take the old span out and put the new one in
+    set old_band $band
+    set kept {}
+    foreach span [dict get $taken $old_band] {
+      if {[lindex $span 2] ne $name} {
+        lappend kept $span
+      }
+    }
+    dict set taken $old_band $kept
+    dict lappend taken [expr {$cy / $height}] [list $cx [expr {$cx + $width}] $name]
+    $inst setOrient $orient
+    $inst setLocation $cx $cy
+    $inst setPlacementStatus PLACED
+    set check [$inst getBBox]
+    if {[$check xMin] != $cx || [$check yMin] != $cy} {
+      error "eco: $name was placed at [$check xMin] [$check yMin], not at $cx $cy"
+    }
+    incr moved
+    puts [format "eco: %s moved by %.3f um in x and %.3f um in y, its pins clear of clock wires" \
+      $name [expr {($cx - $x) / double([$block getDefUnits])}] [expr {($cy - $y) / double([$block getDefUnits])}]]
+  }
+  puts "eco: $moved cells moved from under clock wires, [llength $left] left in place"
+  return $left
 }
 
 # Find pins that no guide reaches
