@@ -69,7 +69,15 @@ input and minimum output delays by an early one. The log gives both offsets of
 each register.
 
 Cells that the edits added or resized are legalized while every other cell is
-locked. Each net whose pins changed or moved loses its wire, the incremental
+locked. The placer does not see wires, and the clock nets keep theirs through
+the stage, so a changed cell can come to lie with a pin under a clock net's M2
+wire. Where the router's only access to that pin is there, it shorts against
+the clock wire in every round: on signoff-12 two hold buffers' output pins did
+so four rounds running. Each changed cell with a signal pin's M1 shape under a
+clock net's M2 shape (its own clock pins left out) is therefore moved to the
+nearest free place, within three rows and forty sites, where no pin is under
+one; a cell with no such place stays where it is, and the log names it. Each
+net whose pins changed or moved loses its wire, the incremental
 global route gives it new guides, and the detailed router routes it among the
 kept wires, as described under Timing edits. The fill cells are placed again
 and the supplies connected. The

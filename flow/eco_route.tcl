@@ -77,7 +77,10 @@ proc eco_changed_cells {snapshot} {
   return $changed
 }
 
-# List nets whose pins changed or moved
+# List nets whose pins changed or moved, and nets that the edits left without a wire
+# A Vt swap moves no pin, so its cell counts as unchanged, but the resizer's swap destroys the
+# wires of the cell's nets: on signoff-12's second ECO run, 23 swaps by repair_timing left 66
+# nets without a wire and outside the reroute, and the stage ended with them unrouted.
 proc eco_changed_nets {snapshot} {
   set nets [lindex $snapshot 1]
   set moved [dict create]
@@ -85,6 +88,7 @@ proc eco_changed_nets {snapshot} {
     dict set moved [$inst getName] 1
   }
   set changed {}
+  set unwired 0
   foreach net [[ord::get_db_block] getNets] {
     if {![eco_signal_net $net]} {
       continue
@@ -94,13 +98,23 @@ proc eco_changed_nets {snapshot} {
       lappend changed $net
       continue
     }
+    set found 0
     foreach iterm [$net getITerms] {
       if {[dict exists $moved [[$iterm getInst] getName]]} {
-        lappend changed $net
+        set found 1
         break
       }
     }
+    if {!$found && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      set found 1
+      incr unwired
+    }
+    if {$found} {
+      lappend changed $net
+    }
   }
+  puts "eco: [llength $changed] changed nets, $unwired of them with their pins unchanged but no wire"
   return $changed
 }
 
