@@ -165,10 +165,14 @@ eco-6, cts-10):
   slow ones, and the gate trim now takes ICGx4 and larger; on signoff-12's
   clock-tree estimate at TT the worst pin read 33.6 ps. No routed database
   with these gates has been signed off.
-- The ECO stage's whole-block route did not converge on signoff-12: two nets
-  of its hold repair, each to a scan input under a register gate's held M2
-  clock wire, shorted against that wire in every round, and a round with
-  violations of its own repeats the whole block (about 25 minutes a round).
+- The ECO stage's placer does not see wires, so it can put a new cell with a
+  pin under a held clock wire; on signoff-12 two hold buffers so placed left
+  one M2 short each in every whole-block round. The stage now moves each
+  changed cell with a signal pin's M1 shape under a clock net's M2 shape to
+  the nearest free place within three rows and forty sites (106 cells found
+  on signoff-12, 105 moved). The test is wider than the router's need, since
+  most such pins have other access, and a cell with no free place stays:
+  ``hold22307`` did, and routed clean.
 - After a wait for queue room the address generator holds issue until every
   lane of the waiting group is level. Where the waits come from credit limits
   short of the round trip, each one costs up to two cycles more than before:

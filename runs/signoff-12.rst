@@ -116,11 +116,51 @@ hold repair, each at a scan input::
 
 ``net22352`` runs from hold buffer ``hold22353`` to the SI pin of
 ``u_agu.u_next.slice[5].value[6]``, and ``net22397`` from ``hold22398`` to
-the SI pin of ``u_drain.skid[1].u_beat.slice[6].value[28]`` (read from the
-round-4 DEF). Each SI pin's access lies under the register gate's held M2
-clock wire, so the route of the new net meets it whatever the blockages; the
-markers against clock wires named these two nets in rounds 3 and 4. The run
-was stopped as not converging. A mend needs the ECO to reach those pins
-without meeting held clock wires, for example by putting the hold buffer at
-the scan driver's end so that the SI pin keeps its routed net, or by
-rerouting the clock net with it; neither was tried.
+the SI pin of ``u_drain.skid[1].u_beat.slice[6].value[28]``. The run was
+stopped as not converging.
+
+Cause, read from the round-4 DEF in the next session: each short lies at the
+hold buffer's own output, not at the scan input. ``hold22353`` (BUFx2, at
+16.632, 36.180) has its Y pin's upper M1 stub at 36.405 to 36.423, and the
+register gate's M2 leaf wire runs along y = 36.405 from x = 16.317 to 18.261,
+right over it; the router's via to the pin sits on that stub (VIA12 at
+16.785, 36.405) in every round. ``hold22398`` lies the same way under the
+other gate's wire at y = 137.115. The detailed placer put the new buffers
+there without seeing wires, and the clock wires are held.
+
+ECO stage, second run (commit d2ca67d)
+--------------------------------------
+
+Commit d2ca67d moves each changed cell that has a signal pin's M1 shape under
+a clock net's M2 shape to the nearest free place within three rows and forty
+sites where none is (``eco_clear_clock_pins``; pins on clock nets left out).
+Tried first on this database's placement read back from round 1's scratch
+DEF: 108 of 614 changed cells found, 107 moved, ``check_placement`` passed.
+The stage then ran from 06:31::
+
+   eco: 50331 M2 shapes of clock nets read
+   eco: 106 of 591 changed cells have a pin under a clock wire on M2
+   eco: hold22307 left in place, no free place within 3 rows and 40 sites keeps its pins from under clock wires
+   eco: 105 cells moved from under clock wires, 1 left in place
+
+``hold22353`` moved by +0.378 um in x and one row up, ``hold22398`` by
+-0.594 um and two rows up. The route:
+
+=====  ================  ===============  ==========================  ========
+round  route left        held nets met    markers against clock nets  ended
+=====  ================  ===============  ==========================  ========
+1      0 violations      0                58                          06:55
+2      0                 16               2                           07:05
+3      0                 4                0                           07:15
+4      0                 0                0                           07:25
+=====  ================  ===============  ==========================  ========
+
+Round 1 routed the whole block (70,099 nets) and left no violation, so the
+later rounds were the respin's, on 58 to 78 nets. The stage then failed its
+routed-design check: 66 nets had no wire. They are the nets of the 23 cells
+that ``repair_timing`` swapped to SLVT in the setup repair (for example
+``_89190_``, OA211x2 from R to SL, with all five of its nets): the swap left
+their nets without a wire, and the stage counted a Vt swap as no change, so
+the nets were in no round's list. They had been unrouted in the first run as
+well, where the rounds never got so far. Commit 7fe6562 adds every signal net
+with two or more pins and no wire to the changed nets.
