@@ -113,7 +113,7 @@ Release 1.1 in work
 -------------------
 
 Found by the runs of release 1.1 so far (route-4, cts-9, eco-5, route-5,
-eco-6, cts-10):
+eco-6, cts-10, signoff-11, signoff-12):
 
 - The global router applies the clock layer range only to clock nets that
   drive buffers or gates; leaf and register-gate nets are routed as signal
@@ -123,8 +123,12 @@ eco-6, cts-10):
 - The region corrections come from one routed build of a tree that differs
   from the present one. Route-4's corrections missed G2's routed regions by
   3.6 to 24.5 ps at SS (route-5), mostly in the trunk wires. The present
-  corrections come from G2 and are applied to A3c (cts-10); how far they carry
-  is not yet measured.
+  corrections come from G2 and are applied to A3c (cts-10). On signoff-12's
+  extraction, with A3c and the lane-leveling RTL, the spread of the ``clk``
+  registers read 53.1, 47.2 and 45.8 ps at SS, TT and FF (clock report after
+  the ECO stage), against 32.7, 27.0 and 31.6 ps predicted and goals of 40,
+  30 and 25 ps: the corrections did not carry to that build, and the causes
+  by region have not been read.
 - The region balance reads SS alone. On A3c's estimate with the corrections
   the region means lie 6.7 ps apart at SS and 18.5 ps at FF, and the FF
   prediction (31.6 ps) misses the 25 ps goal.
@@ -159,12 +163,14 @@ eco-6, cts-10):
   flavour in the respin. The leakage step now places the fillers again
   before it writes the base; a one-off comparison on that build matched the
   respin's fillers exactly, but the repaired stage has not yet run in a build.
-- Sign-off's clock slew check at TT failed on signoff-11's base: 2,088 of
-  10,510 register clock pins over 60 ps, up to 179.5 ps, in both modes, with
-  SS and FF passing. The flops behind ICGx1 to ICGx3 register gates were the
-  slow ones, and the gate trim now takes ICGx4 and larger; on signoff-12's
-  clock-tree estimate at TT the worst pin read 33.6 ps. No routed database
-  with these gates has been signed off.
+- Sign-off's clock slew check at TT fails: on signoff-11's base 2,088 of
+  10,510 register clock pins were over 60 ps (up to 179.5 ps), behind ICGx1 to
+  ICGx3 register gates. With the gate trim limited to ICGx4 and larger,
+  signoff-12 read 124 pins over, up to 102.1 ps, in both revisions and both
+  modes; SS and FF are not judged for it. The 124 pins lie behind five ICGx4
+  gates with 29 to 31 flops on leaf nets of 10 to 22 um half-perimeter. The
+  placement estimate read at most 33.7 ps behind ICGx4, a third of the routed
+  figure, and the trim sizes a gate for its delay without looking at its net.
 - The ECO stage's placer does not see wires, so it can put a new cell with a
   pin under a held clock wire; on signoff-12 two hold buffers so placed left
   one M2 short each in every whole-block round. The stage now moves each
@@ -172,7 +178,12 @@ eco-6, cts-10):
   the nearest free place within three rows and forty sites (106 cells found
   on signoff-12, 105 moved). The test is wider than the router's need, since
   most such pins have other access, and a cell with no free place stays:
-  ``hold22307`` did, and routed clean.
+  ``hold22307`` did, and raised no marker in that build.
+- The ECO stage counts a Vt swap as no change, but ``repair_timing``'s swaps
+  leave the swapped cells' nets without a wire; the stage now routes every
+  net that has no wire (66 on signoff-12). The leakage recovery swaps cells
+  on the routed database by ``swapMaster``, which keeps the wires; sign-off's
+  routing check found no open net after it.
 - After a wait for queue room the address generator holds issue until every
   lane of the waiting group is level. Where the waits come from credit limits
   short of the round trip, each one costs up to two cycles more than before:

@@ -70,7 +70,8 @@ signoff-11           full build  +16.7 *             +10.9 *   0         0      
 respin-copy-1        check                                                                   patches skipped inside the checkout; marker check and respin bench in CI
 credits-1            probe                                                                   limit 64 only at N = 2; unrelated bases drain at up to 32.63 cycles a vector
 stream-1             RTL                                                                     lanes leveled after a wait for room: streams after contention 32.91 to 32.00
-signoff-12           full build  +5.99 *             -2.11 *   0         0        55,150     leveling RTL, gates from ICGx4: TT gate slew 33.6 ps (estimate); ECO stopped, 2 shorts in every round
+signoff-12           full build  +5.99 *             -2.11 *   0         0        55,150     leveling RTL, gates from ICGx4: first ECO run stopped on 2 shorts in every round
+signoff-12 (ECO 3)   sign-off    +19.8               +13.9     0         0        55,134     ECO routed clean, respin checks pass; SIGNOFF FAIL on TT clock slew alone (124 pins, 102.1 ps)
 ===================  ==========  ========  ========  ========  ========  =======  =========  ==========================
 
 Records: sizing.rst, place-1.rst, place-2.rst, cts-1.rst, cts-2.rst (cts-2 to

@@ -19,11 +19,15 @@ Stages
    global route and repair     02:28 to 02:49   overflow 0 on every layer (27.6% used), 531 hold buffers
    detailed route              02:49 to 03:41   52 minutes, 0 violations, 531,898 um, 24.5 GB
    ECO stage                   03:41 to 06:06   stopped in round 5 of the whole-block route (below)
+   ECO stage, second run       06:31 to 07:26   routed clean, failed on 66 nets without a wire (below)
+   ECO stage, third run        07:27 to 08:28   routed clean, leakage recovery, report and GDS
+   respin synthesis and steps  08:28 to 09:07   hash (6 rounds) and stray flag (2 rounds)
+   sign-off of both revisions  09:07 to 09:34   SIGNOFF FAIL on the clock slew at TT alone (below)
 
-The respin steps, the leakage recovery and sign-off did not run. The
-synthesis, floorplan, placement, clock-tree, route and finish stages are
-kept in the build folder by their stamps; the ECO stage writes its stamp only
-at its end, so it starts again.
+The second and third runs of the ECO stage and everything after ran in the
+same clone, moved to commits d2ca67d and 7fe6562, with the same build folder:
+the synthesis to finish stages were kept by their stamps, since those commits
+change only the ECO stage's scripts. ``make signoff`` ran once, from 07:27.
 
 Clock slew of the register gates
 --------------------------------
@@ -164,3 +168,97 @@ their nets without a wire, and the stage counted a Vt swap as no change, so
 the nets were in no round's list. They had been unrouted in the first run as
 well, where the rounds never got so far. Commit 7fe6562 adds every signal net
 with two or more pins and no wire to the changed nets.
+
+ECO stage, third run (commit 7fe6562)
+-------------------------------------
+
+The same edits and placement as the second run, with the 66 nets in the
+reroute::
+
+   eco: 1227 changed nets, 66 of them with their pins unchanged but no wire
+   eco: router routed 70165 nets in round 1 (1227 changed nets) and 78 nets again in later rounds, 4 rounds in all; the other 1478 kept nets are unchanged
+   eco: route clean, 0 violations, no marker against the rerouted nets, every net routed
+   eco: after the ECO            worst setup     19.37  worst hold     13.91  setup TNS       0.00
+
+The rounds repeated the second run's counts (58, 2, 0 and 0 markers against
+clock nets; 0, 16, 4 and 0 held nets met). ``hold22307``, the cell left in
+place, raised no marker. The leakage recovery then swapped 3,597 cells, SLVT
+from 7.14% to 2.14% of 71,914 cells, with SS setup +19.84 ps and FF hold
++13.91 ps after it (its own figures).
+
+.. image:: signoff-12-eco.png
+
+The base after the ECO stage (``6_final.odb`` of the eco variant), drawn as
+above.
+
+Respin steps
+------------
+
+The hash step routed clean in six rounds and the stray-flag step in two
+(setup 19.84 to 17.95 ps and 17.95 to 17.95 ps, hold 13.91 ps, tolerance
+2 ps). The respin's own checks passed::
+
+   respin_gates: PASS: hash 20 gates 0 flops, stray 16 gates 1 flops, limit 30 gates a step
+   clock_wires: hash: 1478 clock nets with 446986 wire entries and special boxes compared, 0 differ
+   clock_wires: stray: 1478 clock nets with 446986 wire entries and special boxes compared, 0 differ
+   gds_xor: PASS, every layer below M1 is identical
+
+The gate check that failed on signoff-11's fillers passed, so the filler
+repair in the leakage step has now run in a build.
+
+Sign-off
+--------
+
+``make signoff`` (``--record``, lock compared, ``SIGNOFF_JOBS`` 6)::
+
+   SIGNOFF FAIL rmp (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL rmp_respin (not signed off): 28 passed; failed: clocks; not applicable: antenna, rebuilt, levels, faults, record
+
+The two failed items of ``clocks``, in both revisions::
+
+   slew/func/TT   102.08 ps (at most 60), u_agu.u_next.slice[0].value[0]$_DFF_P_/CLK; 124 of 10512 pins over
+   slew/shift/TT  102.08 ps (at most 60), u_agu.u_next.slice[0].value[0]$_DFF_P_/CLK; 124 of 10512 pins over
+
+Every other check passed. Figures (base / respin):
+
+===============================  ============================  ============================
+figure                           base                          respin
+===============================  ============================  ============================
+setup, func, SS / TT / FF        +19.8 / +130.3 / +192.5 ps    +18.0 / +129.7 / +192.0 ps
+setup, shift, SS                 +101.4 ps                     +77.1 ps
+hold, FF / TT / SS               +13.9 / +21.9 / +30.7 ps      same
+standard-cell power, TT          26.44 mW (goal 27.1)          26.45 mW
+total power, TT                  71.55 mW                      71.56 mW
+static drop, VDD / VSS           0.77 / 0.74%                  0.77 / 0.74%
+routing                          0 of 71,694 nets open         0 of 71,730 nets open
+shorts                           0                             0
+synthesis cells                  55,134                        55,070
+cell area                        9,566 um2                     9,566 um2
+===============================  ============================  ============================
+
+Power figures rest on the banks' typical-only view and are estimates. The
+project's own checks passed on the base (placed-design targets on the final
+database: utilization 55.2%, SLVT 2.1%, 8 chains of 1,494 and 54 flops,
+spares). The clock report on the extraction (``scripts/clock_report.sh``)
+read the spread of the ``clk`` registers' arrivals as 53.1, 47.2 and
+45.8 ps at SS, TT and FF, against goals of 40, 30 and 25 ps and attempt 3's
+prediction of 32.7, 27.0 and 31.6 ps (cts-10).
+
+Cause of the clock slew at TT. The 124 pins lie on five leaf nets, each
+driven straight by an ICGx4 register gate with 29 to 31 flops, read on the
+final database by a one-off script (not committed)::
+
+   pins over 60  gate                                     flops  half-perimeter of the net
+   31            u_agu.u_next.slice[9].u_gate             31     20.5 um
+   29            u_agu.u_current.slice[9].u_gate          29     21.9 um
+   29            u_agu.u_current.slice[6].u_gate          29     13.1 um
+   31            u_drain.skid[0].u_beat.slice[4].u_gate   31     11.0 um
+   4             u_agu.u_next.slice[11].u_gate            31     10.3 um
+
+They are four of the five widest of the 84 ICGx4 nets (median 3.0 um); the
+fifth, at 10.4 um, stayed under 60 ps. The placement estimate at the clock
+tree read no pin over 60 ps behind ICGx4 (at most 33.7 ps), so the estimate
+misses these long routed leaf nets by a factor of three. The gate trim picks a
+size for its delay and does not look at the net that the gate drives. Not
+tried: a trim that keeps ICGx4 off wide nets, or an ECO that resizes these
+five gates and reroutes their leaf nets.

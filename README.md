@@ -21,11 +21,11 @@ Power figures are estimates on the banks' typical-only view.
 
 | target | specification | release 1.0.1 (run) | release 1.1 target | release 1.1 (run) |
 |---|---|---|---|---|
-| standard-cell power, workload at TT (`power_mw` less `macro_power_mw`) | reported | 31.85 mW (signoff-10) | at most 27.1 mW (15% less) | 25.71 mW after the ECO stage, base sign-off that failed the TT clock slew (signoff-11) |
+| standard-cell power, workload at TT (`power_mw` less `macro_power_mw`) | reported | 31.85 mW (signoff-10) | at most 27.1 mW (15% less) | 26.44 mW base, 26.45 mW respin, from sign-offs that failed the TT clock slew (signoff-12) |
 | clock network, sequential and leakage power | reported | 14.43, 14.42 and 2.22 mW (signoff-10) | reported | 13.24, 9.68 and 2.17 mW before the ECO stage (route-4) |
-| register clock spread on the extraction, SS, TT, FF | 40, 30 and 25 ps (goals) | 65.8, 59.2 and 55.3 ps (signoff-10) | within the goals | attempts 1 and 2 on the extraction: 87.4, 69.2, 60.3 ps (route-4) and 60.7, 49.3, 48.7 ps (route-5); attempt 3, the flow's present tree, 32.7, 27.0, 31.6 ps predicted from estimates (cts-10), not routed |
-| every locked limit and mission target, both revisions | SIGNOFF PASS | SIGNOFF PASS (signoff-10) | SIGNOFF PASS | not reached: the first full build stopped in the respin's gate check (signoff-11), the second in the ECO stage (signoff-12) |
-| cells at synthesis | about 48,000 planned; about 55,700 corrected (specification, Size) | 62,043 (signoff-10) | reported against the corrected planned size | 55,150 (signoff-12; 55,628 before the lane leveling, cts-8) |
+| register clock spread on the extraction, SS, TT, FF | 40, 30 and 25 ps (goals) | 65.8, 59.2 and 55.3 ps (signoff-10) | within the goals | attempts 1 and 2 on the extraction: 87.4, 69.2, 60.3 ps (route-4) and 60.7, 49.3, 48.7 ps (route-5); attempt 3, the flow's present tree: 32.7, 27.0, 31.6 ps predicted (cts-10), 53.1, 47.2, 45.8 ps on the extraction (signoff-12) |
+| every locked limit and mission target, both revisions | SIGNOFF PASS | SIGNOFF PASS (signoff-10) | SIGNOFF PASS | not reached: SIGNOFF FAIL for both revisions on the clock slew at TT alone, 124 pins up to 102.1 ps against 60; every other check passed (signoff-12) |
+| cells at synthesis | about 48,000 planned; about 55,700 corrected (specification, Size) | 62,043 (signoff-10) | reported against the corrected planned size | 55,134 base, 55,070 respin (sign-off, signoff-12; 55,628 before the lane leveling, cts-8) |
 | DRC windows checked | 55 of 273 a run | base 5 draws 60.8%, respin 13 draws 79.5% (drc-1) | at least 79.5% on each revision, the respin's changed-wire windows included | not run |
 
 Other figures of release 1.0.1 (blank where a revision was not measured):
@@ -82,14 +82,14 @@ What stands so far:
   179.5 ps against 60 (signoff-11). The cause is the register gates: the
   gate trim chose ICGx1 to ICGx3 to delay early gates, and each drives its
   flops directly. The trim now takes ICGx4 and larger (commit a1474ee); on
-  the next build's clock-tree estimate at TT no pin is over 60 ps, the worst
-  33.6 ps (signoff-12).
+  the next build's clock-tree estimate at TT no pin was over 60 ps, the worst
+  33.6 ps, but its routed sign-off read 124 pins over (signoff-12, below).
 - The clock tree: attempt 1 (route-4) and attempt 2 (route-5) miss the goals
   on the extraction. Attempt 3, in the flow from this commit, delays the
   leaves of each region to its register gates' mean and uses corrections
   measured on attempt 2 itself (cts-10: 32.7, 27.0 and 31.6 ps predicted at
-  SS, TT and FF). The FF prediction already misses the 25 ps goal, since the
-  balance reads SS alone.
+  SS, TT and FF). Routed in signoff-12 it read 53.1, 47.2 and 45.8 ps on the
+  extraction, so all three attempts miss the goals.
 - The AGU holds issue after a wait for queue room until every lane of the
   waiting group is level (commit b7665d9; specification, Pipeline), so
   unit-stride vectors that follow contention at the nodes drain at 32.00
@@ -103,24 +103,28 @@ What stands so far:
   respin's bench passes on both patches and on each alone. The pin comparison
   with 1.0.1's abstract is part of `make views` (`views-pins`).
 
-The second full build (signoff-12, at commit 0a3bc71: the lane leveling and
-the gate trim from ICGx4) routed clean (0 violations, global overflow 0), but
-its ECO stage did not converge: from the first whole-block round on, two nets
-of the ECO's hold repair, each to a scan input whose access lies under a
-register gate's held M2 clock wire, shorted against that wire, and every
-round routed the whole block again (four rounds, about 25 minutes each). The
-run was stopped; the respin steps and sign-off did not run.
+The second full build (signoff-12: the lane leveling and the gate trim from
+ICGx4, with the ECO stage of commit 7fe6562) routed clean, and its ECO stage
+converged in four rounds once new cells were kept from under clock wires and
+the nets that a Vt swap left without a wire were rerouted (doc/eco.rst). The
+respin's gate, clock-wire and GDS checks passed, the filler repair among
+them. Sign-off of both revisions failed on one check alone: the clock slew at
+TT, 124 register clock pins up to 102.1 ps against 60, all behind five ICGx4
+register gates whose leaf nets span 10 to 22 um. Setup was +19.8 ps, hold
++13.9 ps, standard-cell power 26.44 mW (estimate, goal 27.1), and the
+register clock spread on the extraction 53.1, 47.2 and 45.8 ps at SS, TT and
+FF. These figures are signoff-12's, built at commits 0a3bc71 to 7fe6562; the
+commits after 7fe6562 change documents and records only.
 
-Open for 1.1: the ECO stage's shorts at scan inputs under held clock wires
-(signoff-12), then one clean `make signoff` of both revisions with attempt 3
-of the tree, the gates from ICGx4 and the filler repair (about five hours on
-the build machine, from signoff-11's stage times), sign-off's clock slew at TT
-on the routed gates, its spread measured on the extraction, DRC draws,
-the release runs, the views (with the pin comparison) and the integration
-notes. The 98 compare points that the rtl check leaves to random runs are
-context bits that the copies without reset hold at zero when N = 2, and no
-synthesis naming decides them (rtl-points-1). Known weaknesses of 1.1 so far
-are listed in the [known weaknesses](doc/weaknesses.rst).
+Open for 1.1: the TT clock slew behind the widest ICGx4 gates (a gate size
+chosen for the net that it drives, or an ECO that resizes those gates and
+reroutes their leaf nets), then a clean `make signoff` of both revisions; the
+register clock spread, which misses the goals by 13 to 21 ps; DRC draws, the
+release runs, the views (with the pin comparison) and the integration notes.
+The 98 compare points that the rtl check leaves to random runs are context
+bits that the copies without reset hold at zero when N = 2, and no synthesis
+naming decides them (rtl-points-1). Known weaknesses of 1.1 so far are listed
+in the [known weaknesses](doc/weaknesses.rst).
 
 Release 1.0.1 keeps what release 1.1 mends: its RTL and bench drained
 unit-stride vectors on unrelated bases at up to 32.58 cycles a vector on the
