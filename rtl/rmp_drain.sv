@@ -205,7 +205,13 @@ module rmp_drain #(
   assign group_ready = fired ? &next_ready : &head_ready;
 
   // Read the head group
-  assign fire = head_valid & ready_known & group_ready & drain_ready_registered;
+  // D1 reads a ready head group after a cycle with drain_ready high, or when the read stage, the
+  // skid and the output register are all empty, so that a complete group is offered whatever
+  // drain_ready does. A read with all three empty fills only the output register, and a read
+  // after drain_ready high fills at most the two skid entries behind a stall.
+  logic drain_empty;
+
+  assign fire = head_valid & ready_known & group_ready & (drain_ready_registered | drain_empty);
   assign free_valid = fire;
 
   // Track the beat in the read stage
@@ -243,6 +249,7 @@ module rmp_drain #(
   logic take;
   logic [BEAT_BITS-1:0] output_beat;
 
+  assign drain_empty = ~read_valid & (skid_count == 2'd0) & ~output_valid;
   assign output_load = ~output_valid | drain_ready;
   assign beat_available = (skid_count != 2'd0) | read_valid;
   assign take = output_load & beat_available;
