@@ -97,6 +97,96 @@ dict for {register gates} $registers {
   }
 }
 puts "register_gates_off: [dict size $registers] gated registers, $moved_flops flops given to another gate of their register"
+
+# Split a gate whose flops still spread wide
+# A gate drives its flops directly, and sign-off holds their clock pins to 60 ps of slew at TT.
+# On the routed base of signoff-12 every pin over that lay on one of five ICGx4 leaf nets 10.3 to
+# 21.9 um in half-perimeter, up to 102.1 ps, where the placement estimate had read at most 33.7
+# ps; the fifth widest, at 10.4 um, stayed under 60 ps, and the median of the 84 ICGx4 nets was
+# 3.0 um. So a group whose flops span more than split_span in half-perimeter is halved along its
+# longer side, again while a part is still wider and has more than split_flops flops, and each
+# part past the first gets a copy of the gate: the same cell on the same clock, enable and test
+# enable nets, which gives its flops the same gated clock. The copies then go through the tree,
+# the trim and the repairs as the gates do.
+set split_span [expr {8.0 * [$block getDbUnitsPerMicron]}]
+set split_flops 8
+proc register_span {group} {
+  set xs [lmap sink $group {lindex $sink 1}]
+  set ys [lmap sink $group {lindex $sink 2}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+set split_gates 0
+set split_copies 0
+set split_widest 0
+foreach inst [$block getInsts] {
+  if {![register_gate $inst]} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [register_gate_loads $inst] {
+    set box [[$iterm getInst] getBBox]
+    lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set split_widest [expr {max($split_widest, [register_span $sinks])}]
+  set pending [list $sinks]
+  set parts {}
+  while {[llength $pending]} {
+    set pending [lassign $pending part]
+    if {[register_span $part] > $split_span && [llength $part] > $split_flops} {
+      lappend pending {*}[register_split $part 2]
+    } else {
+      lappend parts $part
+    }
+  }
+  if {[llength $parts] < 2} {
+    continue
+  }
+  incr split_gates
+  set master [$inst getMaster]
+  set index -1
+  foreach part $parts {
+    incr index
+    set sum_x 0
+    set sum_y 0
+    foreach sink $part {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    set x [expr {$sum_x / [llength $part] - [$master getWidth] / 2}]
+    set y [expr {$sum_y / [llength $part] - [$master getHeight] / 2}]
+    if {$index == 0} {
+      $inst setLocation $x $y
+      continue
+    }
+    set name "register_gate_copy_[incr split_copies]"
+    set copy [odb::dbInst_create $block $master $name]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "GCLK" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      [$copy findITerm $pin] connect [$iterm getNet]
+    }
+    foreach supply {VDD VSS} {
+      if {[$copy findITerm $supply] ne "NULL" && [[$copy findITerm $supply] getNet] eq "NULL"} {
+        [$copy findITerm $supply] connect [$block findNet $supply]
+      }
+    }
+    set net [odb::dbNet_create $block ${name}_clk]
+    [$copy findITerm GCLK] connect $net
+    foreach sink $part {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+  }
+}
+puts [format "register_gates_off: %d gates over %.1f um split, %d copies added (widest group before %.1f um)" \
+  $split_gates [expr {double($split_span) / [$block getDbUnitsPerMicron]}] $split_copies \
+  [expr {double($split_widest) / [$block getDbUnitsPerMicron]}]]
 detailed_placement
 
 # Hang the gated flops on the clock for the tree builder
