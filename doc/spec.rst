@@ -144,7 +144,9 @@ stream-1, by the stream bench). Where the limits are short of the round trip,
 the waits for room come from credits, and each one holds issue until the lanes
 are level: at M = 56 and limits of 29, unit-stride vectors on unrelated bases
 drained at 32.87 to 33.03 cycles a vector, against 32.65 to 32.87 without the
-leveling, and at 32.00 with limits of 30 (run stream-1).
+leveling, and at 32.00 with limits of 30, in the base revision (run
+stream-1). The respin, whose hash moves the nodes, needs limits of 31 for
+32.00.
 
 The quiet window after a ``clk`` reset is 512 cycles, so a memory system that
 keeps its round trip below 512 cycles can return every stale reply inside the

@@ -187,10 +187,10 @@ eco-6, cts-10, signoff-11, signoff-12):
 - After a wait for queue room the address generator holds issue until every
   lane of the waiting group is level. Where the waits come from credit limits
   short of the round trip, each one costs up to two cycles more than before:
-  at a round trip of 56 and limits of 29, unrelated bases drained at 32.87 to
-  33.03 cycles a vector (32.65 to 32.87 without the leveling), and one
-  continuing stream at 57 at 32.81 (32.58); at limits that cover the round
-  trip the figures are 32.00 (run stream-1).
+  in the base revision, at a round trip of 56 and limits of 29, unrelated
+  bases drained at 32.87 to 33.03 cycles a vector (32.65 to 32.87 without the
+  leveling), and one continuing stream at 57 at 32.81 (32.58); at limits that
+  cover the round trip the figures are 32.00 (run stream-1).
 - The stream bench that holds unit-stride streams after contention to 32
   cycles a vector runs in sign-off's coverage and mutant checks only, as a
   second bench; the bench check and a release run do not run it (run
