@@ -49,9 +49,11 @@ no.    failing case                 severity  fix                              t
        reset of one domain.                   edge, returning the decision
                                               with the acknowledge.
 8      A registered                 high      ``drain_ready`` holds the        ``test=random`` with random
-       ``drain_ready`` loses or               output register directly; its    ``drain_ready``
-       repeats a beat.                        registered copy stops D1, with
-                                              a skid for the beats in flight.
+       ``drain_ready`` loses or               output register directly; its    ``drain_ready``; the drain
+       repeats a beat.                        registered copy stops D1, with   bench's ``test=held`` and
+                                              a skid for the beats in flight.  ``test=follower``
+                                              An empty drain reads without
+                                              it.
 9      A byte index such as 0x13    medium    Base and indices must be         ``test=misaligned``
        spans two words on two                 multiples of 8; bits 2:0 are
        nodes.                                 cleared and a sticky

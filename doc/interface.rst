@@ -343,7 +343,10 @@ A vector holds a record from shortly before its first group is issued until
 the drain reads its last group, at least two cycles before its last beat is on
 the drain pins. Up to four accepted descriptors can wait without a record (two
 in the input buffer and two in address generation) and are not counted in
-``vectors``.
+``vectors``, and the drain holds at most three beats that it has read and
+``drain_ready`` has not taken, but only one while ``drain_ready`` has stayed
+low since the drain was empty, so with ``drain_ready`` held low from the start
+the port takes N + 6 vectors of one group.
 
 The counters and ``STATUS`` are in the ``clk`` domain and are cleared by a
 ``clk`` reset. A read returns their value at one ``clk`` edge during the access.

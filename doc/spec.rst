@@ -55,7 +55,9 @@ R2     ``rmp_return_lane`` x8  bank write (bank j or j+8 by element bit 3) and
                                valid bit, only if the group is busy
 D0     ``rmp_return_lane`` x8  readiness of the head group and the next one,
                                registered in each lane
-D1     ``rmp_drain``           head group ready in all lanes, bank read
+D1     ``rmp_drain``           head group ready in all lanes, bank read, after
+                               a cycle with ``drain_ready`` high or while the
+                               read stage, skid and drain registers are empty
 D2     ``rmp_drain``           read mux per lane, drain registers at the west
                                pins, held directly by ``drain_ready``
 =====  ======================  ===============================================

@@ -1,4 +1,4 @@
-From 9deb6b51f90d03104b452f70a2e947426268d294 Mon Sep 17 00:00:00 2001
+From d1f17c9cf7a7d30cde37b7950e0b5884c98fddfa Mon Sep 17 00:00:00 2001
 From: Eresma-RMP maintainers <maintainers@users.noreply.eresma-rmp.example>
 Date: Sun, 20 Dec 2026 11:03:58 +0000
 Subject: [PATCH] Add the sticky stray flag as STATUS bit 1
@@ -58,10 +58,10 @@ index 1ff5534..a4ec4a6 100644
      ]
    },
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 3df9125..99a8c36 100644
+index 734e8ab..1984a25 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -187,8 +187,9 @@ A reply is written into the buffer slot that its tag names if the group that
+@@ -188,8 +188,9 @@ A reply is written into the buffer slot that its tag names if the group that
  holds the element is busy, that is, issued and not yet drained. A reply to a
  group that is not busy (a stray reply, for example one whose context is idle
  or at or above N) is dropped without a buffer write, its credit is still
@@ -73,7 +73,7 @@ index 3df9125..99a8c36 100644
  ``tag[2:0]`` differs from k is written as element ``{tag[7:3], k}``. A second
  reply to one element is covered under Second replies below.
  
-@@ -253,6 +254,9 @@ vector waiting                              input buffer and used by the next
+@@ -260,6 +261,9 @@ vector waiting                              input buffer and used by the next
                                              beat is held at the index channel
  two APB accesses                            one at a time; APB has one access
                                              in flight
@@ -83,7 +83,7 @@ index 3df9125..99a8c36 100644
  ==========================================  ===================================
  
  Second replies
-@@ -325,7 +329,7 @@ address        name                 access  reset  description
+@@ -332,7 +336,7 @@ address        name                 access  reset  description
  bits     field           access  description
  =======  ==============  ======  ================================================
  0        ``misaligned``  W1C     an enabled element's address had bits 2:0 set
@@ -92,9 +92,9 @@ index 3df9125..99a8c36 100644
  2        ``quiet``       RO      the quiet window after a ``clk`` reset is running
  15:8     ``busy``        RO      bit c is set while context c holds a busy group
  18:16    ``vectors``     RO      vectors that hold a vector record, 0 to N+1
-@@ -338,6 +342,18 @@ the drain pins. Up to four accepted descriptors can wait without a record (two
- in the input buffer and two in address generation) and are not counted in
- ``vectors``.
+@@ -348,6 +352,18 @@ in the input buffer and two in address generation) and are not counted in
+ low since the drain was empty, so with ``drain_ready`` held low from the start
+ the port takes N + 6 vectors of one group.
  
 +``stray`` is set by a reply whose tag names an idle context, which is a
 +context that holds no busy group, or a context at or above N. A reply to a
@@ -112,10 +112,10 @@ index 3df9125..99a8c36 100644
  ``clk`` reset. A read returns their value at one ``clk`` edge during the access.
  
 diff --git a/doc/spec.rst b/doc/spec.rst
-index 5dae85d..8187688 100644
+index 73d17ac..66aca41 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -643,7 +643,17 @@ with placement, the clock tree and the layers below M1 unchanged:
+@@ -673,7 +673,17 @@ with placement, the clock tree and the layers below M1 unchanged:
    as bit 1 of ``STATUS`` and cleared by writing one, like ``misaligned``. It
    ORs the eight idle-context bits that R1 registers in the base. The read-path
    flops of bit 1 (``clk``-side holding register and ``pclk`` read data) are in

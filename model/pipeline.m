@@ -411,7 +411,8 @@ ruleset ready: boolean; hold: boolean; mask: 0..MASKS-1 do
     issue := !hold & CanIssue();
     push := desc.full & record_count < RECORDS & Unfinished() < 2;
     taken := out.full & ready;
-    fire := ready_q & record_count > 0 & (!fired | next_known);
+    fire := (ready_q | (!read.full & skid_count = 0 & !out.full)) & record_count > 0
+            & (!fired | next_known);
     if fire then
       if fired then
         fire := next_ready;

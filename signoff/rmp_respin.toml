@@ -104,6 +104,12 @@ top = "rmp_stream_tb"
 files = ["tb/rmp_stream_tb.sv"]
 plusargs = ["+test=stepped", "+test=unrelated +latency=56", "+test=indexed", "+test=late", "+test=continuing +latency=56", "+test=throttled"]
 
+# A load unit that raises drain_ready only once a beat is offered
+[[extra_bench]]
+top = "rmp_drain_tb"
+files = ["tb/rmp_drain_tb.sv"]
+plusargs = ["+test=held", "+test=follower"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
