@@ -161,12 +161,18 @@ foreach inst [$block getInsts] {
     }
     set name "register_gate_copy_[incr split_copies]"
     set copy [odb::dbInst_create $block $master $name]
+    $copy setDoNotTouch [$inst isDoNotTouch]
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
-      if {$pin eq "GCLK" || [$iterm getNet] eq "NULL"} {
+      set net [$iterm getNet]
+      if {$pin eq "GCLK" || $net eq "NULL"} {
         continue
       }
-      [$copy findITerm $pin] connect [$iterm getNet]
+      # The test enable's leaf nets of the scan-enable tree are held; the copy joins one as a load.
+      set held [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      [$copy findITerm $pin] connect $net
+      $net setDoNotTouch $held
     }
     foreach supply {VDD VSS} {
       if {[$copy findITerm $supply] ne "NULL" && [[$copy findITerm $supply] getNet] eq "NULL"} {
