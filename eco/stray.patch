@@ -1,4 +1,4 @@
-From d1f17c9cf7a7d30cde37b7950e0b5884c98fddfa Mon Sep 17 00:00:00 2001
+From 11cd3125be5b46da0f3b555d3f6cb5a9e19b313c Mon Sep 17 00:00:00 2001
 From: Eresma-RMP maintainers <maintainers@users.noreply.eresma-rmp.example>
 Date: Sun, 20 Dec 2026 11:03:58 +0000
 Subject: [PATCH] Add the sticky stray flag as STATUS bit 1
@@ -24,7 +24,10 @@ counts. test=stray_flag extends test=stray: strays to idle contexts in
 traffic and while one vector is in flight, a stray to a busy context that
 must leave the flag clear, reads and writes of STATUS, and writes of one
 raced by a stray one cycle before, at and after the clearing edge, which
-a read sweep finds. test=stray_reset_clk and test=stray_reset_apb extend
+a read sweep finds. Each raced access starts at a pclk cycle that is a
+multiple of four and where the clk phase lies in the middle of the clk
+period, so that a read and a write started at one offset meet the same
+clk edge. test=stray_reset_clk and test=stray_reset_apb extend
 the reset runs with strays before a reset of each domain alone, during it,
 in the first cycles after it and at both ends of the quiet window. The
 three runs take the places of the runs they extend, so the bench keeps
@@ -37,8 +40,8 @@ too. The interface document gives the flag's rule and timing.
  doc/spec.rst         |  12 +-
  rtl/rmp_regs.sv      |  22 +--
  rtl/rmp_return_in.sv |   3 +-
- tb/rmp_tb.sv         | 358 ++++++++++++++++++++++++++++++++++++++++---
- 6 files changed, 381 insertions(+), 42 deletions(-)
+ tb/rmp_tb.sv         | 371 ++++++++++++++++++++++++++++++++++++++++---
+ 6 files changed, 394 insertions(+), 42 deletions(-)
 
 diff --git a/design.json b/design.json
 index 1ff5534..a4ec4a6 100644
@@ -204,7 +207,7 @@ index df6bfa6..bace054 100644
  
    always_ff @(posedge clk) begin
 diff --git a/tb/rmp_tb.sv b/tb/rmp_tb.sv
-index 932eb54..858a339 100644
+index 932eb54..c82605f 100644
 --- a/tb/rmp_tb.sv
 +++ b/tb/rmp_tb.sv
 @@ -634,7 +634,12 @@ module rmp_tb;
@@ -506,7 +509,7 @@ index 932eb54..858a339 100644
  
      progress("traffic resumes");
      desc_stop = NEVER;
-@@ -2354,19 +2457,224 @@ module rmp_tb;
+@@ -2354,19 +2457,237 @@ module rmp_tb;
        wait_cycles(53);
        node = busiest_node();
        if (model_count[node] >= 4)
@@ -579,15 +582,28 @@ index 932eb54..858a339 100644
 +      fatal("the case set has too few vectors of 16 groups or more");
 +  endtask
 +
-+  // Start an access in one pclk phase, so that the clk edge that executes it keeps its place, with a
-+  // stray to an idle context timed offset cycles after the start.
++  // Start an access at one point of both clocks, so that the clk edge that executes it keeps its
++  // place, with a stray to an idle context timed offset cycles after the start. The access starts
++  // at a pclk cycle that is a multiple of four, and only where the last clk rise lies 0.45 to 0.55
++  // of a clk period back, away from both clk edges: 40 ns of pclk is not a whole number of clk
++  // periods (the simulated period is whole picoseconds), so the clk phase at such a pclk cycle moves
++  // from one to the next, by 40 ps at 0.888 ns, and an access aligned to pclk alone meets the
++  // executing edge one cycle earlier or later as the phase wraps.
 +  task automatic raced_access(input bit write, input int offset, output logic [31:0] data);
 +    bit slverr;
 +    bit done;
++    int tries;
++    realtime phase;
++    tries = 0;
 +    do begin
 +      @(posedge pclk);
 +      #(PCLK_DRIVE);
-+    end while (pclk_cycle % 4 != 0);
++      phase = $realtime - clk_rise_time;
++      if (pclk_cycle % 4 == 0)
++        tries++;
++      if (tries > 64)
++        fatal("no pclk cycle in 64 tries puts the clk phase in its window for a raced access");
++    end while (pclk_cycle % 4 != 0 || phase < 0.45 * period_ns || phase >= 0.55 * period_ns);
 +    inject_stray_at(cycle + offset, {3'(offset % 8), 5'(offset), 3'(offset)}, 4'(offset % NODES));
 +    apb_access(write, STATUS, 32'h2, 1'b1, data, slverr, done);
 +    if (!done || slverr)
@@ -734,7 +750,7 @@ index 932eb54..858a339 100644
    endtask
  
    // Replied groups wait in the buffer behind a stalled drain while strays above N-1 name their elements.
-@@ -2547,7 +2855,7 @@ module rmp_tb;
+@@ -2547,7 +2868,7 @@ module rmp_tb;
          delay_position[1] = send_length - 1;
          delay_stream[1] = send_index_first[send_length - 1] + 1;
        end
@@ -743,7 +759,7 @@ index 932eb54..858a339 100644
          latency_min = 20;
          latency_max = 200;
          latency_bunch = 1'b1;
-@@ -2562,12 +2870,12 @@ module rmp_tb;
+@@ -2562,12 +2883,12 @@ module rmp_tb;
          latency_max = 60;
          append_set(40);
        end
@@ -758,7 +774,7 @@ index 932eb54..858a339 100644
          append_set(24);
        end
        "misaligned": begin
-@@ -2598,6 +2906,7 @@ module rmp_tb;
+@@ -2598,6 +2919,7 @@ module rmp_tb;
      endcase
      if (latency_min == latency_max && $value$plusargs("latency=%d", latency_min))
        latency_max = latency_min;
@@ -766,7 +782,7 @@ index 932eb54..858a339 100644
      if (test_name == "onenode") begin
        round_robin_check = 1'b1;
        turnaround_measure = 1'b1;
-@@ -2615,9 +2924,10 @@ module rmp_tb;
+@@ -2615,9 +2937,10 @@ module rmp_tb;
        "random": run_random();
        "credits": run_credits();
        "node_limits": run_node_limits();
