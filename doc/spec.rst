@@ -148,7 +148,7 @@ are level: at M = 56 and limits of 29, unit-stride vectors on unrelated bases
 drained at 32.87 to 33.03 cycles a vector, against 32.65 to 32.87 without the
 leveling, and at 32.00 with limits of 30, in the base revision (run
 stream-1). The respin, whose hash moves the nodes, needs limits of 31 for
-32.00.
+32.00 (run stream-2).
 
 The quiet window after a ``clk`` reset is 512 cycles, so a memory system that
 keeps its round trip below 512 cycles can return every stale reply inside the
@@ -762,6 +762,17 @@ check that counts a group in A2 that is not there. It is a second bench of
 checks run it, and a failing run fails them; the bench check and a release run
 do not run it. Sign-off's lock holds the first bench as it stands, so these
 runs are a bench of their own.
+
+A third bench, tb/rmp_drain_tb.sv, holds the drain to the valid/ready rules
+with a load unit that raises ``drain_ready`` only once a beat is offered
+(run drain-1). ``test=held`` keeps ``drain_ready`` low from reset on: a
+one-group vector's beat must be on the pins by the 22nd cycle after its
+descriptor is taken and stay there unchanged, one cycle of ``drain_ready``
+must take it and nothing after it, and with ``drain_ready`` low the port must
+take N + 6 one-group vectors and offer the first. ``test=follower`` drives
+``drain_ready`` with ``drain_valid`` of the cycle before and must drain eight
+256-element vectors within 3,000 cycles. It runs where the stream bench runs,
+in sign-off's coverage and mutant checks.
 
 Some mutants that ``signoff`` plants change no output, but its own proof does
 not settle them within its time limit. ``make proofs`` proves these with

@@ -196,3 +196,14 @@ eco-6, cts-10, signoff-11, signoff-12):
   second bench; the bench check and a release run do not run it (run
   stream-1). It runs at N = 2, the RTL's setting; N = 4 was run once by a
   probe outside the project's checks.
+- The drain bench, which holds the drain to the valid/ready rules with a
+  load unit that waits for ``drain_valid``, runs where the stream bench runs,
+  in sign-off's coverage and mutant checks only, and at N = 2 alone (run
+  drain-1). The pipeline model checks the drain's order, data and skid with
+  ``drain_ready`` free in every cycle, but its deadlock check does not prove
+  that a beat is offered while ``drain_ready`` stays low; the bench's two runs
+  hold that.
+- The respin bench's raced STATUS accesses start in one clk phase window,
+  0.45 to 0.55 of a period after a clk rise, so the rule that a read and a
+  write started at one point of both clocks are executed at one edge is
+  tested at that phase alone (run drain-1).

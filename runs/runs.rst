@@ -72,6 +72,8 @@ credits-1            probe                                                      
 stream-1             RTL                                                                     lanes leveled after a wait for room: streams after contention 32.91 to 32.00
 signoff-12           full build  +5.99 *             -2.11 *   0         0        55,150     leveling RTL, gates from ICGx4: first ECO run stopped on 2 shorts in every round
 signoff-12 (ECO 3)   sign-off    +19.8               +13.9     0         0        55,134     ECO routed clean, respin checks pass; SIGNOFF FAIL on TT clock slew alone (124 pins, 102.1 ps)
+drain-1              RTL                                                                     D1 reads an empty drain's group: a beat is offered with drain_ready low; drain bench
+stream-2             RTL                                                                     limits short of the round trip: the respin needs 31 for 32.00, the base 30
 ===================  ==========  ========  ========  ========  ========  =======  =========  ==========================
 
 Records: sizing.rst, place-1.rst, place-2.rst, cts-1.rst, cts-2.rst (cts-2 to
@@ -84,7 +86,7 @@ mutants-1.rst, drc-1.rst, signoff-10.rst, scan-enable-1.rst, leakage-1.rst,
 rtl-points-1.rst, mutants-2.rst, cts-8.rst, route-4.rst, cts-9.rst, eco-5.rst, route-5.rst,
 eco-6.rst, cts-10.rst (region tables in tables/), signoff-11.rst,
 respin-copy-1.rst, credits-1.rst, stream-1.rst, signoff-12.rst (region
-table in tables/).
+table in tables/), drain-1.rst, stream-2.rst.
 Figures
 marked * are the ECO session's own, on the input's extraction before
 rerouting (respin-1 to respin-3: on the result's extraction). The

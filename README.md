@@ -128,7 +128,10 @@ in the [known weaknesses](doc/weaknesses.rst).
 
 Release 1.0.1 keeps what release 1.1 mends: its RTL and bench drained
 unit-stride vectors on unrelated bases at up to 32.58 cycles a vector on the
-four draws run on it (credits-1), against 32.
+four draws run on it (credits-1), against 32. Its drain also offers no beat
+while `drain_ready` stays low, so a load unit that raises `drain_ready` only
+once `drain_valid` is high, as the interface allows, waits forever; both runs
+of the drain bench fail on its RTL (drain-1).
 
 ## Use
 
@@ -138,7 +141,7 @@ KLayout, Python 3.11 and `rumur` (Debian package) for the protocol models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run`): the base's lock, design, bench, coverage and mutants (the last two with the stream bench too), then the respin's patched copy, its marker check's planted failures and the respin's lock, design and bench (`make respin-ci`), beside the flow to placement with the early sign-off, the placed-design check with its planted faults and the clock report's planted failure |
+| `make ci` | the test command (`.ci/run`): the base's lock, design, bench, coverage and mutants (the last two with the stream and drain benches too), then the respin's patched copy, its marker check's planted failures and the respin's lock, design and bench (`make respin-ci`), beside the flow to placement with the early sign-off, the placed-design check with its planted faults and the clock report's planted failure |
 | `make bench` | sign-off's lock, design and bench checks |
 | `make place`, `make cts`, `make route`, `make finish` | the flow in build/flow, synthesis to GDS |
 | `make ir-quick` | static drop on the placed database, estimated |
