@@ -273,9 +273,9 @@ item                                         figure
 ===========================================  ================
 gated flops, weighted by idle share          3,520
 saving, 2.31 uW each                         8.1 mW
-122 register gates, about 1.5 uW each         -0.2 mW
+439 register gates, about 1.5 uW each         -0.7 mW
 standard cells, release 1.0.1                31.85 mW
-expected standard cells, release 1.1         about 23.9 mW
+expected standard cells, release 1.1         about 24.4 mW
 ===========================================  ================
 
 The target is 27.1 mW, 15% below release 1.0.1, so the estimate leaves about
@@ -330,7 +330,14 @@ The register gates are taken off the clock in the same way, but their flops
 are put on it, so that the tree is built for the gated flops where they
 stand. Before that, each gated register's flops are shared among its gates by
 place (all gates of one register are alike), because a slice of bits is not
-placed together. After the tree, each gate takes its flops back and stands in
+placed together. A gate whose share still spans more than 8 um in
+half-perimeter is then halved along its longer side, again while a part is
+wider and has more than 8 flops, and each part past the first gets a copy of
+the gate, the same cell on the same clock, enable and test-enable nets: in
+signoff-12 every register clock pin over the slew limit lay on one of five
+leaf nets 10 to 22 um wide, where the placement estimate had read a third of
+the routed slew. In signoff-13 the 122 gates of the RTL became 439. After the
+tree, each gate takes its flops back and stands in
 for their leaf buffer: it is joined to the leaf's input net, or one level
 higher, with the size whose flops arrive nearest to where they arrived on the
 leaves, and leaves left without a load are removed. After the regions are
