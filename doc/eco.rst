@@ -173,8 +173,8 @@ merge with its neighbours. The blockages exist only in the scratch route, so a
 marker of the scratch route between one net and blockages alone is set apart
 from its count and left to the round's check, which reads the database
 without them. When the router stops with DRT-1231 in a
-whole-block scratch route, the named cell's free wires are destroyed and the
-round runs again, at most four more times.
+whole-block scratch route, the free wires of every cell whose pin it named
+are destroyed and the round runs again, at most seven more times.
 
 On route-4's database (run record eco-5) the whole-block rounds alone did not
 end: the first routed clean with 44 markers against clock wires, a second

@@ -440,9 +440,10 @@ proc respin_scratch_route {nets round} {
   # In the whole-block mode the router can stop with DRT-1231 (a pin without an access point) on
   # a free net's pin, as the timing ECO's incremental route did on route-3 and on route-4's
   # database here. The named cell's free nets then lose their wires and the round is routed
-  # again, at most four times. On route-5's database the first round stopped so twice, each time
-  # in the router's third iteration (about ten minutes in) at another flop's pin, and the third
-  # attempt routed clean.
+  # again, at most seven times, with every pin that the router named. On route-5's database the
+  # first round stopped so twice, each time in the router's third iteration (about ten minutes in)
+  # at another flop's pin, and the third attempt routed clean. On signoff-13's it stopped four
+  # times, at a new flop's pin each time, after naming two pins in the first.
   for {set attempt 1} {1} {incr attempt} {
     file delete -force $def_in $guides $def_out
     set held [respin_hold_wires $rerouted [respin_route_bins $nets $::respin_route_margin_um]]
@@ -477,23 +478,29 @@ proc respin_scratch_route {nets round} {
     if {!$failed} {
       break
     }
-    if {!($::respin_route_all || $::respin_route_whole) || $attempt == 5
-        || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+    set pins [lsort -unique [regexp -all -inline -- {DRT-1231\] Pin \S+ does not have access point} $text]]
+    if {!($::respin_route_all || $::respin_route_whole) || $attempt == 8 || ![llength $pins]} {
       error "respin: the scratch route failed ($message), see $log"
     }
-    set iterm [[ord::get_db_block] findITerm $pin]
-    if {$iterm eq "NULL"} {
-      error "respin: the scratch route stopped with DRT-1231 at $pin, which the database lacks"
-    }
+    # The router names every pin that it found without an access point; the wires of each named
+    # cell's free nets are destroyed, so that the next attempt routes them from the pins.
     set destroyed 0
-    foreach other [[$iterm getInst] getITerms] {
-      set net [$other getNet]
-      if {$net ne "NULL" && [dict exists $rerouted [$net getName]] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
+    foreach line $pins {
+      regexp {Pin (\S+) does not} $line -> pin
+      set iterm [[ord::get_db_block] findITerm $pin]
+      if {$iterm eq "NULL"} {
+        error "respin: the scratch route stopped with DRT-1231 at $pin, which the database lacks"
       }
+      foreach other [[$iterm getInst] getITerms] {
+        set net [$other getNet]
+        if {$net ne "NULL" && [dict exists $rerouted [$net getName]] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr destroyed
+        }
+      }
+      puts "respin: round $round attempt $attempt stopped with DRT-1231 at $pin"
     }
-    puts "respin: round $round stopped with DRT-1231 at $pin, $destroyed wires of its cell destroyed,\
+    puts "respin: round $round attempt $attempt: $destroyed wires of [llength $pins] named cells destroyed,\
       routing again"
   }
   if {![regexp {respin_route_scratch: (\d+) violations} $text -> violations]} {
