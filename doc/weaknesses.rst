@@ -171,6 +171,10 @@ eco-6, cts-10, signoff-11, signoff-12):
   gates with 29 to 31 flops on leaf nets of 10 to 22 um half-perimeter. The
   placement estimate read at most 33.7 ps behind ICGx4, a third of the routed
   figure, and the trim sizes a gate for its delay without looking at its net.
+  The flow now splits every gate whose flops span more than 8 um (439 gates
+  for the RTL's 122); on signoff-13's routed base before the ECO stage,
+  sign-off's clocks check alone read 33.8 ps at worst and no pin over. The
+  check has not yet run on a build that finished, nor on the respin.
 - The ECO stage's placer does not see wires, so it can put a new cell with a
   pin under a held clock wire; on signoff-12 two hold buffers so placed left
   one M2 short each in every whole-block round. The stage now moves each
@@ -203,6 +207,20 @@ eco-6, cts-10, signoff-11, signoff-12):
   ``drain_ready`` free in every cycle, but its deadlock check does not prove
   that a beat is offered while ``drain_ready`` stays low; the bench's two runs
   hold that.
+- The SymbiYosys proofs (``make proofs``) were not run again after the
+  drain's change; the proof of lane 0's high bank read reads
+  ``rtl/rmp_drain.sv`` (run drain-1 lists what was run).
+- Splitting the register gates by span gives each gate enable up to four
+  gate pins spread over its register: the setup repair after the clock tree
+  of signoff-13 began at -189 ps at a gate copy's enable and ended at +2.38 ps
+  on the estimate, where signoff-12's ended at +20.1 ps. One gate group ended
+  62.9 ps after the trim's target on the estimate (signoff-12: at most
+  27.9 ps), which was not traced.
+- The ECO stage's whole-block reroute can stop with DRT-1231, a flop pin
+  without an access point, at a new pin in each attempt: five times on
+  signoff-13's routed base, which stopped the stage. The stage now takes every
+  named pin at once and allows eight attempts, but the cause of the lost
+  access points is not known.
 - The respin bench's raced STATUS accesses start in one clk phase window,
   0.45 to 0.55 of a period after a clk rise, so the rule that a read and a
   write started at one point of both clocks are executed at one edge is

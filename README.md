@@ -102,29 +102,46 @@ What stands so far:
 - The stray-flag patch is rebased (the hash patch applies as it was); the
   respin's bench passes on both patches and on each alone. The pin comparison
   with 1.0.1's abstract is part of `make views` (`views-pins`).
+- The drain reads a ready head group also when its read stage, skid and
+  output register are empty, so a beat is offered whatever `drain_ready`
+  does (commit 83f03dc). Before, no beat was offered while `drain_ready`
+  stayed low. A third bench, tb/rmp_drain_tb.sv, holds it with `drain_ready`
+  held low and with a load unit that follows `drain_valid`; both runs fail on
+  the RTL before the mend and pass on it, the first bench's figures are
+  unchanged, and the pipeline model passes on the mended rule (drain-1).
+- Register gates whose flops span more than 8 um are split, each part with a
+  copy of the gate (commit 3eeaf92): the 122 gates of the RTL became 439 in
+  signoff-13.
 
-The second full build (signoff-12: the lane leveling and the gate trim from
-ICGx4, with the ECO stage of commit 7fe6562) routed clean, and its ECO stage
-converged in four rounds once new cells were kept from under clock wires and
-the nets that a Vt swap left without a wire were rerouted (doc/eco.rst). The
-respin's gate, clock-wire and GDS checks passed, the filler repair among
-them. Sign-off of both revisions failed on one check alone: the clock slew at
-TT, 124 register clock pins up to 102.1 ps against 60, all behind five ICGx4
-register gates whose leaf nets span 10 to 22 um. Setup was +19.8 ps, hold
-+13.9 ps, standard-cell power 26.44 mW (estimate, goal 27.1), and the
-register clock spread on the extraction 53.1, 47.2 and 45.8 ps at SS, TT and
-FF. These figures are signoff-12's, built at commits 0a3bc71 to 7fe6562; the
-commits after 7fe6562 change documents and records only.
+The last finished layout is signoff-12 (the lane leveling and the gate trim
+from ICGx4, built at commits 0a3bc71 to 7fe6562): both revisions routed, the
+ECO stage converged, the respin's gate, clock-wire and GDS checks passed, and
+sign-off of both revisions failed on one check alone, the clock slew at TT:
+124 register clock pins up to 102.1 ps against 60, behind five ICGx4 gates
+whose leaf nets span 10 to 22 um. Its setup was +19.8 ps, hold +13.9 ps,
+standard-cell power 26.44 mW (estimate, goal 27.1), and the register clock
+spread on the extraction 53.1, 47.2 and 45.8 ps at SS, TT and FF. Its RTL has
+the drain fault above.
 
-Open for 1.1: the TT clock slew behind the widest ICGx4 gates (a gate size
-chosen for the net that it drives, or an ECO that resizes those gates and
-reroutes their leaf nets), then a clean `make signoff` of both revisions; the
-register clock spread, which misses the goals by 13 to 21 ps; DRC draws, the
-release runs, the views (with the pin comparison) and the integration notes.
-The 98 compare points that the rtl check leaves to random runs are context
-bits that the copies without reset hold at zero when N = 2, and no synthesis
-naming decides them (rtl-points-1). Known weaknesses of 1.1 so far are listed
-in the [known weaknesses](doc/weaknesses.rst).
+signoff-13, the build of the mended drain with the register gates split
+(flow of commit 4233d71, ECO stage of commit 43bf436), has not finished: its
+base routed clean (0 violations, setup +15.3 ps and hold +15.0 ps at global
+route), and sign-off's clocks check alone on that routed base passed 16 of 16
+items with the TT clock slew at 33.8 ps at worst, no pin over 60 (signoff-12:
+124 pins, up to 102.1 ps). Its ECO stage routed its first whole-block round
+clean after four DRT-1231 retries and was still in its later rounds when this
+commit was made; the respin's steps and the sign-off of both revisions have
+not run on it. The release 1.1 column of the targets table gives
+signoff-12's figures and those of earlier runs, as named there.
+
+Open for 1.1: signoff-13's ECO stage, the respin's steps and a clean `make
+signoff` of both revisions on the mended RTL; the register clock spread, which misses the
+goals by 13 to 21 ps in signoff-12; DRC draws, the release runs, the views
+(with the pin comparison) and the integration notes. The 98 compare points
+that the rtl check leaves to random runs are context bits that the copies
+without reset hold at zero when N = 2, and no synthesis naming decides them
+(rtl-points-1). Known weaknesses of 1.1 so far are listed in the
+[known weaknesses](doc/weaknesses.rst).
 
 Release 1.0.1 keeps what release 1.1 mends: its RTL and bench drained
 unit-stride vectors on unrelated bases at up to 32.58 cycles a vector on the
