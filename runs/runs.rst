@@ -74,6 +74,7 @@ signoff-12           full build  +5.99 *             -2.11 *   0         0      
 signoff-12 (ECO 3)   sign-off    +19.8               +13.9     0         0        55,134     ECO routed clean, respin checks pass; SIGNOFF FAIL on TT clock slew alone (124 pins, 102.1 ps)
 drain-1              RTL                                                                     D1 reads an empty drain's group: a beat is offered with drain_ready low; drain bench
 stream-2             RTL                                                                     limits short of the round trip: the respin needs 31 for 32.00, the base 30
+signoff-13           full build  +10.15 *            -3.24 *   0         0        55,063     mended drain, 122 register gates split into 439: routed base's clocks check passes (TT slew 33.8 ps); ECO stage not finished
 ===================  ==========  ========  ========  ========  ========  =======  =========  ==========================
 
 Records: sizing.rst, place-1.rst, place-2.rst, cts-1.rst, cts-2.rst (cts-2 to
@@ -86,7 +87,7 @@ mutants-1.rst, drc-1.rst, signoff-10.rst, scan-enable-1.rst, leakage-1.rst,
 rtl-points-1.rst, mutants-2.rst, cts-8.rst, route-4.rst, cts-9.rst, eco-5.rst, route-5.rst,
 eco-6.rst, cts-10.rst (region tables in tables/), signoff-11.rst,
 respin-copy-1.rst, credits-1.rst, stream-1.rst, signoff-12.rst (region
-table in tables/), drain-1.rst, stream-2.rst.
+table in tables/), drain-1.rst, stream-2.rst, signoff-13.rst.
 Figures
 marked * are the ECO session's own, on the input's extraction before
 rerouting (respin-1 to respin-3: on the result's extraction). The

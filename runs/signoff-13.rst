@@ -19,8 +19,8 @@ Stages
    global route and repair     22:21 to 22:40   overflow 0 on every layer (28.3% used); setup +15.28, hold +15.00 ps; 147 hold buffers
    detailed route              22:40 to 23:47   0 violations after the 5th iteration, 543,539 um, 725,994 vias
    ECO stage                   23:50 to 00:45   stopped: DRT-1231 in five attempts of the first whole-block round (below)
+   ECO stage, second run       00:45 to (running)  commit 43bf436; the first round routed clean in its fifth attempt (below)
    clock check of the base     01:20 to 02:03   sign-off's clocks check alone on the routed base before the ECO stage (below)
-   ECO stage, second run       00:45 to ECO_END   commit 43bf436; the first round routed clean in its fifth attempt
 
 Splitting the register gates
 ----------------------------
@@ -118,7 +118,24 @@ and 4, and routed clean in its fifth attempt (01:53)::
    respin: round 1 check found 0 held nets against the rerouted ones, 48 markers against clock nets, 0 markers that no held net mends
    eco: round 2 detailed route left 0 violations
 
-ECO_SECOND_RUN
+The later rounds are the respin's, on the nets that met a clock wire:
+
+=====  ===============  ==============================  ==========================
+round  nets routed      held nets met                   markers against clock nets
+=====  ===============  ==============================  ==========================
+1      69,230           0                               48
+2      48               23                              0
+3      71               7                               2
+4      78               4                               0
+5      82               5                               2
+6      87               (its check was running)
+=====  ===============  ==============================  ==========================
+
+Every round's route left 0 violations of its own. The stage was in round 6
+at 02:50, when the session's time for landing ran out, so its final timing,
+the leakage recovery, the respin's steps and the sign-off of both revisions
+did not run on this build. signoff-12's stage took the same kind of counts
+to 0 in four rounds.
 
 Clock check of the routed base
 ------------------------------

@@ -129,8 +129,8 @@ base routed clean (0 violations, setup +15.3 ps and hold +15.0 ps at global
 route), and sign-off's clocks check alone on that routed base passed 16 of 16
 items with the TT clock slew at 33.8 ps at worst, no pin over 60 (signoff-12:
 124 pins, up to 102.1 ps). Its ECO stage routed its first whole-block round
-clean after four DRT-1231 retries and was still in its later rounds when this
-commit was made; the respin's steps and the sign-off of both revisions have
+clean after four DRT-1231 retries, and was in its sixth round of at most ten,
+with 0 to 2 markers against clock wires a round, when this commit was made; the respin's steps and the sign-off of both revisions have
 not run on it. The release 1.1 column of the targets table gives
 signoff-12's figures and those of earlier runs, as named there.
 
