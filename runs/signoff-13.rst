@@ -132,7 +132,7 @@ round  nets routed      held nets met                   markers against clock ne
 =====  ===============  ==============================  ==========================
 
 Every round's route left 0 violations of its own. The stage was in round 6
-at 02:50, when the session's time for landing ran out, so its final timing,
+at 02:50, when the build was stopped for want of time, so its final timing,
 the leakage recovery, the respin's steps and the sign-off of both revisions
 did not run on this build. signoff-12's stage took the same kind of counts
 to 0 in four rounds.
