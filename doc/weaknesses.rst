@@ -220,7 +220,9 @@ eco-6, cts-10, signoff-11, signoff-12):
   without an access point, at a new pin in each attempt: five times on
   signoff-13's routed base, which stopped the stage. The stage now takes every
   named pin at once and allows eight attempts, but the cause of the lost
-  access points is not known.
+  access points is not known. Its second run routed clean, and then read
+  setup -12.01 ps on its own extraction, from +10.15 ps before the stage;
+  the paths were not read.
 - The respin bench's raced STATUS accesses start in one clk phase window,
   0.45 to 0.55 of a period after a clk rise, so the rule that a read and a
   write started at one point of both clocks are executed at one edge is

@@ -74,7 +74,7 @@ signoff-12           full build  +5.99 *             -2.11 *   0         0      
 signoff-12 (ECO 3)   sign-off    +19.8               +13.9     0         0        55,134     ECO routed clean, respin checks pass; SIGNOFF FAIL on TT clock slew alone (124 pins, 102.1 ps)
 drain-1              RTL                                                                     D1 reads an empty drain's group: a beat is offered with drain_ready low; drain bench
 stream-2             RTL                                                                     limits short of the round trip: the respin needs 31 for 32.00, the base 30
-signoff-13           full build  +10.15 *            -3.24 *   0         0        55,063     mended drain, 122 register gates split into 439: routed base's clocks check passes (TT slew 33.8 ps); ECO stage not finished
+signoff-13           full build  +10.15 *            -3.24 *   0         0        55,063     mended drain, 122 register gates split into 439: routed base's clocks check passes (TT slew 33.8 ps); ECO routed clean, stopped on setup -12.01 ps
 ===================  ==========  ========  ========  ========  ========  =======  =========  ==========================
 
 Records: sizing.rst, place-1.rst, place-2.rst, cts-1.rst, cts-2.rst (cts-2 to

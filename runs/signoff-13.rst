@@ -19,7 +19,7 @@ Stages
    global route and repair     22:21 to 22:40   overflow 0 on every layer (28.3% used); setup +15.28, hold +15.00 ps; 147 hold buffers
    detailed route              22:40 to 23:47   0 violations after the 5th iteration, 543,539 um, 725,994 vias
    ECO stage                   23:50 to 00:45   stopped: DRT-1231 in five attempts of the first whole-block round (below)
-   ECO stage, second run       00:45 to (running)  commit 43bf436; the first round routed clean in its fifth attempt (below)
+   ECO stage, second run       00:45 to 03:06   commit 43bf436; routed clean in 7 rounds, then stopped: setup got worse (below)
    clock check of the base     01:20 to 02:03   sign-off's clocks check alone on the routed base before the ECO stage (below)
 
 Splitting the register gates
@@ -128,14 +128,24 @@ round  nets routed      held nets met                   markers against clock ne
 3      71               7                               2
 4      78               4                               0
 5      82               5                               2
-6      87               (its check was running)
+6      87               2                               0
+7      (held nets)      0                               0
 =====  ===============  ==============================  ==========================
 
-Every round's route left 0 violations of its own. The stage was in round 6
-at 02:50, when the build was stopped for want of time, so its final timing,
-the leakage recovery, the respin's steps and the sign-off of both revisions
-did not run on this build. signoff-12's stage took the same kind of counts
-to 0 in four rounds.
+Every round's route left 0 violations of its own, and the stage's route
+check passed (``eco: route clean, 0 violations, no marker against the
+rerouted nets, every net routed``). Its timing on its own extraction of the
+result then failed::
+
+   eco: after the ECO            worst setup    -12.01  worst hold     14.40  setup TNS     -22.61
+   eco: setup 10.15 to -12.01, hold -3.24 to 14.40, tolerance 0
+   Error: eco.tcl, 193 eco: setup got worse, database kept as 6_0_eco-failed.odb
+
+The whole-block reroute moved the wires of paths that the stage had repaired
+to +20.09 ps on estimates of the changed nets. The failing paths were not
+read before the build was stopped for want of time, so the leakage recovery,
+the respin's steps and the sign-off of both revisions did not run on this
+build.
 
 Clock check of the routed base
 ------------------------------

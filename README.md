@@ -129,12 +129,13 @@ base routed clean (0 violations, setup +15.3 ps and hold +15.0 ps at global
 route), and sign-off's clocks check alone on that routed base passed 16 of 16
 items with the TT clock slew at 33.8 ps at worst, no pin over 60 (signoff-12:
 124 pins, up to 102.1 ps). Its ECO stage routed its first whole-block round
-clean after four DRT-1231 retries, and was in its sixth round of at most ten,
-with 0 to 2 markers against clock wires a round, when this commit was made; the respin's steps and the sign-off of both revisions have
-not run on it. The release 1.1 column of the targets table gives
+clean after four DRT-1231 retries and the route was clean after seven rounds,
+but its timing on its own extraction of the result read setup -12.01 ps
+(+10.15 ps before the stage), so the stage stopped; the respin's steps and
+the sign-off of both revisions have not run on it. The release 1.1 column of the targets table gives
 signoff-12's figures and those of earlier runs, as named there.
 
-Open for 1.1: signoff-13's ECO stage, the respin's steps and a clean `make
+Open for 1.1: signoff-13's ECO stage (setup -12.01 ps after its reroute), the respin's steps and a clean `make
 signoff` of both revisions on the mended RTL; the register clock spread, which misses the
 goals by 13 to 21 ps in signoff-12; DRC draws, the release runs, the views
 (with the pin comparison) and the integration notes. The 98 compare points
